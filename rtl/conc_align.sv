@@ -1,0 +1,370 @@
+// Bunch alignment and read scheduling
+// Every word of an enabled chip gets a 12-bit bunch count from its tag: the first
+// word after a reset or resync takes the first count with that tag at or above the
+// read pointer, a chip in step takes its count plus one, and any other word the
+// count nearest the leader with the same low four bits. A three-phase slot counter
+// gives phase 0 to the aligned read, which is decided in phase 1, sent to the SRAM
+// ports in phase 2 and handed on with the read data at edge 1. After a reset the
+// ports first write the empty word to every address, and no read is decided then.
+module conc_align (
+    input  logic             clk,
+    input  logic             rst_n,
+
+    input  logic [7:0]       word_valid,
+    input  logic [7:0][3:0]  word_tag,
+    input  logic [7:0]       framing_error,
+    input  logic [7:0][11:0] written_count,
+    input  logic [7:0]       written_epoch,
+
+    input  logic [7:0]       chip_enable,
+    input  logic [7:0]       read_depth,
+    input  logic             resync,
+
+    output logic [7:0]       store,
+    output logic [7:0][11:0] store_count,
+    output logic [7:0]       store_epoch,
+    output logic             read_turn,
+    output logic             read_request,
+    output logic [7:0]       read_address,
+    output logic             clear_write,
+    output logic             clearing,
+
+    output logic             read_valid,
+    output logic [11:0]      read_count,
+    output logic [7:0]       chip_used,
+
+    output logic [7:0]       error_inc,
+    output logic [7:0]       late_inc,
+    output logic [7:0]       lost_flags
+);
+
+    // Modular order of counts, valid while they lie within 2048 of each other
+    function automatic logic at_least(input logic [11:0] a, input logic [11:0] b);
+        logic [11:0] difference;
+        difference = a - b;
+        return difference < 12'h800;
+    endfunction
+
+    logic [2:0]       phase;
+    logic [7:0]       clear_address;
+    logic             started;
+    logic [7:0]       placed;
+    logic [7:0]       lost;
+    logic [7:0]       epoch;
+    logic [7:0]       held;
+    logic [7:0][11:0] placed_count;
+    logic [7:0][11:0] next_count;
+    logic [7:0][11:0] first_count;
+    logic [11:0]      leader;
+    logic [11:0]      read_pointer;
+    logic [11:0]      read_position;
+    logic [7:0]       used_at_read;
+    logic [7:0]       first_passed;
+
+    logic [7:0]       waiting;
+    logic [7:0]       opening;
+    logic [7:0]       in_step;
+    logic [7:0]       matched;
+    logic [7:0]       place;
+    logic [7:0]       from_unplaced;
+    logic [7:0]       realigned;
+    logic [7:0]       reached;
+    logic [7:0][11:0] nearest;
+    logic [7:0][11:0] count;
+    logic [3:0]       opening_tag;
+    logic [11:0]      opening_count;
+    logic [7:0]       pointer_up;
+    logic [7:0]       leader_up;
+    logic [7:0]       leader_down;
+
+    logic [7:0]       candidate;
+    logic [7:0][7:0]  wins;
+    logic [7:0]       highest;
+    logic [11:0]      leader_max;
+
+    logic [7:0]       written_reached;
+    logic [7:0]       first_reached;
+    logic [7:0]       ready;
+    logic [7:0]       usable;
+    logic [11:0]      lead;
+    logic             depth_reached;
+    logic             read_now;
+    logic [7:0]       new_loss;
+
+    // Slot counter, one-hot
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            phase <= 3'b001;
+        end else begin
+            phase <= {phase[1:0], phase[2]};
+        end
+    end
+
+    assign read_turn = phase[2];
+
+    // SRAM clear after reset
+    // The ports leave reset with the write of address 0 already on the macro pins,
+    // so the counter starts at 1 and the last port load is address 255. The
+    // clearing flag falls one edge later, when that last write reaches the SRAMs.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            clear_write   <= 1'b1;
+            clearing      <= 1'b1;
+            clear_address <= 8'd1;
+        end else begin
+            if (clear_write) begin
+                clear_address <= clear_address + 8'd1;
+            end
+            clear_write <= clear_write && (clear_address != 8'hFF);
+            clearing    <= clear_write;
+        end
+    end
+
+    // Placement
+    // With no enabled chip placed and in step, the next word opens the count again,
+    // so streams that all stopped together restart without a resync.
+    // Before the first placement only the lowest-numbered waiting word is placed,
+    // so that the others see its count as the leader one cycle later. The
+    // receivers drop the words of a disabled chip, and a held word is dropped here.
+    assign waiting = word_valid | held;
+    assign opening = started ? 8'b0 : (waiting & (~waiting + 8'd1));
+    assign in_step = placed & ~lost;
+    assign leader_up = leader[11:4] + 8'd1;
+    assign leader_down = leader[11:4] - 8'd1;
+
+    // Opening count
+    // This is the first count with the opening tag at or above the read pointer.
+    // Each chip also forms it from its own tag, to keep the opening tag multiplexer
+    // off the path to the next count.
+    assign pointer_up = read_pointer[11:4] + 8'd1;
+
+    always_comb begin
+        opening_tag = 4'd0;
+        for (int k = 0; k < 8; k++) begin
+            if (opening[k]) begin
+                opening_tag = word_tag[k];
+            end
+        end
+    end
+
+    always_comb begin
+        if (opening_tag < read_pointer[3:0]) begin
+            opening_count = {pointer_up, opening_tag};
+        end else begin
+            opening_count = {read_pointer[11:4], opening_tag};
+        end
+    end
+
+    // Count of each waiting word
+    always_comb begin
+        for (int k = 0; k < 8; k++) begin
+            logic [3:0] step;
+            logic       ahead;
+
+            step = word_tag[k] - leader[3:0];
+            ahead = step < 4'd8;
+            if (ahead && (word_tag[k] < leader[3:0])) begin
+                nearest[k] = {leader_up, word_tag[k]};
+            end else if (!ahead && (word_tag[k] > leader[3:0])) begin
+                nearest[k] = {leader_down, word_tag[k]};
+            end else begin
+                nearest[k] = {leader[11:4], word_tag[k]};
+            end
+
+            matched[k] = word_tag[k] == next_count[k][3:0];
+            if (opening[k] && (word_tag[k] < read_pointer[3:0])) begin
+                count[k] = {pointer_up, word_tag[k]};
+            end else if (opening[k]) begin
+                count[k] = {read_pointer[11:4], word_tag[k]};
+            end else if (in_step[k] && matched[k]) begin
+                count[k] = next_count[k];
+            end else begin
+                count[k] = nearest[k];
+            end
+
+            place[k] = opening[k] || (started && waiting[k]);
+            from_unplaced[k] = opening[k] || (started && waiting[k] && !in_step[k]);
+            realigned[k] = started && waiting[k] && in_step[k] && !matched[k];
+            reached[k] = at_least(count[k], read_pointer);
+        end
+    end
+
+    // Leader
+    // Every count is compared with every other at once, the lower chip number
+    // winning a tie, so the maximum of eight counts is one comparator deep.
+    assign candidate = chip_enable & placed & ~lost;
+
+    always_comb begin
+        for (int i = 0; i < 8; i++) begin
+            for (int j = 0; j < 8; j++) begin
+                if (j > i) begin
+                    wins[i][j] = at_least(placed_count[i], placed_count[j]);
+                end else if (j < i) begin
+                    wins[i][j] = !at_least(placed_count[j], placed_count[i]);
+                end else begin
+                    wins[i][j] = 1'b1;
+                end
+            end
+            highest[i] = candidate[i] && ((wins[i] | ~candidate) == 8'hFF);
+        end
+    end
+
+    always_comb begin
+        leader_max = '0;
+        for (int i = 0; i < 8; i++) begin
+            leader_max = leader_max | ({12{highest[i]}} & placed_count[i]);
+        end
+    end
+
+    // Read decision
+    assign lead = leader - read_pointer;
+    assign depth_reached = (|(placed & chip_enable)) && !lead[11] && (lead[10:0] >= {3'd0, read_depth});
+
+    always_comb begin
+        for (int k = 0; k < 8; k++) begin
+            written_reached[k] = (written_epoch[k] == epoch[k]) && at_least(written_count[k], read_pointer);
+            first_reached[k] = first_passed[k] || at_least(read_pointer, first_count[k]);
+        end
+    end
+
+    // Hold the result once the read pointer has reached the first count, as the
+    // modular comparison turns over 2048 bunches later.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            first_passed <= '0;
+        end else begin
+            first_passed <= first_reached & ~from_unplaced;
+        end
+    end
+
+    assign ready = ~chip_enable | lost | (placed & (written_reached | ~first_reached));
+    assign usable = chip_enable & placed & ~lost & first_reached & written_reached;
+    assign read_now = phase[1] && !clearing && ((&ready) || depth_reached);
+    assign new_loss = {8{read_now}} & chip_enable & ~ready;
+
+    // Chip state
+    // A disabled chip is unplaced and not lost, so its next word after it is
+    // enabled again is a first word.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            placed <= '0;
+            lost   <= '0;
+        end else if (resync) begin
+            placed <= '0;
+            lost   <= '0;
+        end else begin
+            placed <= (place | (placed & ~new_loss)) & chip_enable;
+            lost   <= (new_loss | (lost & ~(from_unplaced & reached))) & chip_enable;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            held <= '0;
+        end else begin
+            held <= started ? 8'b0 : (waiting & ~opening & chip_enable);
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            epoch        <= '0;
+            placed_count <= '0;
+            next_count   <= '0;
+            first_count  <= '0;
+        end else begin
+            for (int k = 0; k < 8; k++) begin
+                if (from_unplaced[k]) begin
+                    epoch[k]       <= !epoch[k];
+                    first_count[k] <= count[k];
+                end
+                if (place[k]) begin
+                    placed_count[k] <= count[k];
+                    next_count[k]   <= count[k] + 12'd1;
+                end
+            end
+        end
+    end
+
+    assign store_count = placed_count;
+    assign store_epoch = epoch;
+
+    // Reference counts
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            started      <= 1'b0;
+            leader       <= '0;
+            read_pointer <= '0;
+        end else begin
+            started <= !resync && ((|opening) || (|candidate));
+            if (|opening) begin
+                leader       <= opening_count;
+                read_pointer <= opening_count;
+            end else begin
+                if (|candidate) begin
+                    leader <= leader_max;
+                end
+                if (read_now) begin
+                    read_pointer <= read_pointer + 12'd1;
+                end
+            end
+        end
+    end
+
+    // Read issue
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_request <= 1'b0;
+        end else if (phase[1]) begin
+            read_request <= read_now;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (read_now) begin
+            read_position <= read_pointer;
+            used_at_read  <= usable;
+        end
+    end
+
+    // The clear borrows the read address bus, so the ports need no second address input.
+    assign read_address = clear_write ? clear_address : read_position[7:0];
+
+    // Read results, aligned with the read registers
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_valid <= 1'b0;
+        end else begin
+            read_valid <= phase[1] && read_request;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (phase[1] && read_request) begin
+            read_count <= read_position;
+            chip_used  <= used_at_read;
+        end
+    end
+
+    // Event pulses
+    // The lost flag of a chip that was just disabled clears one cycle late, so the
+    // late pulse is masked with the enable as well.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            store     <= '0;
+            error_inc <= '0;
+            late_inc  <= '0;
+        end else begin
+            store     <= place;
+            error_inc <= realigned | framing_error;
+            late_inc  <= {8{read_now}} & (lost | new_loss) & chip_enable;
+        end
+    end
+
+    assign lost_flags = lost;
+
+    // A word and a broken run of one chip never end in the same cycle, so one
+    // pulse per chip is enough for the error counter.
+    assert property (@(posedge clk) disable iff (!rst_n) !(|(realigned & framing_error)));
+
+endmodule
