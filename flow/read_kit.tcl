@@ -1,0 +1,37 @@
+# Kit views and wire parasitics, read by every stage
+
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $THREADS
+
+# Physical views
+read_lef $TECH_LEF
+read_lef $SC_LEF
+foreach lef $ADDITIONAL_LEFS {
+    read_lef $lef
+}
+
+# Timing views, both corners
+define_corners slow fast
+foreach lib $SLOW_LIB_FILES {
+    read_liberty -corner slow $lib
+}
+foreach lib $FAST_LIB_FILES {
+    read_liberty -corner fast $lib
+}
+
+# Layer parasitics
+# Per-layer values of the kit's extraction correlation. Metal1 carries no
+# signal route, so it keeps the LEF's.
+set_layer_rc -layer Metal2 -resistance 2.53519E-03 -capacitance 1.69121E-04
+set_layer_rc -layer Metal3 -resistance 1.54329E-03 -capacitance 1.82832E-04
+set_layer_rc -layer Metal4 -resistance 6.31424E-04 -capacitance 1.66454E-04
+set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 8.57431E-05
+foreach via {Via1 Via2 Via3 Via4} {
+    set_layer_rc -via $via -resistance 2.0E-3
+}
+
+# Placement estimates
+# Signal wires average the two lower routing layers, clock wires the two upper
+# ones that the tree builder prefers.
+set_wire_rc -signal -layers {Metal2 Metal3}
+set_wire_rc -clock -layers {Metal4 Metal5}

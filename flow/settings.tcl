@@ -1,0 +1,147 @@
+# Layout settings of conc, by stage
+
+# Design and run
+set DESIGN_NAME conc
+set BUILD_DIR [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/conc"}]
+set THREADS [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+set SDC_FILE [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "constraints/conc_func.sdc"}]
+set SYNTH_NETLIST [expr {[info exists ::env(SYNTH_NETLIST)] ? $::env(SYNTH_NETLIST) : "$BUILD_DIR/1_synth.v"}]
+
+# Kit
+# The views that sign-off reads: the flow platform's copies of the kit's LEF
+# and Liberty. Its technology LEF names the via rules that the DEF carries.
+set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
+set kit $flow_home/platforms/ihp-sg13g2
+set sram_master RM_IHPSG13_1P_256x64_c2_bm_bist
+set TECH_LEF $kit/lef/sg13g2_tech.lef
+set SC_LEF $kit/lef/sg13g2_stdcell.lef
+set ADDITIONAL_LEFS [list $kit/lef/$sram_master.lef]
+set SLOW_LIB_FILES [list \
+    $kit/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $kit/lib/${sram_master}_slow_1p08V_125C.lib]
+set FAST_LIB_FILES [list \
+    $kit/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $kit/lib/${sram_master}_fast_1p32V_m55C.lib]
+set PLACE_SITE CoreSite
+set DONT_USE_CELLS {sg13g2_lgcp_1 sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_*}
+
+# Outline
+# All figures are in microns, on the site grid (0.48 x 3.78). The core is inset
+# from the die by 21 sites and 3 rows on every side, the notch's two inner edges
+# included.
+#
+# Height. The notch keeps the plan's 260 um (69 rows). Above it, a 48-row band
+# holds the lowest SRAM plus the stream gap under the column (62.66 um) where the
+# stream registers of chips 0 to 3 sit and their 132 wires run east on Metal3
+# and Metal5. The column itself is 3 pair pitches of 91 rows plus one channel of
+# 24 rows plus the top SRAM (32 rows, 2.18 um left over): 377 rows above the
+# notch. Die height = 11.34 + 260.82 + 377 x 3.78 + 11.34 = 1708.56.
+#
+# Notch width. The SRAM column (784.48) plus a 25 um lane along its east flank
+# for the stream wires and the clock trunk, so that the notch's east inner edge
+# lines up with the first logic east of the column: 809.28 (1686 sites).
+#
+# Width. Standard cells and SRAMs fill 52% of the L-shaped core:
+#   cells = standard cells of 1_synth.v, every flip-flop counted as its scan twin
+#   core  = (die_width - 20.16) x (1708.56 - 22.68) - 809.28 x 260.82
+#   die_width = ((cells + 8 x 93180.5) / 0.52 + 211076.4) / 1685.88 + 20.16
+# The synthesis of the current RTL has 4,897 flip-flops and 566,068 um2 of
+# cells with the scan twins, which gives 1641.42, rounded up to 1641.60
+# (3420 sites). The floorplan stage prints the figure to compare with.
+set CORE_UTILIZATION 52
+set die_width 1641.60
+set die_height 1708.56
+set notch_width 809.28
+set notch_height 260.82
+set core_margin_x 10.08
+set core_margin_y 11.34
+set DIE_AREA [list \
+    $notch_width 0  $die_width 0  $die_width $die_height \
+    0 $die_height  0 $notch_height  $notch_width $notch_height]
+set CORE_AREA [list \
+    [expr {$notch_width + $core_margin_x}] $core_margin_y \
+    [expr {$die_width - $core_margin_x}] $core_margin_y \
+    [expr {$die_width - $core_margin_x}] [expr {$die_height - $core_margin_y}] \
+    $core_margin_x [expr {$die_height - $core_margin_y}] \
+    $core_margin_x [expr {$notch_height + $core_margin_y}] \
+    [expr {$notch_width + $core_margin_x}] [expr {$notch_height + $core_margin_y}]]
+
+# Tracks
+# Metal1 to Metal5 on the cells' own grid, the top metals on the LEF's
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+set MIN_ROUTING_LAYER Metal2
+set MAX_ROUTING_LAYER Metal5
+
+# SRAM column
+# Rows counted from the notch's core edge. Pin edges lie on row boundaries.
+set sram_stream_rows 48
+set sram_channel_rows 24
+set sram_pair_rows 91
+set sram_flank_halo 4.0
+set sram_pin_halo 2.0
+set sram_pair_blockage 15.0
+
+# Receiver regions
+set receiver_region_width 150.0
+set receiver_region_overhang 30.0
+
+# Stream register region
+set stream_register_pattern {g_chip*.u_receiver.pin_*}
+set stream_region_width 150.0
+
+# Pins
+# Vertical layer on the north, south and notch-north edges, horizontal layer on
+# the east and notch-east edges. Pitches are in tracks of the pin layer.
+set IO_PLACER_V Metal2
+set IO_PLACER_H Metal3
+set pin_depth 1.0
+set pin_corner_keepout 20.0
+set stream_pin_pitch 8
+set stream_east_pin_pitch 4
+set frame_pin_pitch 4
+set control_pin_pitch 8
+set downlink_pin_pitch 4
+set downlink_column_offset 5.0
+set test_pin_offset 40.0
+
+# Power grid
+# The TopMetal1 straps are the block's supply pins: 17 VSS and 16 VDD, the
+# outer two 4.32 um inside the core's east and west edges. The Metal5 core
+# straps run mid-row (2.5 rows above a row boundary), one pair every 20 rows.
+set rail_width 0.44
+set tm1_strap_width 4.0
+set tm1_strap_pitch 100.8
+set tm1_strap_offset 4.32
+set m5_strap_width 2.0
+set m5_strap_pitch 75.6
+set m5_strap_offset 9.45
+set sram_m5_strap_width 3.0
+set sram_m5_strap_pitch 18.0
+set sram_m5_strap_offset 3.0
+
+# Global placement
+# Metal2 and Metal3 give more of their tracks to cell pins and supply stacks.
+# The placer reads these adjustments too, for its congestion estimate.
+set PLACE_DENSITY 0.60
+set ROUTING_LAYER_ADJUSTMENTS {Metal2 0.5 Metal3 0.4 Metal4 0.2 Metal5 0.2}
+set GPL_TIMING_DRIVEN 1
+set GPL_ROUTABILITY_DRIVEN 1
+
+# Scan
+# Each flip-flop takes the scan twin of equal drive.
+set scan_swap {
+    sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set scan_enable_port scan_en
+set scan_core_chains 8
+set scan_core_clock clk
+set scan_bunch_clock bx_clk
+set scan_bunch_chain 8
+set scan_first_stage_pattern {*.stage1*}
+
+# Detailed placement
+set DETAIL_PLACE_MAX_DISPLACEMENT {500 100}
