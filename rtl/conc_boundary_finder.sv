@@ -1,11 +1,10 @@
 // Boundary finder for chips b and b+1. The first stage turns the twelve edge
-// positions of each layer into one-hot cluster centres and marks every owned
-// seed cluster that has a correlation centre inside the window, using a
-// distance mask built from the window and offset registers alone. It also
-// shifts the correlation centres by the offset. The second stage finds the
-// nearest correlation centre of each marked seed for its bend and packs the
-// marked seeds into the output slots by rank: the edge cluster first, then
-// the others by rising centre.
+// positions of each layer into one-hot cluster centres, marks each owned seed
+// cluster that has a correlation centre in its window, and shifts the
+// correlation centres by the offset. The second stage takes the bend to the
+// nearest correlation centre of every marked seed and packs the marked seeds
+// into the output slots by rank, the edge cluster first and then the others
+// by rising centre.
 module conc_boundary_finder #(
     parameter int BOUNDARY_STUBS = 2
 ) (
@@ -63,8 +62,8 @@ module conc_boundary_finder #(
     );
 
     // Offset and window decode
-    // The config paths are decoded to one-hot and thermometer form, which
-    // keeps adders out of the ownership and reach tests.
+    // Both registers are decoded to one-hot and thermometer form, which keeps
+    // adders out of the ownership and reach tests.
     logic [15:0] offset_is;
     logic [7:0]  window_covers;
 
@@ -96,14 +95,12 @@ module conc_boundary_finder #(
         for (int e = -18; e <= 18; e++) begin
             in_reach[e + 18] = 1'b0;
             for (int o = -8; o <= 7; o++) begin
-                in_reach[e + 18] = in_reach[e + 18] | (offset_is[o + 8] & covered(window_covers, (e > o) ? e - o : o - e) & (e - o >= -7) & (e - o <= 7));
+                in_reach[e + 18] = in_reach[e + 18] | (offset_is[o + 8] & covered(window_covers, (e > o) ? e - o : o - e));
             end
         end
     end
 
     // Ownership of clusters inside a chip
-    // A cluster on chip b is owned when its window reaches centre 11, and
-    // one on chip b+1 when its window reaches down to 11.
     logic [20:2] reaches_edge;
 
     always_comb begin

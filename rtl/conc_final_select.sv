@@ -3,19 +3,21 @@
 // group list is already in key order, so an entry's rank is its place in its
 // own list plus the lower keys it finds in the three other lists, and those
 // counts come straight from the comparisons as thermometers.
-module conc_final_select (
-    input  logic                 clk,
-    input  logic                 scan_en,
-    input  logic                 group_valid,
-    input  logic                 transit_valid,
-    input  logic [3:0][3:0]      pick_valid,
-    input  logic [3:0][3:0][7:0] pick_key,
-    input  logic [3:0][3:0][7:0] pick_address,
-    input  logic [3:0][3:0][3:0] pick_bend,
-    input  logic [3:0][3:0]      survivors,
-    output logic [3:0][14:0]     stub,
-    output logic [2:0]           stub_count,
-    output logic [5:0]           overflow_amount
+module conc_final_select #(
+    parameter int SLOT_BITS = 3
+) (
+    input  logic                           clk,
+    input  logic                           scan_en,
+    input  logic                           group_valid,
+    input  logic                           transit_valid,
+    input  logic [3:0][3:0]                pick_valid,
+    input  logic [3:0][3:0][SLOT_BITS+3:0] pick_key,
+    input  logic [3:0][3:0][7:0]           pick_address,
+    input  logic [3:0][3:0][3:0]           pick_bend,
+    input  logic [3:0][3:0]                survivors,
+    output logic [3:0][14:0]               stub,
+    output logic [2:0]                     stub_count,
+    output logic [5:0]                     overflow_amount
 );
 
     // Stage clocks
@@ -37,11 +39,11 @@ module conc_final_select (
     );
 
     // Transit register
-    logic [3:0][3:0]      entry_valid;
-    logic [3:0][3:0][7:0] entry_key;
-    logic [3:0][3:0][7:0] entry_address;
-    logic [3:0][3:0][3:0] entry_bend;
-    logic [3:0][3:0]      group_survivors;
+    logic [3:0][3:0]                entry_valid;
+    logic [3:0][3:0][SLOT_BITS+3:0] entry_key;
+    logic [3:0][3:0][7:0]           entry_address;
+    logic [3:0][3:0][3:0]           entry_bend;
+    logic [3:0][3:0]                group_survivors;
 
     always_ff @(posedge transit_clk) begin
         entry_valid <= pick_valid;
@@ -123,7 +125,7 @@ module conc_final_select (
             next_stub[t] = 15'd0;
             for (int g = 0; g < 4; g++) begin
                 for (int s = 0; s <= t; s++) begin
-                    next_stub[t] = next_stub[t] | ({15{entry_valid[g][s] & lands[g][s][t]}} & {entry_key[g][s][6:4], entry_address[g][s], entry_bend[g][s]});
+                    next_stub[t] = next_stub[t] | ({15{entry_valid[g][s] & lands[g][s][t]}} & {entry_key[g][s][SLOT_BITS+2:SLOT_BITS], entry_address[g][s], entry_bend[g][s]});
                 end
             end
         end

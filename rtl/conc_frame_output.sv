@@ -17,8 +17,7 @@ module conc_frame_output (
     assign reply_taken = reply_valid & ~stub_valid;
 
     // Output register
-    // It loads in every cycle and is never gated, so a frame leaves once and
-    // the bus is zero between frames.
+    // Never gated, because it must also load zero in every cycle without a frame.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             frame_valid <= 1'b0;

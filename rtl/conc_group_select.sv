@@ -5,25 +5,26 @@
 module conc_group_select #(
     parameter int BOUNDARY_STUBS = 2,
     parameter int GROUP = 0,
-    parameter int FINDERS = 2
+    parameter int FINDERS = 2,
+    parameter int SLOT_BITS = 3
 ) (
-    input  logic                                      clk,
-    input  logic                                      scan_en,
-    input  logic                                      filter_valid,
-    input  logic [1:0][2:0]                           chip_valid,
-    input  logic [1:0][2:0]                           chip_class,
-    input  logic [1:0][2:0][7:0]                      chip_address,
-    input  logic [1:0][2:0][3:0]                      chip_bend,
+    input  logic                                        clk,
+    input  logic                                        scan_en,
+    input  logic                                        filter_valid,
+    input  logic [1:0][2:0]                             chip_valid,
+    input  logic [1:0][2:0]                             chip_class,
+    input  logic [1:0][2:0][7:0]                        chip_address,
+    input  logic [1:0][2:0][3:0]                        chip_bend,
     input  logic [FINDERS-1:0][BOUNDARY_STUBS-1:0]      finder_valid,
     input  logic [FINDERS-1:0][BOUNDARY_STUBS-1:0]      finder_class,
     input  logic [FINDERS-1:0][BOUNDARY_STUBS-1:0]      finder_upper,
     input  logic [FINDERS-1:0][BOUNDARY_STUBS-1:0][7:0] finder_address,
     input  logic [FINDERS-1:0][BOUNDARY_STUBS-1:0][3:0] finder_bend,
-    output logic [3:0]                                pick_valid,
-    output logic [3:0][7:0]                           pick_key,
-    output logic [3:0][7:0]                           pick_address,
-    output logic [3:0][3:0]                           pick_bend,
-    output logic [3:0]                                survivors
+    output logic [3:0]                                  pick_valid,
+    output logic [3:0][SLOT_BITS+3:0]                   pick_key,
+    output logic [3:0][7:0]                             pick_address,
+    output logic [3:0][3:0]                             pick_bend,
+    output logic [3:0]                                  survivors
 );
 
     localparam int ENTRIES = 6 + FINDERS * BOUNDARY_STUBS;
@@ -39,17 +40,16 @@ module conc_group_select #(
     );
 
     // Entries and keys
-    // A key is the bend class, the chip label and the slot, in that order.
-    logic [ENTRIES-1:0]      entry_valid;
-    logic [ENTRIES-1:0][7:0] entry_key;
-    logic [ENTRIES-1:0][7:0] entry_address;
-    logic [ENTRIES-1:0][3:0] entry_bend;
+    logic [ENTRIES-1:0]                entry_valid;
+    logic [ENTRIES-1:0][SLOT_BITS+3:0] entry_key;
+    logic [ENTRIES-1:0][7:0]           entry_address;
+    logic [ENTRIES-1:0][3:0]           entry_bend;
 
     always_comb begin
         for (int c = 0; c < 2; c++) begin
             for (int j = 0; j < 3; j++) begin
                 entry_valid[3*c + j] = chip_valid[c][j];
-                entry_key[3*c + j] = {chip_class[c][j], 3'(2*GROUP + c), 4'(j)};
+                entry_key[3*c + j] = {chip_class[c][j], 3'(2*GROUP + c), SLOT_BITS'(j)};
                 entry_address[3*c + j] = chip_address[c][j];
                 entry_bend[3*c + j] = chip_bend[c][j];
             end
@@ -59,9 +59,9 @@ module conc_group_select #(
             for (int i = 0; i < BOUNDARY_STUBS; i++) begin
                 entry_valid[6 + f*BOUNDARY_STUBS + i] = finder_valid[f][i];
                 if (finder_upper[f][i]) begin
-                    entry_key[6 + f*BOUNDARY_STUBS + i] = {finder_class[f][i], 3'(2*GROUP + f + 1), 4'(3 + i)};
+                    entry_key[6 + f*BOUNDARY_STUBS + i] = {finder_class[f][i], 3'(2*GROUP + f + 1), SLOT_BITS'(3 + i)};
                 end else begin
-                    entry_key[6 + f*BOUNDARY_STUBS + i] = {finder_class[f][i], 3'(2*GROUP + f), 4'(6 + i)};
+                    entry_key[6 + f*BOUNDARY_STUBS + i] = {finder_class[f][i], 3'(2*GROUP + f), SLOT_BITS'(6 + i)};
                 end
                 entry_address[6 + f*BOUNDARY_STUBS + i] = finder_address[f][i];
                 entry_bend[6 + f*BOUNDARY_STUBS + i] = finder_bend[f][i];
@@ -97,21 +97,21 @@ module conc_group_select #(
     end
 
     // Four outputs in key order
-    logic [3:0][ENTRIES-1:0] choose;
-    logic [3:0]              next_valid;
-    logic [3:0][7:0]         next_key;
-    logic [3:0][7:0]         next_address;
-    logic [3:0][3:0]         next_bend;
-    logic [3:0]              next_survivors;
+    logic [3:0][ENTRIES-1:0]   choose;
+    logic [3:0]                next_valid;
+    logic [3:0][SLOT_BITS+3:0] next_key;
+    logic [3:0][7:0]           next_address;
+    logic [3:0][3:0]           next_bend;
+    logic [3:0]                next_survivors;
 
     always_comb begin
         for (int s = 0; s < 4; s++) begin
-            next_key[s] = 8'd0;
+            next_key[s] = '0;
             next_address[s] = 8'd0;
             next_bend[s] = 4'd0;
             for (int e = 0; e < ENTRIES; e++) begin
                 choose[s][e] = entry_valid[e] & (rank[e] == 4'(s));
-                next_key[s] = next_key[s] | ({8{choose[s][e]}} & entry_key[e]);
+                next_key[s] = next_key[s] | ({(SLOT_BITS + 4){choose[s][e]}} & entry_key[e]);
                 next_address[s] = next_address[s] | ({8{choose[s][e]}} & entry_address[e]);
                 next_bend[s] = next_bend[s] | ({4{choose[s][e]}} & entry_bend[e]);
             end

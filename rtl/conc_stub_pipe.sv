@@ -143,17 +143,22 @@ module conc_stub_pipe #(
     );
 
     // Group selection
-    logic [3:0][3:0]      pick_valid;
-    logic [3:0][3:0][7:0] pick_key;
-    logic [3:0][3:0][7:0] pick_address;
-    logic [3:0][3:0][3:0] pick_bend;
-    logic [3:0][3:0]      survivors;
+    // The finder stubs come straight from the finder banks, which hold them
+    // until the group stage because reads are at least three cycles apart.
+    localparam int SLOT_BITS = $clog2(6 + BOUNDARY_STUBS);
+
+    logic [3:0][3:0]                pick_valid;
+    logic [3:0][3:0][SLOT_BITS+3:0] pick_key;
+    logic [3:0][3:0][7:0]           pick_address;
+    logic [3:0][3:0][3:0]           pick_bend;
+    logic [3:0][3:0]                survivors;
 
     for (genvar g = 0; g < 3; g++) begin : g_group
         conc_group_select #(
             .BOUNDARY_STUBS (BOUNDARY_STUBS),
             .GROUP          (g),
-            .FINDERS        (2)
+            .FINDERS        (2),
+            .SLOT_BITS      (SLOT_BITS)
         ) u_group (
             .clk            (clk),
             .scan_en        (scan_en),
@@ -178,7 +183,8 @@ module conc_stub_pipe #(
     conc_group_select #(
         .BOUNDARY_STUBS (BOUNDARY_STUBS),
         .GROUP          (3),
-        .FINDERS        (1)
+        .FINDERS        (1),
+        .SLOT_BITS      (SLOT_BITS)
     ) u_last_group (
         .clk            (clk),
         .scan_en        (scan_en),
@@ -203,7 +209,9 @@ module conc_stub_pipe #(
     logic [3:0][14:0] stub;
     logic [2:0]       stub_count;
 
-    conc_final_select u_final (
+    conc_final_select #(
+        .SLOT_BITS (SLOT_BITS)
+    ) u_final (
         .clk             (clk),
         .scan_en         (scan_en),
         .group_valid     (group_valid),
