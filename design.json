@@ -53,6 +53,7 @@
     "files": [
       "tb/conc_model.sv",
       "tb/conc_strips.sv",
+      "tb/conc_scoreboard.sv",
       "tb/conc_tb.sv"
     ],
     "inc": [],
@@ -66,7 +67,9 @@
       "+test=tags",
       "+test=boundary",
       "+test=packets",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
     ],
     "timescale": "1ns/1ps"
   },

@@ -96,26 +96,35 @@ command or a loss. Its *placed count* is the count of its latest word. The
 *leader* is the largest placed count among the enabled chips that are placed
 and not lost.
 
-* The first word after a reset or a resync, when no chip is placed, takes the
-  count equal to its tag (upper count bits zero). When several chips complete
-  their first word in the same cycle, the lowest-numbered one is placed in that
-  cycle and the others one cycle later, against the new leader.
+* A word that arrives when no enabled chip is placed and not lost (after a
+  reset, a resync, or once every enabled chip is lost or disabled) opens the
+  count again. This first word takes the
+  smallest count at or above the read pointer whose low four bits equal its
+  tag. A reset clears the read pointer, so after a reset this count equals the
+  tag. Counts therefore never run backwards except at a reset. When several
+  chips complete their first word in the same cycle, the lowest-numbered one
+  is placed in that cycle and the others one cycle later, against the new
+  leader.
 * Any other first word of a chip, and any word whose tag differs from the low
   four bits of the chip's placed count plus one, is placed at the count nearest
   to the leader, within 8 behind to 7 ahead (``leader - 8`` to ``leader + 7``),
   whose low four bits equal the tag. A tag that differs from the expected one
-  increments the chip's error counter.
+  increments the chip's error counter. A first word is never a tag error.
 * Any other word takes the chip's placed count plus one.
 
 The streams' latencies must therefore differ by at most 7 bunch crossings
 (the spread limit). The leader that placement uses may trail the newest
-placement by one cycle.
+placement by two cycles.
 
 A chip whose placement moves its count forward by more than one leaves a gap.
 The words of the gap are not rewritten. A read of a gap bunch finds the word
 of an earlier pass through that address, whose stored count bits differ from
 the read count, so it counts as empty. The one exception is a word exactly a
-multiple of 4096 bunches old, which is taken as valid.
+multiple of 4096 bunches old, which is taken as valid. After a core reset the
+block writes the empty word (every stub address 255, no edge strips, stored
+count bits zero, that is ``64'h0000_0000_FF0F_F0FF``) to all 256 addresses of
+every SRAM before it takes a beat, so a gap never reads a word from before the
+reset.
 
 Aligned read
 ------------
@@ -123,18 +132,20 @@ Aligned read
 A slot counter cycles through three phases after reset. Phase 0 belongs to the
 aligned read and phases 1 and 2 to writes. Each receiver holds up to two
 words and writes the oldest in the next write phase. A chip's *written count*
-is the count of the last word that reached its SRAM.
+is the count of the last word that reached its SRAM since the chip's latest
+placement from the unplaced state. Before that first write it has none.
 
 The read pointer ``r`` is set to the count of the first placed word after a
 reset or resync. An enabled chip is *ready* for bunch ``r`` when it is lost,
 or when it is placed and either its written count is at least ``r`` or its
 latest placement from the unplaced state was at a count above ``r``. The read
-of bunch ``r`` is issued in a phase-0 cycle when one of these holds, and ``r``
-then advances by one:
+of bunch ``r`` is issued in a phase-0 cycle when at least one enabled chip is
+placed and not lost and one of these holds, and ``r`` then advances by one:
 
 * every enabled chip is ready;
-* some chip is placed and the leader is at least ``read_depth`` bunches ahead
-  of ``r``.
+* the leader is at least ``read_depth`` bunches ahead of ``r``.
+
+Reads therefore stop while every chip is lost or disabled.
 
 The read reads the same address ``r mod 256`` in all eight SRAMs. A chip's
 word is used for bunch ``r`` only when the chip is enabled, placed and not
@@ -149,8 +160,10 @@ including the one that set the flag. A lost chip counts as unplaced for
 placement: its next word is placed against the leader as a first word, and
 the lost flag clears when that count is at or above the read pointer.
 
-A disabled chip's words are still placed and stored, but never used. It is
-always ready and never becomes lost.
+A disabled chip is unplaced and not lost. Its words are discarded, it is
+always ready, and its counters do not count. After it is enabled its next
+word is a first word. A word that completes in the cycle after the write to
+``chip_enable`` is decoded follows the old setting.
 
 Every read produces exactly one stub frame, also when it holds no stub.
 
@@ -215,7 +228,10 @@ Every surviving stub gets a key, lower first:
    where i is the finder's output index.
 
 The four stubs with the lowest keys go into the frame in key order. The
-number of surviving stubs beyond four is added to the overflow counter.
+number of surviving stubs beyond four is added to the overflow counter at the
+edge that loads the bunch's stub frame into the output register. A chip stub
+with address 253 is kept like any other, and |-8| counts as 8 for the bend
+class.
 
 Stub frame:
 
@@ -281,12 +297,18 @@ The decoder handles the bytes in order:
   byte cuts the packet. A cut packet increments the packet error counter and
   replies with kind 3. A marker that cuts a packet then starts its own
   packet.
+* A read marker that cuts a write gives two replies: first the cut (kind 3,
+  with the cut packet's address), then the read.
 * A complete write is refused (kind 2, the value in the data field) when the
   address is read-only or does not exist or the value is out of range. Else
   the register takes the value in the next cycle and the reply has kind 1.
 
 Replies leave in packet order, within 24 core cycles of the ``bx_clk`` edge
 that sampled the byte that completed the packet.
+
+A write of 0x00 to ``control`` is accepted and does nothing. Offsets are
+stored as four bits and read back sign-extended. A resync or a counter clear
+acts in the cycle after the write is decoded.
 
 After either reset the decoder is outside a packet, so the rest of a packet
 that a reset cut is discarded up to the next marker.
@@ -347,9 +369,11 @@ Core reset (``rst_n`` low):
   ``rst_n`` synchronized to ``bx_clk``, so no byte is taken.
 
 Let E1 be the first rising edge of ``clk`` after ``rst_n`` rises. The core
-leaves reset after E2. At E3 the receivers sample ``streamN_valid``, and the
-earliest beat that can be taken is sampled at E4, and only if valid was low
-at E3. On the downlink side, let B1 be the
+leaves reset after E2. The SRAMs sample the writes of the empty word to
+addresses 0 to 255 at edges E3 to E258. At E259 the receivers sample
+``streamN_valid``, and the earliest beat that can be taken is sampled at
+E260, and only if valid was low at E259. Replies to the downlink are sent
+during the SRAM clear. On the downlink side, let B1 be the
 first rising edge of ``bx_clk`` after ``rst_n`` rises; the earliest byte that
 is taken is sampled at B3.
 
@@ -357,12 +381,14 @@ Bunch reset (``bx_rst_n`` low):
 
 * the core keeps reading and sending stub frames;
 * the FIFO write side is cleared at once; the core side sees the reset through
-  a synchronizer, which asserts and releases in step with ``clk``, and then
+  a synchronizer (fed from the bunch domain's own synchronized reset), which asserts and releases in step with ``clk``, and then
   clears the FIFO read pointer and the decoder in the same cycle; the
   write-pointer synchronizer has one stage more, so the clear always arrives
   first;
 * a register write whose last byte was decoded before the clear completes;
-  one that was not never starts;
+  one that was not never starts, and gives no reply and no count. A write
+  whose last byte was sampled 75 ns or more before ``bx_rst_n`` falls always
+  completes, and one sampled less than 25 ns before it never does;
 * configuration, counters and flags keep their values.
 
 Let B1 be the first rising edge of ``bx_clk`` after ``bx_rst_n`` rises. The

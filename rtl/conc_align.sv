@@ -218,7 +218,7 @@ module conc_align (
 
     // Read decision
     assign lead = leader - read_pointer;
-    assign depth_reached = (|(placed & chip_enable)) && !lead[11] && (lead[10:0] >= {3'd0, read_depth});
+    assign depth_reached = !lead[11] && (lead[10:0] >= {3'd0, read_depth});
 
     always_comb begin
         for (int k = 0; k < 8; k++) begin
@@ -239,7 +239,9 @@ module conc_align (
 
     assign ready = ~chip_enable | lost | (placed & (written_reached | ~first_reached));
     assign usable = chip_enable & placed & ~lost & first_reached & written_reached;
-    assign read_now = phase[1] && !clearing && ((&ready) || depth_reached);
+    // Reads need one enabled chip in step, so that they stop while every chip is
+    // lost or disabled instead of running ahead with empty frames.
+    assign read_now = phase[1] && !clearing && (|candidate) && ((&ready) || depth_reached);
     assign new_loss = {8{read_now}} & chip_enable & ~ready;
 
     // Chip state
