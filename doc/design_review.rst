@@ -1,0 +1,154 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it
+and saw only the requirements and the plan. Each finding below came with a
+concrete failing case, and the plan was changed for each. A second reading
+of the plan added the cases C1 to C6. The table keeps the failing case, its
+severity, the fix, and the bench run (``+test=NAME``) or layout run that
+covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Chip 2 runs two bunches behind chip 1 and the core reset ends in
+       mid-traffic. Words placed by count pair bunches two apart in every
+       aligned read.
+     - high
+     - Each word is placed by its tag against the leader, within 8 behind to
+       7 ahead, and the specification limits the spread of the streams to 7.
+     - ``reset_core`` (release at several phases with staggered latencies),
+       ``random``
+   * - R2
+     - The core reset ends in the cycle of a high beat, and the receiver
+       takes it as a low half, mis-pairing every later word.
+     - high
+     - A word starts on the first valid beat after an idle cycle, and after
+       a reset no beat is taken until valid has been low for a cycle.
+     - ``reset_core`` (first beat at E260, a beat at E259 refused),
+       ``tags`` (lost and extra beats)
+   * - R3
+     - A three-strip seed cluster spans chips 2 and 3. Each chip reports its
+       part, the finder reports the whole, and an address rule keeps all
+       three.
+     - high
+     - The duplicate rule is stated on clusters: a chip stub is dropped when
+       its seed cluster touches the chip edge or a finder emitted the same
+       stub, and a centre on the boundary goes to the lower chip.
+     - ``boundary`` (one to three strips at every position across each
+       boundary, wider clusters, windows reaching across)
+   * - R4
+     - Chip 5 stops while reads continue. After 256 reads its old words
+       count as valid again for half of every 512 bunches.
+     - high
+     - A sticky lost flag empties the chip's words until it is placed again,
+       counts are 12 bits, and the SRAM keeps count bits [11:8] with each
+       word.
+     - ``lost`` (a chip stopped for over 600 bunches, a chip late beyond
+       ``read_depth``)
+   * - R5
+     - A gated output register sends a frame three times or leaves
+       ``frame_data`` non-zero with ``frame_valid`` low, and replies cannot
+       load.
+     - high
+     - Valid flags and the 65 output flip-flops are never gated, and the
+       output register loads a stub frame, a reply or zero every cycle.
+     - every run checks ``frame_data`` in every cycle; ``packets`` (replies
+       between stub frames)
+   * - R6
+     - With stubs labelled by centre chip, group {2,3} can receive 15
+       inputs at ``BOUNDARY_STUBS`` = 3 against a stage sized for 14.
+     - medium
+     - Each finder feeds one fixed group, so a group sees at most
+       6 + 2 x ``BOUNDARY_STUBS``, and the total order keeps the result flat.
+     - ``boundary``, ``random`` (every frame against the model's flat
+       selection); group-stage slack in the placement record
+   * - R7
+     - ``bx_rst_n`` falls 0.1 ns before the edge that writes ``read_depth``,
+       and the register takes a mix of old and new bits.
+     - medium
+     - The core sees the bunch reset only through a synchronizer and clears
+       the decoder synchronously.
+     - ``reset_bunch`` (bunch reset at each byte position of a write)
+   * - R8
+     - A core reset alone cuts a packet, and the idle decoder takes its
+       address or data byte as a header.
+     - medium
+     - Markers are the only bytes with bit 7 set, and the decoder discards
+       bytes after either reset until the next marker.
+     - ``reset_core``, ``reset_bunch``, ``packets`` (cut packets, no
+       register changed)
+   * - R9
+     - A flop and four delay cells on every SRAM input fill each channel to
+       62% and put about 290 nets across each mouth.
+     - medium
+     - ``A_BM`` is tied high and two delay cells per pin are planned, about
+       1,200 cells in the channels.
+     - placement record (channel density and mouth demand)
+   * - R10
+     - The stage budget leaves out skew and the derate on the unshared
+       clock path.
+     - medium
+     - Synthesis and the stage plan use 5.4 ns of logic and wire.
+     - placement record (slack per stage at the slow corner with OCV)
+   * - R11
+     - Eight SRAMs at one bunch per three cycles take about 41 mW, more
+       than the whole block's 40 mW estimate.
+     - medium
+     - Power restated at about 70 mW and the straps over the column sized
+       for the SRAMs' share.
+     - sign-off power and IR drop on the ``workload`` run
+   * - C1
+     - Chip A runs 5 bunches ahead of chip B, the reset ends in mid-traffic
+       and B's word (bunch 95, tag 15) comes first. Placing A at or behind
+       the reference puts it 16 bunches off with every tag matching.
+     - high
+     - Placement takes the nearest count, 8 behind to 7 ahead, and reads
+       wait until every enabled chip is placed or ``read_depth`` runs out.
+     - ``reset_core`` (case C1)
+   * - C2
+     - Chip 3 loses its word of bunch 301. Address 45 still holds bunch
+       45, whose tag equals bunch 301's, so its old stubs join the frame.
+     - high
+     - The SRAM keeps count bits [11:8] in place of the tag, a read with
+       other bits is empty, and the SRAMs are cleared after a core reset.
+     - ``tags`` (case C2)
+   * - C3
+     - Three owned clusters at one boundary with two finder slots: the
+       filter drops all three chip stubs and the third stub is lost.
+     - medium
+     - A chip stub is dropped only for an edge-touching cluster or when the
+       finder emitted the same stub, so a cluster without a slot keeps the
+       chip's stub.
+     - ``boundary`` (case C3)
+   * - C4
+     - The asynchronous bunch-reset copy clears the read pointer inside the
+       setup window while a ``read_depth`` write completes.
+     - medium
+     - The core's copy asserts and releases in step with ``clk``, and the
+       write-pointer synchronizer has a third stage so the clear arrives
+       first.
+     - ``reset_bunch`` (case C4)
+   * - C5
+     - Frames carry no bunch number, so after a reset the receiver cannot
+       tell which bunch the first frame belongs to.
+     - medium
+     - Every read sends a frame, empty ones too, and the header marks
+       bunches whose count ends in four zero bits.
+     - ``reset_core`` (case C5)
+   * - C6
+     - A correlation cluster on strips 6 to 8 from the boundary shows as a
+       one-strip cluster on the sixth strip, and the finder emits a false
+       stub or replaces a correct one.
+     - medium
+     - A run that touches the outer position of the finder's view is never
+       a cluster there, and the chip's stub stands when the finder has no
+       match.
+     - ``boundary`` (case C6)

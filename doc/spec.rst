@@ -1,0 +1,244 @@
+Thrapston-CONC block specification
+==================================
+
+Thrapston-CONC (level and top module ``conc``) is the boundary stub
+concentrator of the strip-module concentrator chip, in IHP SG13G2 at
+137.5 MHz. It serves the eight readout chips on one side of a two-layer
+stacked strip module. Each chip finds the stubs inside its own strips, a
+seed-layer cluster paired with a correlation-layer cluster inside a
+programmable window, but cannot see past its own edge. The concentrator lines
+the eight chip streams up by bunch crossing, finds the stubs that cross a
+chip edge, keeps every stub once and sends at most four stubs per bunch in a
+64-bit frame. Configuration comes in band on an 8-bit downlink in the 40 MHz
+bunch clock domain, and replies leave in the frame.
+
+The stacked-layer coincidence window follows *A hybrid module architecture
+for a prompt momentum discriminating tracker* (section on the trigger logic)
+and *Prototyping stacked modules for the L1 track trigger* (sections on the
+pT modules and on clustering). Everything seen at the ports and registers is
+in the interface specification (``interface.rst``), which is the one source
+for verification. This document gives the structure, the clocking, the
+floorplan and the budgets.
+
+Units
+-----
+
+================================  =====  ================================================
+Unit                              Count  Function
+================================  =====  ================================================
+Stream receiver                   8      Registers both beats at the pins, frames words,
+                                         places each word by its tag
+Alignment and read scheduler      1      Placement counts, leader, lost flags, read pointer
+                                         and the decision to read
+SRAM port and read registers      8      Two-word write buffer, port schedule, the macro,
+                                         64 read registers beside its pins
+Boundary finder                   7      Clusters across one chip boundary and the window
+                                         search with the boundary's offset
+Duplicate filter                  1      Drops chip stubs that a finder replaces or that
+                                         touch a chip edge
+Group selector                    4      Best four of chips 2g and 2g+1 and finders 2g
+                                         and 2g+1
+Final selector and frame output   1      Best four of sixteen, frame assembly, reply merge
+Downlink and configuration        1      Byte capture, 4-entry asynchronous FIFO, packet
+                                         decoder, registers, counters, replies
+================================  =====  ================================================
+
+``BOUNDARY_STUBS`` sets the stubs a finder can emit per bunch (1 to 3). A
+group selector sees at most ``6 + 2 x BOUNDARY_STUBS`` stubs, because each
+finder feeds one fixed group. The priority order (bend class, chip label,
+slot) is total, so the best four of each group and then the best four of the
+sixteen equal the best four of all surviving stubs, whatever group a stub
+sits in.
+
+Size
+----
+
+The first synthesis of the whole RTL at the slow corner (``make synth``,
+``build/conc/reports/1_synth_units.txt``) gives 31,350 cells, the eight SRAMs
+included, and 1.229 mm2 of area, of which the SRAMs take 0.745 mm2. Logic
+cells that no named register owns are counted with the first register they
+feed.
+
+=================================  =======  ==========  ================
+Unit                               Cells    Area (um2)  Plan's estimate
+=================================  =======  ==========  ================
+Stream receivers (8)               1,202    53,893      4,000 (with alignment)
+SRAM ports and read registers (8)  2,464    818,443     2,500
+Alignment and read scheduler       3,795    52,658      300
+Stub pipeline                      22,237   277,732     20,400
+Downlink and configuration         1,641    26,290      2,500
+Core reset synchronizer            2        98
+Total                              31,350   1,229,179   about 29,700
+=================================  =======  ==========  ================
+
+A trial synthesis of the stub pipeline alone, with registered ports, splits
+it as follows for each allowed ``BOUNDARY_STUBS``:
+
+======================  ======  ======  ======
+Part                    1       2       3
+======================  ======  ======  ======
+Boundary finders (7)    11,386  12,114  12,731
+Duplicate filter        1,567   2,375   2,997
+Group selectors (4)     3,098   4,252   5,596
+Final selector          2,072   2,054   2,132
+Frame output and rest   599     769     866
+Total                   18,722  21,564  24,322
+======================  ======  ======  ======
+
+With one candidate per boundary the block comes to about 28,500 cells and
+with three to about 34,100, so ``BOUNDARY_STUBS`` is 2, which comes nearest
+the planned 31,000. The alignment unit is far above the plan's 300 cells,
+because placement against the leader takes 28 pairwise count comparisons
+and every chip forms its own nearest count. The receivers came out smaller
+than planned, so the block as a whole stays near its estimate.
+
+Pipeline
+--------
+
+Edges of ``clk`` are counted from the edge at which the SRAMs sample the read
+address (edge 0).
+
+=====  =================================================  ==========================
+Edge   Stage                                              Place
+=====  =================================================  ==========================
+1      Read registers capture ``A_DOUT``                  Channel, beside the pins
+2      Finder stage 1 (clusters), chip stub decode,       Channel mouth
+       stored-count check
+3      Finder stage 2 (window search with offset)         Channel mouth
+4      Duplicate filter                                   Channel mouths
+5      Group selection, four of up to 10                  Channel mouth
+6      Transit register toward the final selector         Between mouth and corner
+7      Final selection, four of 16                        North-east corner
+8      Frame output register                              North-east corner
+=====  =================================================  ==========================
+
+The latency is 8 cycles against the specification's limit of 9. The spare
+cycle is held for closure and no unit plans on it. Every stage is a full
+cycle, so there is no multicycle path.
+
+Memories and port schedule
+--------------------------
+
+Each chip has one ``RM_IHPSG13_1P_256x64_c2_bm_bist`` holding its words at
+address ``count mod 256``. A bunch needs one write and one read per SRAM. A
+three-phase slot counter gives phase 0 to the aligned read and phases 1 and 2
+to writes, so a write and a read never meet. At the sustained rate of one
+bunch per three cycles two of every three port cycles are used. The word is
+stored with bits [11:8] of its count in place of the tag, which the address
+already implies, so that a word left from an earlier pass through the
+address is recognized at the read (see Bunch alignment in the interface
+specification). ``A_BM`` is tied high because every write is a whole word,
+``A_DLY`` is tied to 1 and the BIST port is tied inactive inside the SRAM
+wrapper.
+
+Clocks, resets and modes
+------------------------
+
+========  ===========================  ============================  ==========  =============
+Mode      ``clk``                      ``bx_clk``                    ``scan_en``  ``test_mode``
+========  ===========================  ============================  ==========  =============
+func      7.2727 ns, 0.22 / 0.05 ns    25 ns, 0.75 / 0.05 ns         0           0
+shift     40 ns                        40 ns                         1           1
+========  ===========================  ============================  ==========  =============
+
+Uncertainties are given as setup / hold. The two functional clocks are
+asynchronous. The only crossings are the downlink FIFO (Gray pointers through
+synchronizers, data words read only where the synchronized pointer allows)
+and the reset synchronizers. They are bounded by ``set_max_delay
+-ignore_clock_latency`` within the specification's 6.0 ns, with
+``set_false_path -hold``.
+
+Each reset is asserted asynchronously in its own domain and released through
+a two-flop synchronizer. The core sees ``bx_rst_n`` only through a level
+synchronizer that asserts and releases in step with ``clk``, and clears the
+FIFO read side and the decoder synchronously from it. The write-pointer
+synchronizer has three stages against the reset copy's two, so the clear
+always arrives before a pointer that the reset changed. The FIFO write side
+is held in reset by a copy of ``rst_n`` synchronized to ``bx_clk``.
+
+Clock gates (``conc_clock_gate``, the kit's ``sg13g2_slgcp_1`` with its test
+enable on ``scan_en``) gate the data banks of every pipeline stage, with the
+incoming valid flag as the enable, and the read registers. Valid flags and
+the 65 frame output flip-flops are never gated, because the output register
+must load a stub frame, a reply or zero in every cycle.
+
+Full scan uses eight chains in ``clk`` and one in ``bx_clk``. No chain
+crosses a domain and none ends on a synchronizer's first stage. In test mode
+the reset synchronizers are bypassed by the reset ports.
+
+Floorplan
+---------
+
+The outline is an L. The deserializer neighbour fills a notch at the
+south-west corner. The eight SRAMs stand in one column on the west side,
+above the notch and flush with the west core edge, chip 0 at the top. The
+macros block Metal1 to Metal4 and Metal5 runs horizontally, so no signal can
+cross the column north to south. The column therefore forms four facing
+pairs: in each pair the upper macro is R0 and the lower one MX, so both rows
+of pins face a 90 um channel between them, and back-to-back pairs stand 15 um
+apart under a placement blockage. Each channel holds its two SRAM ports,
+the 128 read registers and the write path, and opens to the east.
+
+Stream pins sit on the notch's two inner edges (chips 0 to 3 on the north
+inner edge, 4 to 7 on the east inner edge), and the registers that take the
+streams stay beside them. The receivers stand at their pair's channel mouth
+rather than at the notch's inner corner: at the corner, eight receivers'
+write paths crossed the column's east flank and the first placement's
+global-route overflow rose from 2,240 to 20,365 (see the placement record in
+runs/). The finders stand at the channel mouths in boundary order, the
+filter and group selectors east of them, and the final selector and frame
+registers in the north-east corner next to the frame pins of both revisions.
+The downlink pins sit on the north edge at the east end of its west half and
+the downlink logic at the north-west corner of the logic region. The north
+edge's east half carries no pin, because the ECO moves the frame there.
+
+The power grid has Metal5 horizontal straps, also across the SRAMs, where they
+meet the macros' Metal4 supply pins, and TopMetal1 vertical straps, which are
+the block's supply pins. TopMetal2 belongs to the top. Signals route on
+Metal1 to Metal5.
+
+The core clock enters on the south edge, east of the notch. Its tree runs a
+trunk up the column's east flank with a branch into each channel and covers
+the logic region as a balanced tree. The aim is an insertion delay under
+2.2 ns and a skew under 0.4 ns at the slow corner, inside the specification's
+2.7 and 0.6 ns.
+
+Budgets
+-------
+
+Stage budget. At the slow corner with the 5% derate a stage of 7.27 ns loses
+the 0.22 ns setup uncertainty, about 1.05 ns of derated clock-to-output and
+setup, the 0.4 ns skew aim and about 0.19 ns of derate on 1.9 ns of unshared
+clock path. About 5.4 ns of nominal logic and wire remain, and synthesis and
+the stage plan use 5.4 ns.
+
+SRAM read. The slow Liberty of the macro gives 5.15 to 5.39 ns from clock to
+``A_DOUT`` over its load and slew range. With the derate, the uncertainty and
+the read register's setup about 1.2 ns is left for the wire from the macro
+pin to the read register, so no logic stands in that path and the read
+registers sit in the channel beside the pins. Hold at the macro's inputs is
+about 0.9 to 1.05 ns at the slow corner and about 0.4 ns at the fast one,
+which takes delay cells on every driven input (about 75 a macro with the mask
+tied), about 1,200 cells in all, placed in the channels.
+
+Ports. Stream inputs and frame outputs are registered right at their pins, so
+the ECO's tighter budgets (3.6 ns in and out, against 2.6 and 2.9 ns) cost
+only the wire to the moved pins.
+
+Power. The macro's typical Liberty gives 63.4 pJ a write and 49.6 pJ a read,
+so at one bunch per three cycles the eight SRAMs take about 41 mW. With clock
+and logic the block takes about 70 mW at 1.2 V, about 60 mA. There is one
+level, so the whole static IR-drop limit of 2.5% per rail (30 mV) belongs to
+it, and the Metal5 straps over the column are sized for the SRAMs' share.
+
+ECO
+---
+
+The ECO moves the 65 frame pins to the east half of the north edge and
+tightens the stream and frame budgets to 3.6 ns, with the RTL unchanged and
+the clock tree, SRAM placement, grid and other pins frozen, and at most 2% of
+instances added or moved. The base revision keeps the frame registers and the
+final selector in the north-east corner and leaves the north edge's east half
+free of pins, so the ECO only reroutes the frame wires. The proposed pin
+order continues the east-edge order round the corner, so no two frame wires
+cross.
