@@ -19,7 +19,11 @@ EQUIVALENCE = tools/equiv.sh
 
 # Simulation
 # Arguments: top, seed, library files (modules taken only where used), sources and plusargs.
-simulate = poppy sim +define+FUNCTIONAL --top $(1) --seed $(2) $(addprefix -v ,$(3)) $(4)
+simulate = poppy sim +define+FUNCTIONAL --threads $(THREADS) --top $(1) --seed $(2) $(addprefix -v ,$(3)) $(4)
+
+# The same for a gate netlist. The kit's cell models time nothing, so their
+# timing paths and checks are switched off.
+simulate_netlist = poppy sim +define+FUNCTIONAL -nospecify --threads $(THREADS) --top $(1) --seed $(2) $(addprefix -v ,$(3)) $(4)
 
 # Versions
 # They join each stage's fingerprint, so that a new tool release redoes the stages it runs.
