@@ -28,6 +28,16 @@ package conc_strips;
         layer[first + i] = 1'b1;
   endfunction
 
+  // A cluster of one or two strips centred on a module half-strip. It stays
+  // outside the class, because Verilator drops a ref argument that a class
+  // method passes on.
+  function automatic void add_partner(ref layer_t layer, input int centre);
+    if (centre % 2 == 0)
+      add_cluster(layer, centre / 2, 1);
+    else
+      add_cluster(layer, (centre - 1) / 2, 2);
+  endfunction
+
   // Runs of set strips between low and high, cut at both ends
   function automatic void strip_runs(input layer_t layer, input int low, input int high, ref cluster_t list[$]);
     int strip;
@@ -536,6 +546,97 @@ package conc_strips;
         end
       end
       directed_bunch(bunch, seed_layer, corr_layer, 7, 0, 0);
+    endfunction
+
+    // Three seeds in every chip, each with its partner at the same bend, so
+    // that every chip stub of the bunch lies on one side of the bend threshold.
+    // The stubs of straight_chip, if any, have bend 0 instead.
+    function void case_bend_class(int bunch, int bend, int straight_chip);
+      layer_t seed_layer;
+      layer_t corr_layer;
+      int strip;
+      seed_layer = '0;
+      corr_layer = '0;
+      for (int k = 0; k < CHIPS; k++)
+        for (int s = 0; s < 3; s++) begin
+          strip = STRIPS * k + 20 + 35 * s;
+          add_cluster(seed_layer, strip, 1);
+          add_partner(corr_layer, 2 * strip + (k == straight_chip ? 0 : bend));
+        end
+      directed_bunch(bunch, seed_layer, corr_layer, chip_window, 0, 0);
+    endfunction
+
+    // Seed clusters of one to three strips from 7 strips before to 6 after
+    // every boundary, with an empty correlation layer: nobody may report them
+    function int lone_seed_sweep(int bunch, int finder_offset);
+      layer_t seed_layer;
+      layer_t corr_layer;
+      int made;
+      corr_layer = '0;
+      made = 0;
+      for (int width = 1; width <= 3; width++)
+        for (int position = -7; position <= 6; position++) begin
+          seed_layer = '0;
+          for (int boundary = 0; boundary < BOUNDARIES; boundary++)
+            add_cluster(seed_layer, STRIPS * (boundary + 1) + position, width);
+          directed_bunch(bunch + made, seed_layer, corr_layer, chip_window, 0, finder_offset);
+          made++;
+        end
+      return made;
+    endfunction
+
+    // Seeds of one and two strips at view positions 2 to 9 of every boundary,
+    // each with a single partner at every bend that keeps it whole in the view
+    function int partner_sweep(int bunch);
+      layer_t seed_layer;
+      layer_t corr_layer;
+      int view_start;
+      int h;
+      int centre;
+      int made;
+      made = 0;
+      for (int width = 1; width <= 2; width++)
+        for (int position = 2; position + width - 1 <= 9; position++)
+          for (int bend = -7; bend <= 7; bend++) begin
+            h = 2 * position + width - 1;
+            centre = h + bend;
+            if (centre < 2 || centre > 20)
+              continue;
+            seed_layer = '0;
+            corr_layer = '0;
+            for (int boundary = 0; boundary < BOUNDARIES; boundary++) begin
+              view_start = STRIPS * (boundary + 1) - 6;
+              add_cluster(seed_layer, view_start + position, width);
+              add_partner(corr_layer, 2 * view_start + centre);
+            end
+            directed_bunch(bunch + made, seed_layer, corr_layer, chip_window, 0, 0);
+            made++;
+          end
+      return made;
+    endfunction
+
+    // Seeds packed one gap apart across one boundary's view, each with a
+    // partner on the same strips, so that more owned clusters match than the
+    // finder has slots and only that boundary's stubs reach the frame.
+    // Checked against the model alone, because with an offset the finder may
+    // pair a seed with its neighbour's partner.
+    function int crowded_sweep(int bunch);
+      layer_t seed_layer;
+      int view_start;
+      int made;
+      made = 0;
+      for (int boundary = 0; boundary < BOUNDARIES; boundary++)
+        for (int width = 1; width <= 2; width++)
+          for (int first = 1; first <= width + 1; first++) begin
+            seed_layer = '0;
+            view_start = STRIPS * (boundary + 1) - 6;
+            for (int position = first; position + width - 1 <= 10; position += width + 1)
+              add_cluster(seed_layer, view_start + position, width);
+            directed_seed[bunch + made] = seed_layer;
+            directed_corr[bunch + made] = seed_layer;
+            made++;
+          end
+      return made;
     endfunction
 
   endclass

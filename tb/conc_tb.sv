@@ -25,6 +25,7 @@ module conc_tb;
   int          stream_bunch [CHIPS];
   bit          stream_tag_ok [CHIPS];
   logic [7:0]  downlink_data = 8'h00;
+  logic        test_mode = 1'b0;
   logic        frame_valid;
   logic [63:0] frame_data;
   logic [8:0]  scan_out;
@@ -54,7 +55,7 @@ module conc_tb;
     .frame_valid   (frame_valid),
     .frame_data    (frame_data),
     .scan_en       (1'b0),
-    .test_mode     (1'b0),
+    .test_mode     (test_mode),
     .scan_in       (9'd0),
     .scan_out      (scan_out)
   );
@@ -202,6 +203,16 @@ module conc_tb;
       @(posedge clk);
   endtask
 
+  // In test mode the reset port bypasses the synchronizer, so a pulse that
+  // falls between two edges still clears the core
+  task automatic pulse_core_reset_in_test_mode();
+    after_edge(0.3);
+    board.model_core_reset();
+    rst_n = 1'b0;
+    #(0.2 * period_ns);
+    rst_n = 1'b1;
+  endtask
+
   task automatic assert_bunch_reset();
     board.model_bunch_reset($realtime);
     bx_rst_n = 1'b0;
@@ -282,6 +293,7 @@ module conc_tb;
 
   // Core reset alone, in traffic; the first beat is taken at E260
   task automatic test_reset_core();
+    int sample_bx;
     traffic.tracks_high = 5;
     traffic.set_lags(3, lag, phase);
     traffic.start_chips(1009, lag, phase, 1);
@@ -378,6 +390,62 @@ module conc_tb;
       end
     join
     stop_chips();
+    read_counters();
+
+    // Reset pulses in test mode, in traffic at each phase of the reads as
+    // counted from a stub frame: no frame may follow. Each is followed by a
+    // functional reset, which lets the chips start again.
+    for (int i = 0; i < 3; i++) begin
+      test_mode = 1'b1;
+      resume_chips();
+      fork
+        run_slots(110);
+        begin
+          wait_cycles(40);
+          do
+            @(negedge clk);
+          while (frame_valid !== 1'b1 || frame_data[63:60] === 4'hF);
+          wait_cycles(i);
+          pulse_core_reset_in_test_mode();
+          wait_cycles(20);
+          test_mode = 1'b0;
+          assert_core_reset(0.5);
+          wait_cycles(3);
+          release_core_reset(0.4);
+          traffic.set_lags(2, lag, phase);
+          for (int k = 0; k < CHIPS; k++)
+            first[k] = 1900 + 40 * i - lag[k];
+          align_at_e259(first, phase, -1);
+        end
+      join
+    end
+    stop_chips();
+
+    // Test-mode pulses one cycle later each time after a read marker that
+    // cuts a write, so that one falls while the read waits behind the cut's
+    // reply: no reply may follow. Each packet starts on a multiple of 16
+    // bunch cycles, where the two clocks return to the same phase, so that
+    // the sweep keeps its step.
+    for (int i = 0; i < 12; i++) begin
+      test_mode = 1'b1;
+      while (bx_cycle % 16 != 0)
+        @(posedge bx_clk);
+      traffic.byte_queue.push_back({2'b11, 6'(REG_WINDOW)});
+      traffic.byte_queue.push_back(8'h40);
+      traffic.send_read(REG_IDENTITY);
+      wait_bytes_sent();
+      sample_bx = traffic.last_pop_bx + 1;
+      wait (bx_cycle >= sample_bx);
+      wait_cycles(3 + i);
+      pulse_core_reset_in_test_mode();
+      wait_cycles(40);
+    end
+    test_mode = 1'b0;
+    wait_cycles(3);
+    assert_core_reset(0.5);
+    wait_cycles(3);
+    release_core_reset(0.4);
+    wait_cycles(CLEAR_CYCLES + 6);
     read_counters();
   endtask
 
@@ -580,6 +648,7 @@ module conc_tb;
   // Boundary cases against the whole-module search
   task automatic test_boundary();
     int made;
+    int crowd_offsets [3] = '{0, 4, -4};
     for (int k = 0; k < CHIPS; k++) begin
       lag[k] = 0;
       phase[k] = k % 3;
@@ -631,6 +700,53 @@ module conc_tb;
     resume_chips();
     run_slots(8);
     stop_chips();
+
+    // Bend classes: at each odd threshold the chip stubs have bend -threshold,
+    // the smallest magnitude that is not below it, and then chip 7's are
+    // straight, so that a class error moves a stub ahead in either bunch
+    for (int t = 1; t <= 7; t += 2) begin
+      configure(REG_BEND_THRESHOLD, 8'(t));
+      traffic.case_bend_class(traffic.next_bunch[0], -t, -1);
+      traffic.case_bend_class(traffic.next_bunch[0] + 1, -t, 7);
+      resume_chips();
+      run_slots(6);
+      stop_chips();
+    end
+
+    // Owned seeds without a partner, the finders' offset +4 and then -4 so
+    // that the window reaches the edge from every centre
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int b = 0; b < BOUNDARIES; b++)
+        traffic.send_write(REG_OFFSET + b, pass == 0 ? 8'h04 : 8'hFC);
+      wait_downlink();
+      made = traffic.lone_seed_sweep(traffic.next_bunch[0], pass == 0 ? 4 : -4);
+      resume_chips();
+      run_slots(made + 4);
+      stop_chips();
+    end
+
+    // Every partner distance that the window allows
+    for (int b = 0; b < BOUNDARIES; b++)
+      traffic.send_write(REG_OFFSET + b, 8'd0);
+    wait_downlink();
+    made = traffic.partner_sweep(traffic.next_bunch[0]);
+    resume_chips();
+    run_slots(made + 4);
+    stop_chips();
+
+    // Crowded views with the finders' offset 0, +4 and -4 and the chips' 1,
+    // so that a finder stub never looks like the chip stub it replaces
+    for (int k = 0; k < CHIPS; k++)
+      traffic.chip_offset[k] = 1;
+    foreach (crowd_offsets[pass]) begin
+      for (int b = 0; b < BOUNDARIES; b++)
+        traffic.send_write(REG_OFFSET + b, 8'(crowd_offsets[pass]));
+      wait_downlink();
+      made = traffic.crowded_sweep(traffic.next_bunch[0]);
+      resume_chips();
+      run_slots(made + 4);
+      stop_chips();
+    end
 
     // Dense bunches: flat best four, overflow and its limit
     traffic.send_write(REG_WINDOW, 8'd3);
