@@ -251,7 +251,8 @@ find bunch numbers: the frame after a marked one belongs to the next bunch.
 
 The stub frame of the bunch read with address sampled at clock edge 0 leaves
 ``frame_data`` after edge 8, so ``frame_valid`` is high in the cycle that
-follows edge 8. The latency is 8 core cycles.
+follows edge 8. The latency is 8 core cycles. It is counted from the edge at which the eight
+macros sample the read address.
 
 Reply frame:
 
@@ -394,7 +395,10 @@ Bunch reset (``bx_rst_n`` low):
 Let B1 be the first rising edge of ``bx_clk`` after ``bx_rst_n`` rises. The
 earliest byte that is taken is sampled at B3.
 
-No port takes a transfer while the logic behind it is in reset.
+No port takes a transfer while the logic behind it is in reset. In test mode
+the reset ports act directly, so a ``rst_n`` pulse between two clock edges
+clears the core and the bunch-side logic at once, and no frame or reply
+follows it.
 
 Scan
 ----
