@@ -12,18 +12,19 @@ PLATFORM_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 UNIT_LIBERTY := $(PLATFORM_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib \
     $(PLATFORM_LIBS)/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
 
-STAGE_SCRIPTS := flow/floorplan.tcl flow/pdn.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/detail_place.tcl
+STAGE_SCRIPTS := flow/floorplan.tcl flow/pdn.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/detail_place.tcl \
+    flow/clock_tree.tcl flow/route.tcl flow/eco_fix.tcl
 FLOW_SETTINGS := $(filter-out $(STAGE_SCRIPTS),$(wildcard flow/*.tcl))
 STAMP := scripts/stamp.sh
 LOGS := $(BUILD_DIR)/logs
 REPORTS := $(BUILD_DIR)/reports
 
 CI_STEPS := tools bench synth floorplan pdn global_place equiv early check-floorplan
-BENCH_CHECKS := lock,design,bench
+BENCH_CHECKS := lock,design,bench,coverage,mutants
 EQUIV_NETLIST := $(BUILD_DIR)/4_global_place.v
 EARLY_DEF := $(BUILD_DIR)/4_global_place.def
 
-.PHONY: all ci synth floorplan pdn global_place scan place equiv equiv-synth early check-floorplan bench sim signoff clean FORCE
+.PHONY: all ci synth floorplan pdn global_place scan place cts route eco gds views clock-report equiv equiv-synth early check-floorplan bench sim signoff clean FORCE
 
 all: place
 
@@ -67,6 +68,54 @@ place: $(BUILD_DIR)/6_place.odb
 $(BUILD_DIR)/6_place.odb: $(BUILD_DIR)/5_scan.odb FORCE
 	$(call layout_stage,detail_place)
 
+cts: $(BUILD_DIR)/7_cts.odb
+$(BUILD_DIR)/7_cts.odb: $(BUILD_DIR)/6_place.odb FORCE
+	$(call layout_stage,clock_tree)
+
+route: $(BUILD_DIR)/8_route.odb
+$(BUILD_DIR)/8_route.odb: $(BUILD_DIR)/7_cts.odb FORCE
+	$(call layout_stage,route)
+
+# The last stage also writes final.odb, final.def and final.v, the names that
+# signoff/conc.toml reads.
+eco: $(BUILD_DIR)/9_eco.odb
+$(BUILD_DIR)/9_eco.odb: $(BUILD_DIR)/8_route.odb FORCE
+	$(call layout_stage,eco_fix)
+
+# GDS
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_MASTER := RM_IHPSG13_1P_256x64_c2_bm_bist
+PYTHON_EXE ?= python3
+KIT_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/$(SRAM_MASTER).gds
+KIT_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/$(SRAM_MASTER).lef
+
+gds: $(BUILD_DIR)/final.gds
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/9_eco.odb FORCE
+	STAMP_VERSION="$$(klayout -v)" $(STAMP) $@ $(LOGS)/final_gds.log \
+	    $(BUILD_DIR)/final.def scripts/merge_gds.py $(KIT_GDS) $(KIT_LEF) -- \
+	    $(PYTHON_EXE) scripts/merge_gds.py $(BUILD_DIR)/final.def $@ $(PLATFORM_DIR)/sg13g2.map $(KIT_LEF) -- $(KIT_GDS)
+
+# Hand-off views
+# Each corner's Liberty and SPEF come from a session with that corner alone.
+VIEWS := $(BUILD_DIR)/views
+VIEW_CORNERS := slow typ fast
+
+views: $(VIEWS)/done
+$(VIEWS)/done: $(BUILD_DIR)/final.gds FORCE
+	STAMP_VERSION="$(LAYOUT_VERSION)" $(STAMP) $@ $(LOGS)/views.log \
+	    $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.odb scripts/write_views.sh scripts/write_views.tcl $(SDC_FILES) $(FLOW_SETTINGS) -- \
+	    scripts/write_views.sh "$(LAYOUT)" $(VIEWS) $(VIEW_CORNERS)
+
+# Clock insertion delay and skew, e.g. make clock-report CLOCK_MAX_SKEW=0.4
+CLOCK_MAX_INSERTION := 2.7
+CLOCK_MAX_SKEW := 0.6
+
+CLOCK_REPORT = CLOCK_DATABASE=$(BUILD_DIR)/final.odb CLOCK_SPEF_DIR=$(VIEWS) CLOCK_MAX_INSERTION=$(CLOCK_MAX_INSERTION) \
+    CLOCK_MAX_SKEW=$(CLOCK_MAX_SKEW) $(LAYOUT) scripts/clock_report.tcl
+
+clock-report: $(VIEWS)/done
+	$(CLOCK_REPORT)
+
 # Netlist of a layout database
 $(BUILD_DIR)/%.v: $(BUILD_DIR)/%.odb FORCE
 	DATABASE=$< NETLIST=$@ STAMP_VERSION="$(LAYOUT_VERSION)" $(STAMP) $@ $(LOGS)/$*_netlist.log \
@@ -107,8 +156,46 @@ sim:
 check-floorplan: $(BUILD_DIR)/4_global_place.odb
 	$(LAYOUT) scripts/check_floorplan.tcl
 
-signoff: place
-	signoff run signoff/conc.toml
+# Own checks
+# Each writes its log to VERIFICATION_DIR and passes only on the pass line that its testbench prints.
+VERIFICATION_DIR := build/verification
+EXPECT_PASS := scripts/expect_pass.sh
+
+.PHONY: scan-sim xcheck latency
+
+# Scan shift through every chain of the stitched netlist, e.g. make scan-sim SCAN_NETLIST=build/conc/6_place.v
+SCAN_NETLIST := $(firstword $(wildcard $(BUILD_DIR)/final.v) $(BUILD_DIR)/6_place.v)
+SCAN_CHAINS := $(BUILD_DIR)/5_scan_chains.txt
+
+scan-sim:
+	@test -f $(SCAN_NETLIST) || { echo "no stitched netlist: $(SCAN_NETLIST)"; exit 1; }
+	@mkdir -p $(VERIFICATION_DIR)/scan
+	tclsh scripts/scan_probes.tcl $(SCAN_CHAINS) $(VERIFICATION_DIR)/scan/scan_chains.sv
+	$(EXPECT_PASS) $(VERIFICATION_DIR)/scan/scan_sim.log "SCAN PASS" -- \
+	    $(call simulate_netlist,scan_tb,1,$(CELL_MODELS),$(SRAM_MODELS) $(SCAN_NETLIST) \
+	    $(VERIFICATION_DIR)/scan/scan_chains.sv tests/scan/scan_tb.sv)
+
+# Outputs known after each reset, from an all-unknown start
+xcheck:
+	$(EXPECT_PASS) $(VERIFICATION_DIR)/xcheck/xcheck.log "XCHECK PASS" -- \
+	    $(call simulate,xcheck_tb,1,$(CELL_MODELS),$(SRAM_MODELS) $(RTL_FILES) tests/xcheck/xcheck_tb.sv)
+
+# Aligned read to stub frame, against the specification's limit in core cycles
+LATENCY_LIMIT := 9
+
+latency:
+	$(EXPECT_PASS) $(VERIFICATION_DIR)/latency/latency.log "LATENCY PASS" -- \
+	    $(call simulate,latency_tb,1,$(CELL_MODELS),$(SRAM_MODELS) $(RTL_FILES) tests/latency/latency_tb.sv +limit=$(LATENCY_LIMIT))
+
+# The whole flow from an empty build folder, then the sign-off command and our
+# own clock check on that same build. Both run even when the other fails.
+signoff:
+	$(MAKE) clean
+	$(MAKE) views
+	status=0; \
+	signoff run -j $(THREADS) signoff/conc.toml || status=1; \
+	$(CLOCK_REPORT) || status=1; \
+	exit $$status
 
 # Continuous integration
 # Every step runs, also after a failure, so that one landing shows all that is broken.

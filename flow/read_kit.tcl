@@ -10,13 +10,17 @@ foreach lef $ADDITIONAL_LEFS {
     read_lef $lef
 }
 
-# Timing views, both corners
-define_corners slow fast
-foreach lib $SLOW_LIB_FILES {
-    read_liberty -corner slow $lib
+# Timing views
+# Stages time the slow and the fast corner. A script that sets
+# timing_corners first loads others, e.g. one corner alone for its views.
+if {![info exists timing_corners]} {
+    set timing_corners {slow fast}
 }
-foreach lib $FAST_LIB_FILES {
-    read_liberty -corner fast $lib
+define_corners {*}$timing_corners
+foreach corner $timing_corners {
+    foreach lib [set [string toupper $corner]_LIB_FILES] {
+        read_liberty -corner $corner $lib
+    }
 }
 
 # Layer parasitics

@@ -5,6 +5,7 @@ set DESIGN_NAME conc
 set BUILD_DIR [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/conc"}]
 set THREADS [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 set SDC_FILE [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "constraints/conc_func.sdc"}]
+set SHIFT_SDC_FILE constraints/conc_shift.sdc
 set SYNTH_NETLIST [expr {[info exists ::env(SYNTH_NETLIST)] ? $::env(SYNTH_NETLIST) : "$BUILD_DIR/1_synth.v"}]
 
 # Kit
@@ -22,6 +23,10 @@ set SLOW_LIB_FILES [list \
 set FAST_LIB_FILES [list \
     $kit/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
     $kit/lib/${sram_master}_fast_1p32V_m55C.lib]
+set TYP_LIB_FILES [list \
+    $kit/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    $kit/lib/${sram_master}_typ_1p20V_25C.lib]
+set RCX_RULES $kit/rcx_patterns.rules
 set PLACE_SITE CoreSite
 set DONT_USE_CELLS {sg13g2_lgcp_1 sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_*}
 
@@ -75,11 +80,14 @@ set MAX_ROUTING_LAYER Metal5
 
 # SRAM column
 # Rows counted from the notch's core edge. Pin edges lie on row boundaries.
+# The row halo above and below an SRAM is 2.5 um: the top row of the stream
+# gap ended 2.18 um under the lowest SRAM, and its cells' n-well then stood
+# 1.79 um from the SRAM's (rule NW.b1 asks for 1.8 um).
 set sram_stream_rows 48
 set sram_channel_rows 24
 set sram_pair_rows 91
 set sram_flank_halo 4.0
-set sram_pin_halo 2.0
+set sram_pin_halo 2.5
 set sram_pair_blockage 15.0
 
 # Receiver regions
@@ -87,8 +95,11 @@ set receiver_region_width 150.0
 set receiver_region_overhang 30.0
 
 # Stream register region
+# Of the 15 rows in the stream gap under the column the region takes 11, and
+# the 4 above stay open for the clock leaves and hold cells of its registers.
 set stream_register_pattern {g_chip*.u_receiver.pin_*}
 set stream_region_width 150.0
+set stream_gap_region_rows 11
 
 # Pins
 # Vertical layer on the north, south and notch-north edges, horizontal layer on
@@ -145,3 +156,39 @@ set scan_first_stage_pattern {*.stage1*}
 
 # Detailed placement
 set DETAIL_PLACE_MAX_DISPLACEMENT {500 100}
+
+# Clock tree
+# IHP's fanout limit of 8 holds on clock nets too, so a leaf cluster takes
+# at most 8 sinks. The skew bound is the plan's aim, inside the specification's
+# 0.6 ns, so that the builder does not spend skew on data paths.
+set CTS_BUF_LIST {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set CTS_CLUSTER_SIZE 8
+set CTS_MAX_SKEW 0.4
+# Clock slew at the slow corner, where it runs about 1.5 times the typical
+set CTS_CLOCK_SLEW 0.2
+
+# Timing repair after the tree
+# Hold into the SRAMs is 0.4 ns at the fast corner and about 1 ns at the slow
+# one. The repair meets it mostly with sg13g2_dlygate4sd3_1, two to a write
+# data pin, placed in the channels.
+set HOLD_SLACK_MARGIN 0.1
+set SETUP_SLACK_MARGIN 0.0
+set port_buffer_cell sg13g2_buf_2
+
+# Routing
+# Antenna repair keeps a margin under the kit's ratios, since rerouted long
+# nets can break them again. Fill is filler cells alone: the kit's decap
+# cells break rule M1.b.
+set ANTENNA_DIODE sg13g2_antennanp
+set ANTENNA_RATIO_MARGIN 30
+set DETAILED_ROUTE_END_ITERATION 64
+set FILL_CELLS {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Timing repair on the routed layout
+# Routed, the scan paths between neighbouring read registers lost up to
+# 0.17 ns of hold against the placed estimate. Sign-off times setup with the
+# extracted capacitance 12% up, which cost 0.06 ns on the worst path, so
+# setup keeps 0.1 ns in hand.
+set ECO_ROUNDS 2
+set ECO_SETUP_SLACK_MARGIN 0.1
+set ECO_HOLD_SLACK_MARGIN 0.05

@@ -9,3 +9,12 @@ channel-blockage,first synthesis (5640 flip-flops),detailed placement,0.13,0.00,
 baseline,current RTL (4897 flip-flops),detailed placement,0.56,0.00,-0.71,8581,,1345887,placement_channels.rst
 placed,current RTL (4897 flip-flops),detailed placement,0.60,0.00,-0.72,2240,,1342607,placement_channels.rst
 grid-row-phase,current RTL (4897 flip-flops),power grid (failed),,,,,,,pdn_grid.rst
+cts-timing,current RTL (4897 flip-flops),clock tree,1.09,0.00,0.10,,,1366412,clock_tree.rst
+cts-balanced,current RTL (4897 flip-flops),clock tree,0.88,0.00,0.10,,,1372134,clock_tree.rst
+cts-balanced-shift,current RTL (4897 flip-flops),clock tree,0.88,0.00,0.10,,,1373310,clock_tree.rst
+decode-fence,current RTL (4897 flip-flops),global route (analysis),0.46,0.00,0.10,4622,,1376197,routing.rst
+filter-stage-fence,current RTL (4897 flip-flops),global route (analysis),0.64,0.00,0.10,9140,,1374809,routing.rst
+placer-channel-adjust,current RTL (4897 flip-flops),global route (analysis),0.86,0.00,0.10,2794,,1373791,routing.rst
+route-hold-on-gr,current RTL (4897 flip-flops),detailed route,0.93,0.00,0.07,2006,264,1398891,routing.rst
+route-eco,current RTL (4897 flip-flops),routing repair,0.93,0.00,0.07,2006,264,1377033,routing.rst
+all-port-buffers,current RTL (4897 flip-flops),detailed route,0.74,0.00,-0.01,,264,,routing.rst

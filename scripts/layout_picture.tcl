@@ -12,8 +12,8 @@ foreach lef $ADDITIONAL_LEFS {
 read_def $::env(LAYOUT_DEF)
 
 # The image is drawn from inside the viewer, which runs the script and closes.
-# Cells, SRAMs and blockages show. The grid, signal pins, tracks and labels
-# are left out, which keeps the file small.
+# Cells, SRAMs and blockages show. Fill, the grid, signal pins, tracks and
+# labels are left out, which keeps the file small.
 set pixels [expr {[info exists ::env(LAYOUT_PIXELS)] ? $::env(LAYOUT_PIXELS) : 560}]
 
 proc draw {png width} {
@@ -21,6 +21,7 @@ proc draw {png width} {
     gui::set_display_controls "*" visible false
     gui::set_display_controls "Layers/Metal1" visible true
     gui::set_display_controls "Instances/*" visible true
+    gui::set_display_controls "Instances/Physical/*" visible false
     gui::set_display_controls "Shape Types/*" visible true
     gui::set_display_controls "Blockages/*" visible true
     gui::set_display_controls "Misc/Instances/Blockages" visible true

@@ -1,0 +1,86 @@
+# Clock trees and the timing repair that follows them
+
+source [file join [file dirname [info script]] read_kit.tcl]
+read_db $BUILD_DIR/6_place.odb
+read_sdc -mode func $SDC_FILE
+
+set_dont_use $DONT_USE_CELLS
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
+foreach {layer adjustment} $ROUTING_LAYER_ADJUSTMENTS {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Output buffers
+# The frame registers drive their ports through a buffer of their own.
+buffer_ports -outputs
+detailed_placement -max_displacement $DETAIL_PLACE_MAX_DISPLACEMENT
+
+# Trees
+# Built for balance alone: with the data paths in view the builder clocked
+# the SRAMs up to 0.5 ns before the flip-flops. The builder aims at the clock
+# paths' slew limit, and the library's alone left 177 ps at clock pins at the
+# typical corner, where sign-off allows 150 ps.
+set_max_transition $CTS_CLOCK_SLEW -clock_path [all_clocks]
+estimate_parasitics -placement
+clock_tree_synthesis -buf_list $CTS_BUF_LIST -sink_clustering_size $CTS_CLUSTER_SIZE \
+    -max_skew $CTS_MAX_SKEW -no_timing
+
+# Port budgets
+# The SDC puts the port delays at the registers' mean clock arrival once the
+# tree is built, so it is read again now, together with shift mode.
+source [file join [file dirname [info script]] read_modes.tcl]
+
+estimate_parasitics -placement
+report_clock_latency
+report_worst_slack -max
+report_worst_slack -min
+
+# Setup and hold
+repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN -skip_pin_swap
+repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN
+
+# Input buffers
+# Inputs that still meet logic directly get a buffer now. The stream inputs
+# already have their hold delay cells: buffered before the hold repair as
+# well, they crowded the stream gap to 192% of its routing capacity.
+set block [ord::get_db_block]
+set held_ports [list $scan_enable_port test_mode]
+set buffered 0
+foreach port [all_inputs -no_clocks] {
+    set name [get_full_name $port]
+    set bterm [$block findBTerm $name]
+    set net [$bterm getNet]
+    if {$name in $held_ports || $net eq "NULL"} {
+        continue
+    }
+    set direct 0
+    foreach iterm [$net getITerms] {
+        if {![regexp {^sg13g2_(buf|dlygate)} [[[$iterm getInst] getMaster] getName]]} {
+            set direct 1
+        }
+    }
+    if {$direct} {
+        insert_buffer -net [get_nets -of_objects $port] -buffer_cell $port_buffer_cell \
+            -buffer_name input_buffer -net_name input_net
+        incr buffered
+    }
+}
+puts "input buffers: $buffered"
+
+# Legal placement
+detailed_placement -max_displacement $DETAIL_PLACE_MAX_DISPLACEMENT
+check_placement -verbose
+
+# Timing with the tree
+estimate_parasitics -placement
+report_tns -max
+report_worst_slack -max
+report_worst_slack -min
+report_clock_latency
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew capacitance fanout} -format full_clock_expanded
+report_checks -path_delay min -scenes {fast shift_fast} -group_path_count 5 -fields {slew capacitance fanout} -format full_clock_expanded
+report_design_area
+
+write_db $BUILD_DIR/7_cts.odb
+write_def $BUILD_DIR/7_cts.def

@@ -1,0 +1,63 @@
+# Timing repair on the routed layout, with an incremental route
+
+source [file join [file dirname [info script]] read_kit.tcl]
+read_db $BUILD_DIR/8_route.odb
+source [file join [file dirname [info script]] read_modes.tcl]
+
+set_dont_use $DONT_USE_CELLS
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
+foreach {layer adjustment} $ROUTING_LAYER_ADJUSTMENTS {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+proc routed_timing {spef_file} {
+    extract_parasitics -ext_model_file $::RCX_RULES
+    write_spef $spef_file
+    read_spef $spef_file
+    report_tns -max
+    report_worst_slack -max
+    report_worst_slack -min
+}
+
+# Repair rounds
+# A round repairs hold, then setup, places the new cells and routes the nets
+# that they touch. Rounds end once both margins are met.
+for {set round 1} {$round <= $ECO_ROUNDS} {incr round} {
+    routed_timing $BUILD_DIR/9_eco_round$round.spef
+    if {[worst_slack -max] >= $ECO_SETUP_SLACK_MARGIN && [worst_slack -min] >= $ECO_HOLD_SLACK_MARGIN} {
+        break
+    }
+    puts "repair round $round"
+
+    remove_fillers
+    global_route -start_incremental -allow_congestion
+    repair_timing -hold -hold_margin $ECO_HOLD_SLACK_MARGIN
+    repair_timing -setup -setup_margin $ECO_SETUP_SLACK_MARGIN -skip_pin_swap
+    detailed_placement -max_displacement $DETAIL_PLACE_MAX_DISPLACEMENT
+    check_placement -verbose
+    global_route -end_incremental -allow_congestion
+
+    detailed_route -output_drc $BUILD_DIR/reports/9_eco_drc.rpt \
+        -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_ROUTING_LAYER \
+        -droute_end_iter $DETAILED_ROUTE_END_ITERATION -verbose 1
+
+    filler_placement $FILL_CELLS
+    global_connect
+    check_placement -verbose
+}
+set antenna_violations [check_antennas -report_file $BUILD_DIR/reports/9_antenna.rpt]
+
+write_db $BUILD_DIR/9_eco.odb
+write_def $BUILD_DIR/9_eco.def
+write_verilog -remove_cells $FILL_CELLS $BUILD_DIR/9_eco.v
+foreach suffix {odb def v} {
+    file copy -force $BUILD_DIR/9_eco.$suffix $BUILD_DIR/final.$suffix
+}
+
+# Repaired timing
+routed_timing $BUILD_DIR/9_eco.spef
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -sort_by_slack -group_path_count 5 -format full_clock_expanded
+report_checks -path_delay min -sort_by_slack -group_path_count 5 -format full_clock_expanded
+report_design_area
+puts "antenna violations: $antenna_violations"

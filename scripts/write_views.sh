@@ -1,0 +1,22 @@
+#!/usr/bin/env bash
+# Hand-off views of the routed block
+# Usage: write_views.sh "LAYOUT COMMAND" VIEW_DIR CORNER..
+set -euo pipefail
+
+layout=$1
+views=$2
+shift 2
+mkdir -p "$views"
+rm -f "$views/done"
+
+# One session a corner: with several corners loaded, a fast view takes the
+# slow corner's clock-to-output and hides hold misses at the top.
+for corner in "$@"; do
+    VIEW_DIR=$views VIEW_CORNER=$corner $layout scripts/write_views.tcl
+done
+VIEW_DIR=$views VIEW_CORNER= $layout scripts/write_views.tcl
+
+cp "$BUILD_DIR/final.gds" "$views/conc.gds"
+cp "$BUILD_DIR/final.v" "$views/conc.v"
+ls -l "$views"
+touch "$views/done"

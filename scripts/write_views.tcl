@@ -1,0 +1,49 @@
+# Hand-off views: with VIEW_CORNER set, that corner's SPEF and Liberty, else
+# the abstract LEF and the SDC of each mode
+
+set view_dir $::env(VIEW_DIR)
+set view_corner $::env(VIEW_CORNER)
+if {$view_corner ne ""} {
+    set timing_corners [list $view_corner]
+}
+source [file join [file dirname [info script]] .. flow read_kit.tcl]
+read_db $BUILD_DIR/final.odb
+
+if {$view_corner ne ""} {
+    # Parasitics
+    # The kit has one set of extraction rules, so every corner's SPEF comes
+    # from the same nominal extraction.
+    extract_parasitics -ext_model_file $RCX_RULES
+    write_spef $view_dir/${DESIGN_NAME}_$view_corner.spef
+    read_spef $view_dir/${DESIGN_NAME}_$view_corner.spef
+
+    # Timing model
+    # The driving cells of the ports name the slow library and would be
+    # counted into every arc of the model, so the model's SDC leaves them out.
+    set model_sdc $view_dir/${DESIGN_NAME}_model.sdc
+    set input [open $SDC_FILE]
+    set output [open $model_sdc w]
+    foreach line [split [read $input] "\n"] {
+        if {![string match "set_driving_cell *" [string trim $line]]} {
+            puts $output $line
+        }
+    }
+    close $input
+    close $output
+    set ::clock_tree_built 1
+    read_sdc $model_sdc
+    write_timing_model -corner $view_corner -library_name ${DESIGN_NAME}_$view_corner -cell_name $DESIGN_NAME \
+        $view_dir/${DESIGN_NAME}_$view_corner.lib
+    exit
+}
+
+# Abstract
+write_abstract_lef -bloat_occupied_layers $view_dir/$DESIGN_NAME.lef
+
+# Constraints by mode
+# The port budgets follow the routed clock arrivals, so the parasitics come
+# first. Every corner's SPEF is the same extraction.
+read_spef $view_dir/${DESIGN_NAME}_slow.spef
+source [file join [file dirname [info script]] .. flow read_modes.tcl]
+write_sdc -mode func $view_dir/${DESIGN_NAME}_func.sdc
+write_sdc -mode shift $view_dir/${DESIGN_NAME}_shift.sdc
