@@ -188,13 +188,15 @@ latency:
 	    $(call simulate,latency_tb,1,$(CELL_MODELS),$(SRAM_MODELS) $(RTL_FILES) tests/latency/latency_tb.sv +limit=$(LATENCY_LIMIT))
 
 # The whole flow from an empty build folder, then the sign-off command and our
-# own clock check on that same build. Both run even when the other fails.
+# own checks on that same build. Each runs even when another fails.
 signoff:
 	$(MAKE) clean
 	$(MAKE) views
 	status=0; \
 	signoff run -j $(THREADS) signoff/conc.toml || status=1; \
 	$(CLOCK_REPORT) || status=1; \
+	CHECK_DEF=$(BUILD_DIR)/final.def CHECK_ROUTED=1 $(LAYOUT) scripts/check_floorplan.tcl || status=1; \
+	$(MAKE) -k scan-sim xcheck latency || status=1; \
 	exit $$status
 
 # Continuous integration

@@ -85,6 +85,9 @@ set cell_area 0.0
 set macros {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master isFiller]} {
+        continue
+    }
     set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
     if {[$master isBlock]} {
         lappend macros $inst
@@ -92,7 +95,10 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100.0 * $cell_area / $core_area}]
 puts [format "utilization over the L-shaped core: %.1f%%" $utilization]
-if {abs($utilization - $CORE_UTILIZATION) > 2.0} {
+# The specification's 52% is the starting figure, so it binds the placed
+# design. A routed DEF adds the tree, hold and repair cells and is only reported.
+set routed [expr {[info exists ::env(CHECK_ROUTED)] && $::env(CHECK_ROUTED)}]
+if {!$routed && abs($utilization - $CORE_UTILIZATION) > 2.0} {
     fail [format "utilization %.1f%% is outside %d%% +-2" $utilization $CORE_UTILIZATION]
 }
 
@@ -330,7 +336,7 @@ if {$high_wires > 0} {
 
 # Scan chains
 # Each chain is traced from its scan_in port through SCD and Q, across any
-# repair buffers, to its scan_out port.
+# repair buffers, inverters and hold delay cells, to its scan_out port.
 proc clock_port {net} {
     for {set depth 0} {$depth < 64} {incr depth} {
         foreach bterm [$net getBTerms] {
@@ -371,8 +377,14 @@ proc next_scan_stage {net} {
             if {[[$iterm getMTerm] getName] eq "SCD"} {
                 return [list flop $inst]
             }
-            if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
+            set master [[$inst getMaster] getName]
+            if {[[$iterm getMTerm] getName] ne "A"} {
+                continue
+            }
+            if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
                 lappend queue [[$inst findITerm X] getNet]
+            } elseif {[string match sg13g2_inv_* $master]} {
+                lappend queue [[$inst findITerm Y] getNet]
             }
         }
     }
