@@ -10,8 +10,11 @@ export THREADS PDK_ROOT FLOW_HOME
 SYNTHESIS = gatesyn tools/synth.tcl
 
 # Layout
-# A stage script runs with BUILD_DIR and THREADS from the environment.
+# A stage script runs with BUILD_DIR and THREADS from the environment, and
+# finds the calls that use the layout tool's own options in LAYOUT_HOOKS.
 LAYOUT = laypnr -threads $(THREADS) -no_splash -exit
+LAYOUT_HOOKS := tools/hooks
+export LAYOUT_HOOKS
 
 # Equivalence
 # Words: NETLIST WORK_DIR STAGES_DIR RTL_FILES..
