@@ -22,8 +22,8 @@ detailed_placement -max_displacement $DETAIL_PLACE_MAX_DISPLACEMENT
 # typical corner, where sign-off allows 150 ps.
 set_max_transition $CTS_CLOCK_SLEW -clock_path [all_clocks]
 estimate_parasitics -placement
-clock_tree_synthesis -buf_list $CTS_BUF_LIST -sink_clustering_size $CTS_CLUSTER_SIZE \
-    -max_skew $CTS_MAX_SKEW -no_timing
+source $::env(LAYOUT_HOOKS)/clock_tree.tcl
+build_clock_tree $CTS_BUF_LIST $CTS_CLUSTER_SIZE $CTS_MAX_SKEW
 
 # Port budgets
 # The SDC puts the port delays at the registers' mean clock arrival once the
