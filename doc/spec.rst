@@ -169,6 +169,12 @@ the reset synchronizers are bypassed by the reset ports.
 Floorplan
 ---------
 
+The RTL and the outline are frozen. The die is an L with a bounding box of
+1641.60 x 1708.56 um and a notch of 809.28 x 260.82 um at the south-west
+corner, derived in ``flow/settings.tcl`` so that the synthesized cells (every
+flip-flop counted as its scan twin) and the eight SRAMs fill 52% of the
+L-shaped core. The placed design measures 52.1%.
+
 The outline is an L. The deserializer neighbour fills a notch at the
 south-west corner. The eight SRAMs stand in one column on the west side,
 above the notch and flush with the west core edge, chip 0 at the top. The

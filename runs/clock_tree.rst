@@ -73,7 +73,8 @@ lowest 11 of the gap's 15 rows, so that the leaf buffers and hold cells of
 those registers sit right above them, and the tree stage gives the clock
 paths a slew limit of 0.2 ns at the slow corner, which the tree builder aims
 at. The largest slew at a register fell from 274 to 156 ps at the slow
-corner, and the worst clock pin now reads 122 ps at the typical one.
+corner, and the final sign-off run read 119.5 ps at the worst clock pin at
+the typical corner.
 
 Before and after
 ----------------
@@ -100,8 +101,10 @@ alone.
 Open
 ----
 
-* After routing the core tree reads 0.42 ns of skew at the slow corner
-  (see ``runs/routing.rst``), 18 ps over the plan's aim and within the
-  specification's 0.6 ns.
+* Routing widens the tree's skew. In the final run the core tree reads
+  2.01 ns of insertion delay and 0.35 ns of skew at the slow corner (0.24 ns
+  typical, 0.16 ns fast), against 0.20 ns before routing. That is inside the
+  plan's aim of 0.4 ns and the specification's 0.6 ns, but the first netlist
+  routed to 0.42 ns and one intermediate netlist to 0.49 ns.
 * The tree's topology was left to the tree builder. A hand-placed trunk up the
   column's flank was not built.

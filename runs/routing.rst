@@ -121,19 +121,21 @@ Before and after
 ----------------
 
 The first two columns are the netlist of the first whole sign-off run, the
-last is the netlist of the RTL at the final run, with every fix above.
+last is that of the final run, with every fix above and the open rows of the
+stream gap (``runs/clock_tree.rst``). Its detailed route ran beside two
+sign-off runs of other checks, which slowed it.
 
 ===========================  ==============  ==============  ==============
 Figure                       route with      route, then     final flow
                              hold on GR      eco_fix
 ===========================  ==============  ==============  ==============
-Global-route overflow        2,006 tracks    2,006 tracks    2,839 tracks
-Setup WNS, slow, routed      +0.93 ns        +0.93 ns        +0.88 ns
-Hold WNS, routed             +0.07 ns        +0.07 ns        +0.10 ns
+Global-route overflow        2,006 tracks    2,006 tracks    2,420 tracks
+Setup WNS, slow, routed      +0.93 ns        +0.93 ns        +0.96 ns
+Hold WNS, routed             +0.07 ns        +0.07 ns        +0.09 ns
 Router markers (notch)       264             264             264
 Antenna violations           0               0               0
-Cell and SRAM area           1,398,891 um2   1,377,033 um2   1,372,697 um2
-Detailed route               48 s            21 s + 3 s      21 s + 6 s
+Cell and SRAM area           1,398,891 um2   1,377,033 um2   1,367,653 um2
+Detailed route               48 s            21 s + 3 s      75 s + 3 s
 ===========================  ==============  ==============  ==============
 
 Open

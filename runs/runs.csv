@@ -17,4 +17,8 @@ filter-stage-fence,current RTL (4897 flip-flops),global route (analysis),0.64,0.
 placer-channel-adjust,current RTL (4897 flip-flops),global route (analysis),0.86,0.00,0.10,2794,,1373791,routing.rst
 route-hold-on-gr,current RTL (4897 flip-flops),detailed route,0.93,0.00,0.07,2006,264,1398891,routing.rst
 route-eco,current RTL (4897 flip-flops),routing repair,0.93,0.00,0.07,2006,264,1377033,routing.rst
-all-port-buffers,current RTL (4897 flip-flops),detailed route,0.74,0.00,-0.01,,264,,routing.rst
+all-port-buffers,intermediate RTL (4865 flip-flops),detailed route,0.74,0.00,-0.01,,264,,routing.rst
+signoff-first,current RTL (4897 flip-flops),sign-off,0.87,0.00,0.05,2006,260,1377033,signoff.rst
+signoff-second,later RTL (4865 flip-flops),sign-off,0.73,0.00,0.05,2839,0,1372697,signoff.rst
+gap-rows-open,later RTL (4865 flip-flops),routing repair,0.96,0.00,0.09,2420,264,1367653,clock_tree.rst
+signoff-final,later RTL (4865 flip-flops),sign-off,0.95,0.00,0.06,2420,0,1367653,signoff.rst
