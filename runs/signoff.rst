@@ -12,7 +12,7 @@ routed repair got its setup margin first (``runs/routing.rst``).
 Results
 -------
 
-Every run ended in SIGNOFF FAIL. In the final run no check fails on the
+The three runs ended in SIGNOFF FAIL. In the final run no check fails on the
 design: every FAIL below comes from a row of ``signoff/pending`` under which
 nothing fails any more, which the command reports as a failure of its own, and
 ``record`` waits for a whole run that passes.
@@ -94,6 +94,54 @@ them in. The check was seen to fail on the same build with a skew limit of
 0.2 ns given on the command line (``make clock-report CLOCK_MAX_SKEW=0.2``),
 on all three corners, and it stops with an error where a SPEF file or an
 arrival is missing.
+
+Recorded run
+------------
+
+With every item of the final run passing, the pending list was emptied and
+the sign-off command ran once more on the same build with ``--record``
+(``signoff run -j 12 signoff/conc.toml --record``, 40 minutes). It wrote
+``runs/signoff.csv``, which later runs are held to. Its verdict lines::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 12 s
+    PASS  structure    6 of 6 items passed, 56 s
+    PASS  placement    3 of 3 items passed, 81 s
+    PASS  antenna      1 of 1 items passed, 102 s
+    PASS  grid         7 of 7 items passed, 102 s
+    PASS  bench        14 of 14 items passed, 119 s
+    PASS  macros       7 of 7 items passed, 137 s
+    PASS  equiv        6 of 6 items passed, 155 s
+    PASS  crossings    6 of 6 items passed, 158 s
+    PASS  coverage     3 of 3 items passed, 182 s
+    PASS  parasitics   3 of 3 items passed, 195 s
+    PASS  electrical   19 of 19 items passed, 196 s
+    PASS  slack        36 of 36 items passed, 202 s
+    PASS  corners      12 of 12 items passed, 203 s
+    PASS  gatesim      20 of 20 items passed, 275 s
+    PASS  rtl          6 of 6 items passed, 315 s
+    PASS  constrained  19 of 19 items passed, 360 s
+    PASS  exceptions   3 of 3 items passed, 360 s
+    PASS  clocks       16 of 16 items passed, 360 s
+    PASS  sdc          23 of 23 items passed, 361 s
+    PASS  power        4 of 4 items passed, 457 s
+    PASS  routing      6 of 6 items passed, 502 s
+    PASS  mutants      2 of 2 items passed, 508 s
+    PASS  ir           2 of 2 items passed, 546 s
+    PASS  lvs          10 of 10 items passed, 827 s
+    PASS  drc          3 of 3 items passed, 2371 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS conc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The figures equal those of the final run above: setup +0.953 ns and hold
++0.058 ns at their worst corners, 57.9 mW on the workload, 31,342 cells after
+synthesis and 3.00 cycles per bunch.
 
 Not checked
 -----------
