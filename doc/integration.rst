@@ -46,8 +46,19 @@ Clocks and resets
 -----------------
 
 ``clk`` (137.5 MHz) and ``bx_clk`` (40 MHz) are asynchronous. The top should
-balance its tree to the block's ``clk`` insertion delay, which the Liberty
-views carry, and the block keeps it within 2.7 ns and its skew within 0.6 ns.
+balance its tree to the block's mean insertion delays, which the Liberty
+views carry. The block keeps the ``clk`` insertion delay within 2.7 ns and its
+skew within 0.6 ns. Measured on the routed layout (run ``signoff-final``):
+
+=========  ======  =======  ======
+Clock      Slow    Typical  Fast
+=========  ======  =======  ======
+``clk``    1.91    1.20     0.80
+``bx_clk`` 0.58    0.37     0.26
+=========  ======  =======  ======
+
+The figures are mean arrivals in ns at the registers, the SRAM clock pins
+included for ``clk``.
 Both resets may be asserted at any time and need no relation to either clock.
 After ``rst_n`` rises the block clears its SRAMs and takes no stream beat for
 259 cycles (see Resets in the interface specification).
@@ -65,5 +76,7 @@ Ports                Clock        Budget outside the block
 ===================  ===========  =============================
 
 Budgets count from the mean clock arrival at the block's port registers.
-Stream inputs and frame outputs are registered next to their pins. In
+Stream inputs and frame outputs are registered next to their pins. Every
+output leaves through a buffer after its register, and each stream input
+reaches its register through the hold delay cells that serve as its buffer. In
 functional mode ``scan_en`` and ``test_mode`` must be tied low.
