@@ -119,7 +119,7 @@ covers it.
      - high
      - The SRAM keeps count bits [11:8] in place of the tag, a read with
        other bits is empty, and the SRAMs are cleared after a core reset.
-     - ``tags`` (case C2)
+     - ``lost`` (case C2)
    * - C3
      - Three owned clusters at one boundary with two finder slots: the
        filter drops all three chip stubs and the third stub is lost.
