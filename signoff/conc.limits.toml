@@ -64,3 +64,7 @@ top_supply_layer = "TopMetal1"
 figure = "cycles_per_bunch"    # sustained workload: core cycles per bunch
 value = "bench_workload_cycles / bench_workload_bunches"
 max = 3.0
+
+[[goal]]
+figure = "die_area_um2"        # frozen outline: bounding box 1641.60 x 1708.56 um at 52% starting utilization
+max = 2804773
