@@ -265,6 +265,79 @@ dict for {pair group} $receiver_groups {
     puts "receiver region $pair: [llength [$group getInsts]] cells"
 }
 
+# Pipeline regions
+# Small regions hold the finders at the channel mouths in boundary order, the
+# group selectors east of them and the final selector with the frame registers
+# in the north-east corner, where the frame pins of both revisions lie. Each is
+# sized for about a third of its area, so the rest of the logic stays free.
+proc unit_region {name x0 y0 x1 y1 patterns} {
+    set region [odb::dbRegion_create $::block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region \
+        [expr {round($x0 * $::dbu)}] [expr {round($y0 * $::dbu)}] \
+        [expr {round($x1 * $::dbu)}] [expr {round($y1 * $::dbu)}]
+    set group [odb::dbGroup_create $region $name]
+    foreach inst [$::block getInsts] {
+        set inst_name [string map {\\ ""} [$inst getName]]
+        foreach pattern $patterns {
+            if {[string match $pattern $inst_name]} {
+                $group addInst $inst
+                break
+            }
+        }
+    }
+    puts [format "region %-12s %4d cells, (%.0f, %.0f) to (%.0f, %.0f) um" $name [llength [$group getInsts]] $x0 $y0 $x1 $y1]
+}
+
+proc channel_centre {pair} {
+    lassign [dict get $::channels $pair] bottom top
+    return [expr {($bottom + $top) / 2.0}]
+}
+
+set finder_x [expr {$column_east + $sram_flank_halo + $receiver_region_width + $region_gap}]
+for {set boundary 0} {$boundary < 7} {incr boundary} {
+    set pair [expr {$boundary / 2}]
+    if {$boundary % 2 == 0} {
+        set centre [channel_centre $pair]
+    } else {
+        set centre [expr {([channel_centre $pair] + [channel_centre [expr {$pair + 1}]]) / 2.0}]
+    }
+    dict set finder_centres $boundary $centre
+    unit_region finder$boundary $finder_x [expr {$centre - $finder_region_height / 2.0}] \
+        [expr {$finder_x + $finder_region_width}] [expr {$centre + $finder_region_height / 2.0}] \
+        [list [format {u_stub_pipe.g_finder\[%d\].u_finder.*} $boundary]]
+}
+
+set group_x [expr {$finder_x + $finder_region_width + $region_gap}]
+for {set group 0} {$group < 4} {incr group} {
+    set first [dict get $finder_centres [expr {2 * $group}]]
+    set centre [expr {$group < 3 ? ($first + [dict get $finder_centres [expr {2 * $group + 1}]]) / 2.0 : $first}]
+    set pattern [expr {$group < 3 ? [format {u_stub_pipe.g_group\[%d\].u_group.*} $group] : "u_stub_pipe.u_last_group.*"}]
+    unit_region group$group $group_x [expr {$centre - $group_region_height / 2.0}] \
+        [expr {$group_x + $group_region_width}] [expr {$centre + $group_region_height / 2.0}] [list $pattern]
+}
+
+set core_east [expr {$die_width - $core_margin_x}]
+set core_north [expr {$die_height - $core_margin_y}]
+unit_region final [expr {$core_east - $final_region_size}] [expr {$core_north - $final_region_size}] \
+    $core_east $core_north {u_stub_pipe.u_final.* u_stub_pipe.u_output.*}
+
+# Channel blockages
+# The middle rows of each channel stay empty. The rows along both pin edges
+# keep the SRAM ports, their read registers, the write path and its delay
+# cells, and the placer cannot draw other logic into the channel.
+dict for {pair span} $channels {
+    lassign $span bottom top
+    set low [expr {$bottom + $channel_open_rows * $row_height}]
+    set high [expr {$top - $channel_open_rows * $row_height}]
+    if {$high <= $low} {
+        continue
+    }
+    odb::dbBlockage_create $block \
+        [expr {round($column_x * $dbu)}] [expr {round($low * $dbu)}] \
+        [expr {round($column_east * $dbu)}] [expr {round($high * $dbu)}]
+}
+
 # Utilization over the L-shaped core
 set cell_area 0.0
 foreach inst [$block getInsts] {

@@ -36,6 +36,64 @@ if {$GPL_ROUTABILITY_DRIVEN} {
 }
 global_placement {*}$placement_options
 
+# Read registers
+# The SRAM's clock-to-output leaves about 1 ns to its read registers at the
+# slow corner. The placer pulls some of them toward the finders, out of the
+# channel or round the SRAM's far end, so each one outside its channel goes
+# back to the channel row next to its data-out pin, and detailed placement
+# legalizes it there.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set moved_registers 0
+foreach sram [$block getInsts] {
+    if {![[$sram getMaster] isBlock]} {
+        continue
+    }
+    set box [$sram getBBox]
+    set pins_up [expr {[$sram getOrient] eq "MX"}]
+    set pin_edge [expr {$pins_up ? [$box yMax] : [$box yMin]}]
+    set channel_low [expr {$pins_up ? $pin_edge : $pin_edge - $sram_channel_rows * $row_height}]
+    set channel_high [expr {$pins_up ? $pin_edge + $sram_channel_rows * $row_height : $pin_edge}]
+    foreach iterm [$sram getITerms] {
+        if {![regexp {^A_DOUT\[(\d+)\]$} [[$iterm getMTerm] getName] -> bit]} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set pin_box [$iterm getBBox]
+        set target_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        set target_y [expr {$pins_up ? $pin_edge + 3 * $row_height : $pin_edge - 4 * $row_height}]
+        set nets [list $net]
+        while {[llength $nets] > 0} {
+            set nets [lassign $nets net]
+            foreach load [$net getITerms] {
+                set cell [$load getInst]
+                if {$cell eq $sram || ![$load isInputSignal]} {
+                    continue
+                }
+                # The placer's buffers on the way count with the register
+                if {[string match sg13g2_buf* [[$cell getMaster] getName]]} {
+                    foreach output [$cell getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                            lappend nets [$output getNet]
+                        }
+                    }
+                } elseif {[$cell findITerm SCD] eq "NULL"} {
+                    continue
+                }
+                lassign [$cell getLocation] x y
+                if {$x < [$box xMax] && $y >= $channel_low && $y < $channel_high} {
+                    continue
+                }
+                $cell setLocation $target_x $target_y
+                incr moved_registers
+            }
+        }
+    }
+}
+puts "read registers and buffers moved back to their channel: $moved_registers"
+
 # Unconstrained endpoints
 with_output_to_variable setup_messages {
     check_setup -unconstrained_endpoints

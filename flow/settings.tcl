@@ -101,6 +101,19 @@ set stream_register_pattern {g_chip*.u_receiver.pin_*}
 set stream_region_width 150.0
 set stream_gap_region_rows 11
 
+# Pipeline regions
+# Sizes in um. Each region holds its unit at about a third of its area.
+set region_gap 10.0
+set finder_region_width 100.0
+set finder_region_height 105.0
+set group_region_width 90.0
+set group_region_height 100.0
+set final_region_size 260.0
+
+# Channel blockages
+# Rows kept open along each pin edge of a channel; the rows between are blocked.
+set channel_open_rows 9
+
 # Pins
 # Vertical layer on the north, south and notch-north edges, horizontal layer on
 # the east and notch-east edges. Pitches are in tracks of the pin layer.
@@ -134,7 +147,7 @@ set sram_m5_strap_offset 3.0
 # Global placement
 # Metal2 and Metal3 give more of their tracks to cell pins and supply stacks.
 # The placer reads these adjustments too, for its congestion estimate.
-set PLACE_DENSITY 0.60
+set PLACE_DENSITY 0.50
 set ROUTING_LAYER_ADJUSTMENTS {Metal2 0.5 Metal3 0.4 Metal4 0.2 Metal5 0.2}
 set GPL_TIMING_DRIVEN 1
 set GPL_ROUTABILITY_DRIVEN 1

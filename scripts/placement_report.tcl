@@ -80,6 +80,61 @@ foreach unit [lsort -dictionary [dict keys $units]] {
     puts [format "%-34s %6d %8.0f %8.0f" $unit $count [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]]
 }
 
+# Frame registers to their pins
+# The base revision's pins are read from the layout. The ECO puts them on the
+# north edge's east half, frame_valid nearest the corner and frame_data[63] to
+# [0] westward, at the frame pin pitch on the vertical pin layer.
+set frame_ports [list frame_valid]
+for {set bit 63} {$bit >= 0} {incr bit -1} {
+    lappend frame_ports "frame_data\[$bit\]"
+}
+set eco_step [expr {$frame_pin_pitch * $track_pitch_x}]
+set eco_x [expr {round(($die_width - $pin_corner_keepout) / $track_pitch_x) * $track_pitch_x}]
+set longest_base {0 -}
+set longest_eco {0 -}
+foreach port $frame_ports {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL"} {
+        error "frame port $port is missing"
+    }
+    set register ""
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    # Through the port buffer, if there is one, to the register
+    if {[$driver findITerm SCD] eq "NULL"} {
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal]} {
+                set input $iterm
+            }
+        }
+        foreach iterm [[$input getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+    }
+    lassign [$driver getLocation] x y
+    set pin_box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0}]
+    set base [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
+    set eco [expr {abs($x / $dbu - $eco_x) + abs($y / $dbu - $die_height)}]
+    if {$base > [lindex $longest_base 0]} {
+        set longest_base [list $base $port [$driver getName]]
+    }
+    if {$eco > [lindex $longest_eco 0]} {
+        set longest_eco [list $eco $port [$driver getName]]
+    }
+    set eco_x [expr {$eco_x - $eco_step}]
+}
+puts "\nFrame registers to their pins (Manhattan distance)"
+puts [format "%-14s %8s  %-18s %s" pins "um" port register]
+puts [format "%-14s %8.0f  %-18s %s" base {*}$longest_base]
+puts [format "%-14s %8.0f  %-18s %s" ECO {*}$longest_eco]
+
 # Channels
 # A channel lies between the facing pin edges of a pair, across the column.
 set srams {}
