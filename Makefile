@@ -103,7 +103,7 @@ VIEW_CORNERS := slow typ fast
 views: $(VIEWS)/done
 $(VIEWS)/done: $(BUILD_DIR)/final.gds FORCE
 	STAMP_VERSION="$(LAYOUT_VERSION)" $(STAMP) $@ $(LOGS)/views.log \
-	    $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.odb scripts/write_views.sh scripts/write_views.tcl $(SDC_FILES) $(FLOW_SETTINGS) -- \
+	    $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.odb scripts/write_views.sh scripts/write_views.tcl scripts/lef_outline.py $(SDC_FILES) $(FLOW_SETTINGS) -- \
 	    scripts/write_views.sh "$(LAYOUT)" $(VIEWS) $(VIEW_CORNERS)
 
 # Clock insertion delay and skew, e.g. make clock-report CLOCK_MAX_SKEW=0.4

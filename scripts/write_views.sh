@@ -16,6 +16,11 @@ for corner in "$@"; do
 done
 VIEW_DIR=$views VIEW_CORNER= $layout scripts/write_views.tcl
 
+# The abstract's obstructions cover the bounding box and bury the stream pins
+# on the notch's edges. They are cut to the L outline, and TopMetal2, which
+# belongs to the top, is left free.
+python3 scripts/lef_outline.py "$BUILD_DIR/final.def" "$views/conc.lef" TopMetal2
+
 cp "$BUILD_DIR/final.gds" "$views/conc.gds"
 cp "$BUILD_DIR/final.v" "$views/conc.v"
 ls -l "$views"
