@@ -13,6 +13,7 @@ foreach {layer adjustment} $ROUTING_LAYER_ADJUSTMENTS {
 # Output buffers
 # The frame registers drive their ports through a buffer of their own.
 buffer_ports -outputs
+join_regions
 detailed_placement -max_displacement $DETAIL_PLACE_MAX_DISPLACEMENT
 
 # Trees
@@ -68,6 +69,7 @@ foreach port [all_inputs -no_clocks] {
 puts "input buffers: $buffered"
 
 # Legal placement
+join_regions
 detailed_placement -max_displacement $DETAIL_PLACE_MAX_DISPLACEMENT
 check_placement -verbose
 

@@ -19,6 +19,7 @@ estimate_parasitics -placement
 repair_design
 
 # Legal placement
+join_regions
 detailed_placement -max_displacement $DETAIL_PLACE_MAX_DISPLACEMENT
 optimize_mirroring
 check_placement -verbose

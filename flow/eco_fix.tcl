@@ -33,6 +33,7 @@ for {set round 1} {$round <= $ECO_ROUNDS} {incr round} {
     global_route -start_incremental -allow_congestion
     repair_timing -hold -hold_margin $ECO_HOLD_SLACK_MARGIN
     repair_timing -setup -setup_margin $ECO_SETUP_SLACK_MARGIN -skip_pin_swap
+    join_regions
     detailed_placement -max_displacement $DETAIL_PLACE_MAX_DISPLACEMENT
     check_placement -verbose
     global_route -end_incremental -allow_congestion

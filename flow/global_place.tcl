@@ -94,6 +94,9 @@ foreach sram [$block getInsts] {
 }
 puts "read registers and buffers moved back to their channel: $moved_registers"
 
+# Buffers that the placer added inside a unit join its region
+join_regions
+
 # Unconstrained endpoints
 with_output_to_variable setup_messages {
     check_setup -unconstrained_endpoints

@@ -1,6 +1,7 @@
 # Kit views and wire parasitics, read by every stage
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] regions.tcl]
 set_thread_count $THREADS
 
 # Physical views
