@@ -29,6 +29,7 @@ report_worst_slack -min
 # routed layout did not need.
 global_route -start_incremental
 repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN -skip_pin_swap
+join_regions
 detailed_placement -max_displacement $DETAIL_PLACE_MAX_DISPLACEMENT
 global_route -end_incremental -congestion_report_file $BUILD_DIR/reports/8_congestion_repaired.rpt
 
@@ -38,6 +39,22 @@ report_worst_slack -max
 
 # Antennas
 repair_antennas $ANTENNA_DIODE -ratio_margin $ANTENNA_RATIO_MARGIN
+
+# Decoupling
+# The kit's decap cells are placed ahead of detailed routing, which then
+# keeps its Metal1 clear of them. Added later as fill, they break rule M1.b.
+# The rows under the frame pins of the ECO revision, on the north edge's east
+# half, stay free of them for the pin buffers that the ECO adds there.
+source [file join [file dirname [info script]] decap.tcl]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set frame_span [expr {$pin_corner_keepout + 65 * $frame_pin_pitch * $track_pitch_x + $decap_keepout_margin}]
+set core_north [expr {$die_height - $core_margin_y}]
+set keepout [odb::dbBlockage_create $block \
+    [expr {round(($die_width - $frame_span) * $dbu)}] [expr {round(($core_north - $decap_keepout_depth) * $dbu)}] \
+    [expr {round(($die_width - $core_margin_x) * $dbu)}] [expr {round($core_north * $dbu)}]]
+place_decaps $BUILD_DIR/reports/8_decap.rpt
+odb::dbBlockage_destroy $keepout
 check_placement -verbose
 
 # Detailed route

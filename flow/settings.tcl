@@ -197,6 +197,23 @@ set ANTENNA_RATIO_MARGIN 30
 set DETAILED_ROUTE_END_ITERATION 64
 set FILL_CELLS {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
+# Decoupling
+# Charges (pC) are per clock cycle at 1.2 V, one for the clock network with
+# the flip-flops' clock pins and one for each SRAM. Each area's capacitance is
+# its charge over the droop (V). Cell capacitances are in fF and lengths in um.
+# Every row gap that takes decap cells keeps the spare width free for the
+# cells that the routed repair adds.
+set decap_droop 0.060
+set decap_cells {sg13g2_decap_8 35.5 sg13g2_decap_4 17.9}
+set decap_clock_charge 74.8
+set decap_sram_charge 23.7
+set decap_leaf_halo 10.0
+set decap_spare_width 4.8
+# Rows kept free under the ECO's frame pins (um below the core's north edge,
+# and beyond the pin row's west end)
+set decap_keepout_depth 15.12
+set decap_keepout_margin 20.0
+
 # Timing repair on the routed layout
 # Routed, the scan paths between neighbouring read registers lost up to
 # 0.17 ns of hold against the placed estimate. Sign-off times setup with the
