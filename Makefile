@@ -24,7 +24,7 @@ BENCH_CHECKS := lock,design,bench,coverage,mutants
 EQUIV_NETLIST := $(BUILD_DIR)/4_global_place.v
 EARLY_DEF := $(BUILD_DIR)/4_global_place.def
 
-.PHONY: all ci synth floorplan pdn global_place scan place cts route eco gds views clock-report equiv equiv-synth early check-floorplan bench sim signoff clean FORCE
+.PHONY: all ci synth floorplan pdn global_place scan place cts route eco gds views clock-report equiv equiv-synth early check-floorplan bench sim signoff signoff-base clean FORCE
 
 all: place
 
@@ -191,6 +191,12 @@ latency:
 # own checks on that same build. Each runs even when another fails.
 signoff:
 	$(MAKE) clean
+	status=0; \
+	$(MAKE) signoff-base || status=1; \
+	$(MAKE) signoff-eco || status=1; \
+	exit $$status
+
+signoff-base:
 	$(MAKE) views
 	status=0; \
 	signoff run -j $(THREADS) signoff/conc.toml || status=1; \
@@ -217,4 +223,6 @@ ci:
 	test $$failed -eq 0
 
 clean:
-	rm -rf $(BUILD_DIR)
+	rm -rf $(BUILD_DIR) $(ECO_BUILD_DIR)
+
+include eco/eco.mk

@@ -1,11 +1,16 @@
 # Floorplan and scan targets, checked on a placed DEF and the flow's settings
 # Reads CHECK_DEF, by default $BUILD_DIR/4_global_place.def, and fails on any miss.
+# FRAME_EDGE=north expects the frame pins where the ECO puts them.
 
 source [file join [file dirname [info script]] .. flow settings.tcl]
 
 set def_file [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$BUILD_DIR/4_global_place.def"}]
 if {![file exists $def_file]} {
     error "no DEF to check: $def_file"
+}
+set frame_edge [expr {[info exists ::env(FRAME_EDGE)] ? $::env(FRAME_EDGE) : "east"}]
+if {$frame_edge ni {east north}} {
+    error "FRAME_EDGE is $frame_edge, east or north expected"
 }
 read_lef $TECH_LEF
 read_lef $SC_LEF
@@ -247,7 +252,7 @@ foreach port {bx_clk bx_rst_n downlink_data*} {
     expect_side $port north
 }
 foreach port {frame_valid frame_data*} {
-    expect_side $port east
+    expect_side $port $frame_edge
 }
 
 # Streams: each chip's pins together, chips in order round the notch
@@ -270,25 +275,33 @@ foreach chip {0 1 2 3 4 5 6 7} {
     set previous_last [lindex $along end]
 }
 
-# Frame: north end of the east edge, in bit order from the north
+# Frame: in bit order from the north-east corner, at the north end of the east
+# edge or, after the ECO, at the east end of the north edge
 set frame_order {frame_valid}
 for {set bit 63} {$bit >= 0} {incr bit -1} {
     lappend frame_order "frame_data\[$bit\]"
 }
-set previous_y Inf
+set previous_along Inf
 foreach port $frame_order {
     if {![dict exists $pins $port]} {
         fail "frame port $port has no pin"
         continue
     }
-    set y [lindex [dict get $pins $port] 2]
-    if {$y >= $previous_y} {
+    lassign [dict get $pins $port] side x y
+    set along [expr {$frame_edge eq "east" ? $y : $x}]
+    if {$along >= $previous_along} {
         fail "frame pin $port is out of bit order"
     }
-    if {$y < $die_height / 2.0} {
+    if {$frame_edge eq "east" && $y < $die_height / 2.0} {
         fail "frame pin $port is in the south half of the east edge"
     }
-    set previous_y $y
+    if {$frame_edge eq "north" && $x < $die_width / 2.0} {
+        fail "frame pin $port is in the west half of the north edge"
+    }
+    if {$frame_edge eq "north" && $x > $die_width - $pin_corner_keepout} {
+        fail "frame pin $port is within $pin_corner_keepout um of the north-east corner"
+    }
+    set previous_along $along
 }
 
 # Core clock near the centre of the south edge east of the notch
@@ -300,10 +313,11 @@ foreach port {clk rst_n} {
 }
 
 # Downlink just east of the SRAM column, and the north edge's east half free
+# but for the frame pins after the ECO
 set column_east [expr {[dict size $by_chip] ? [microns [[[dict get $by_chip 0] getBBox] xMax]] : 0}]
 dict for {name pin} $pins {
     lassign $pin side x y
-    if {$side eq "north" && $x >= $die_width / 2.0} {
+    if {$side eq "north" && $x >= $die_width / 2.0 && !($frame_edge eq "north" && [string match frame_* $name])} {
         fail "pin $name is on the east half of the north edge"
     }
     if {$side eq "north" && $x < $column_east} {

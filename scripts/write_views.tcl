@@ -7,6 +7,9 @@ if {$view_corner ne ""} {
     set timing_corners [list $view_corner]
 }
 source [file join [file dirname [info script]] .. flow read_kit.tcl]
+if {[info exists ::env(SHIFT_SDC_FILE)]} {
+    set SHIFT_SDC_FILE $::env(SHIFT_SDC_FILE)
+}
 read_db $BUILD_DIR/final.odb
 
 if {$view_corner ne ""} {
@@ -19,16 +22,22 @@ if {$view_corner ne ""} {
 
     # Timing model
     # The driving cells of the ports name the slow library and would be
-    # counted into every arc of the model, so the model's SDC leaves them out.
-    set model_sdc $view_dir/${DESIGN_NAME}_model.sdc
-    set input [open $SDC_FILE]
-    set output [open $model_sdc w]
-    foreach line [split [read $input] "\n"] {
-        if {![string match "set_driving_cell *" [string trim $line]]} {
-            puts $output $line
+    # counted into every arc of the model, so the model's SDC leaves them out,
+    # also in the project's own SDC files that it sources.
+    proc copy_without_drivers {sdc_file output} {
+        set input [open $sdc_file]
+        foreach line [split [read $input] "\n"] {
+            if {[regexp {^\s*source\s+(\S+)\s*$} $line -> sourced] && [file pathtype $sourced] eq "relative"} {
+                copy_without_drivers $sourced $output
+            } elseif {![string match "set_driving_cell *" [string trim $line]]} {
+                puts $output $line
+            }
         }
+        close $input
     }
-    close $input
+    set model_sdc $view_dir/${DESIGN_NAME}_model.sdc
+    set output [open $model_sdc w]
+    copy_without_drivers $SDC_FILE $output
     close $output
     set ::clock_tree_built 1
     read_sdc $model_sdc

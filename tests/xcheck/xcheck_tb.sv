@@ -134,9 +134,15 @@ module xcheck_tb;
   int stub_frames = 0;
   int reply_frames = 0;
 
+  // In a netlist with scan_en low, a chain's last flip-flop holds functional
+  // data, and a data register without reset stays unknown until first
+  // written, so +skip_scan_out leaves the scan outputs out there.
+  bit skip_scan_out;
+  initial skip_scan_out = $test$plusargs("skip_scan_out");
+
   always @(negedge clk)
     if (checking) begin
-      if ($isunknown({frame_valid, frame_data, scan_out})) begin
+      if ($isunknown({frame_valid, frame_data}) || (!skip_scan_out && $isunknown(scan_out))) begin
         if (unknown_cycles < 10)
           $display("XCHECK FAIL: at %0.1f ns frame_valid %b frame_data %h scan_out %b",
                    $realtime, frame_valid, frame_data, scan_out);
