@@ -152,3 +152,91 @@ covers it.
        a cluster there, and the chip's stub stands when the finder has no
        match.
      - ``boundary`` (case C6)
+
+ECO plan
+--------
+
+The ECO plan (specification, ECO) was read by one reviewer who had no part
+in it and saw only the requirements and the plan. Its findings and the
+changes that followed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Fill is removed and placed again under new names, thousands of
+       instances against a limit of about 790, and nothing says whether
+       fill, antenna diodes or decoupling cells count.
+     - high
+     - The count compares every instance by name, master, place and
+       orientation, diodes and decoupling cells included, leaves fill out,
+       and takes the limit on the base's instances without fill and
+       decoupling cells.
+     - ``make eco-disturbance``, and its failure on a copy with 3% of the
+       cells moved (``make eco-bad-inputs``)
+   * - E2
+     - Repair with the routed repair's margins (0.1 ns setup, 0.05 ns hold)
+       also buffers and resizes base paths that passed the base sign-off
+       with less slack than that.
+     - high
+     - The ECO repairs only negative slack, which only its own changes can
+       cause.
+     - ``make eco-disturbance`` (added, moved and resized cells listed);
+       sign-off ``frozen`` on ``signoff/conc_eco.toml``
+   * - E3
+     - The 65 new buffers may not fit in the two rows under the pins once
+       the base has filled them.
+     - medium
+     - The base revision keeps decoupling cells out of those rows; the ECO
+       fails if a buffer cannot be placed there.
+     - ECO layout log (legalized displacement of the new buffers)
+   * - E4
+     - The plan names no equivalence proof of the ECO's netlist.
+     - medium
+     - The ECO's sign-off compares its netlist with the frozen synthesis
+       netlist.
+     - sign-off ``equiv`` on ``signoff/conc_eco.toml``
+   * - E5
+     - The pin order rests on the bus arriving from the east, but the
+       serializer moved; with its bit 0 at the east end every data wire
+       pair would cross.
+     - medium
+     - The order is stated as a proposal to the top, and another order
+       changes only the pin list in the ECO script.
+     - pin table in the integration notes
+   * - E6
+     - The new wire runs from the old port buffer on the east edge, not from
+       the register, and can be near 290 um, more than the 250 um stated.
+     - low
+     - The length is measured on the layout, and the frame slack is taken
+       from the ECO's extraction.
+     - placement report (register to pin, both pin sets); ECO run record
+   * - E7
+     - The minimum port delays are not stated, so output hold is undefined.
+     - low
+     - The minimum delays stay at 0 ns in both revisions, and hold is
+       reported on the stream and frame ports at both corners.
+     - ECO layout log (port slack table); sign-off ``slack``
+   * - E8
+     - The clock tree comparison is undefined, and rerouted clock wires can
+       change insertion delay and skew though no clock cell changes.
+     - low
+     - Every clock cell's master, place and orientation and every clock
+       net's driver and sinks are compared, and insertion delay and skew are
+       measured again on the ECO's layout.
+     - ``make eco-clock-tree`` (and its failure on a moved clock buffer),
+       ``make eco-clock-report``
+   * - E9
+     - Own checks may repeat what the sign-off command already judges.
+     - low
+     - The frozen items are judged by the sign-off command's ``[frozen]``
+       table; the two own checks give the count and comparison that the
+       specification asks to be reported from the databases.
+     - ``signoff/conc_eco.toml``; ECO run record
+

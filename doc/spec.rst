@@ -241,10 +241,67 @@ ECO
 ---
 
 The ECO moves the 65 frame pins to the east half of the north edge and
-tightens the stream and frame budgets to 3.6 ns, with the RTL unchanged and
-the clock tree, SRAM placement, grid and other pins frozen, and at most 2% of
-instances added or moved. The base revision keeps the frame registers and the
-final selector in the north-east corner and leaves the north edge's east half
-free of pins, so the ECO only reroutes the frame wires. The proposed pin
-order continues the east-edge order round the corner, so no two frame wires
-cross.
+tightens the stream and frame budgets to 3.6 ns in functional mode, with the
+RTL unchanged and the clock tree, SRAM placement, grid, outline and other pins
+frozen, and at most 2% of instances added or moved. It is a script
+(``eco/eco.tcl``) on the base revision's final routed database and builds in
+its own folder, so ``make`` still rebuilds the base revision unchanged.
+
+Pin order. On the east edge ``frame_valid`` lies nearest the north-east corner
+and ``frame_data[63]`` down to ``[0]`` follow southward. On the north edge the
+order continues round the corner: ``frame_valid`` nearest the corner, 20.16 um
+from it, and ``frame_data[63]`` down to ``[0]`` westward at 1.92 um (four
+Metal2 tracks), from x = 1621.44 to 1498.56 um. A bus that ran to the east
+pins then turns the corner without any two wires crossing. The order is a
+proposal: the serializer's new place and bit order are the top's, and if the
+top asks for another order, only the list of pins in the ECO script changes.
+The pin table is in the integration notes.
+
+Cells. No base cell moves. Each frame port gets a new port buffer
+(``sg13g2_buf_2``) under its new pin, in the two rows along the north core
+edge, which the base revision keeps free of decoupling cells for them. The
+base revision's port buffer stays in place and drives the wire to it. The
+frame registers stand in the north-east corner region, so the wire from the
+old buffer to the new pin is measured on the layout rather than assumed
+(``scripts/placement_report.tcl`` gives the register-to-pin distance for both
+pin sets). Moving the old buffers instead would touch cells whose names the
+base revision's repair chooses, which the frozen placement would then have to
+name one by one. Every clock net and clock cell is marked dont_touch and
+every base cell is locked, so that only new cells are placed. Timing is then
+repaired on the extracted layout only where a slack is negative: the base
+revision passed its sign-off, so such a path can only come from the ECO's
+changes, and repair with a margin would also touch base paths that passed.
+The touched nets are routed incrementally, fill is placed again and the GDS
+and hand-off views are written with the ECO's constraints
+(``eco/conc_func.sdc``, ``eco/conc_shift.sdc``). The minimum port delays stay
+at 0 ns, as in the base revision.
+
+Path allowance. At the slow corner a stream input path has 7.27 ns less the
+3.6 ns budget, the 0.22 ns uncertainty, the register's setup (0.3 to 0.6 ns
+with scan flip-flops) and the 5% early derate on the capture clock (about
+0.1 ns against the mean arrival to which the budget refers): about 3.0 ns for
+the pin, the hold delay cells and the register. A frame output has 7.27 less
+3.6 and 0.22, about 3.45 ns for the launch clock's late derate, clock to
+output, the two port buffers and the wire. In the base revision's last
+recorded sign-off run the stream inputs kept 3.20 ns and the frame outputs
+2.94 ns of setup at the slow corner, so the ECO leaves them about 2.2 ns, less
+the new wire and buffer on the frame outputs (estimated 0.1 to 0.3 ns). Hold
+on the frame outputs can only improve, since the wire and buffer add delay,
+and the stream paths do not change. The downlink (10 ns) and scan (10 ns in
+shift mode) budgets stay.
+
+Disturbance. The ECO adds the 65 buffers and moves nothing. The count
+compares every instance of the two final databases by name, master, place
+and orientation: an instance counts as added, removed or moved if any of
+these differ, antenna diodes and decoupling cells included. Fill cells carry
+no logic and are placed again over the whole block, so they are left out.
+The limit is 2% of the base revision's instances other than fill and
+decoupling cells (about 39,500, so about 790), and the 65 buffers are 0.17%.
+The count and the clock tree comparison (every clock buffer, inverter and
+gate with the same master, place and orientation, and every clock net with
+the same driver and sinks) are read from the two final databases by our own
+checks (``make eco-checks``), each seen to fail on a damaged copy. The clock
+insertion delay and skew are measured again on the ECO's layout, since the
+router may also move clock wires. The equivalence of the ECO's netlist with
+the frozen synthesis netlist, and the frozen placement, clock tree, pins and
+outline, are judged by the sign-off command on ``signoff/conc_eco.toml``.
