@@ -67,6 +67,7 @@
       "+test=tags",
       "+test=boundary",
       "+test=packets",
+      "+test=inflight",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3"

@@ -152,6 +152,21 @@ covers it.
        a cluster there, and the chip's stub stands when the finder has no
        match.
      - ``boundary`` (case C6)
+   * - T1
+     - Found while the bench looked for a test to kill a surviving mutant
+       of the SRAM port, not by the review. With ``test_mode`` high, a
+       ``rst_n`` pulse between two clock edges leaves the port's write
+       register with its last word, and the first clear write puts that
+       word into address 0. A frame read there 256 bunches later carries a
+       stale stub.
+     - low
+     - No RTL change: the case lies outside functional mode, where the
+       reset synchronizer holds the core in reset for at least two edges.
+       The interface specification (Resets) now says that address 0 is not
+       defined after such a reset. The mutant that only rewrites the write
+       register's word stays alive for that reason.
+     - ``+test=pulse_clear`` shows the behaviour and fails against the
+       earlier statement; it is not among the sign-off bench runs
 
 ECO plan
 --------

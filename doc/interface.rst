@@ -11,23 +11,23 @@ where it says that an order or a value is free.
 Ports
 -----
 
-========================  =====  ========  ==========================================
-Port                      Dir    Clock     Function
-========================  =====  ========  ==========================================
-``clk``                   in               Core clock, 137.5 MHz (7.2727 ns)
-``rst_n``                 in     async     Core reset, active low
-``streamN_valid``         in     ``clk``   Beat valid of chip N (N = 0 to 7)
-``streamN_data[31:0]``    in     ``clk``   Beat of chip N
-``bx_clk``                in               Bunch clock, 40 MHz (25 ns)
-``bx_rst_n``              in     async     Bunch-domain reset, active low
-``downlink_data[7:0]``    in     ``bx_clk`` Downlink byte, one per bunch crossing
-``frame_valid``           out    ``clk``   A frame is on ``frame_data``
-``frame_data[63:0]``      out    ``clk``   Stub frame or reply frame, zero when not valid
-``scan_en``               in               Scan shift enable, 0 in functional mode
-``test_mode``             in               Scan test mode, 0 in functional mode
-``scan_in[8:0]``          in               Scan chain inputs
-``scan_out[8:0]``         out              Scan chain outputs
-========================  =====  ========  ==========================================
+========================  =====  ==========  ==========================================
+Port                      Dir    Clock       Function
+========================  =====  ==========  ==========================================
+``clk``                   in                 Core clock, 137.5 MHz (7.2727 ns)
+``rst_n``                 in     async       Core reset, active low
+``streamN_valid``         in     ``clk``     Beat valid of chip N (N = 0 to 7)
+``streamN_data[31:0]``    in     ``clk``     Beat of chip N
+``bx_clk``                in                 Bunch clock, 40 MHz (25 ns)
+``bx_rst_n``              in     async       Bunch-domain reset, active low
+``downlink_data[7:0]``    in     ``bx_clk``  Downlink byte, one per bunch crossing
+``frame_valid``           out    ``clk``     A frame is on ``frame_data``
+``frame_data[63:0]``      out    ``clk``     Stub frame or reply frame, zero when not valid
+``scan_en``               in                 Scan shift enable, 0 in functional mode
+``test_mode``             in                 Scan test mode, 0 in functional mode
+``scan_in[8:0]``          in                 Scan chain inputs
+``scan_out[8:0]``         out                Scan chain outputs
+========================  =====  ==========  ==========================================
 
 All inputs are sampled on the rising edge of their clock and all outputs
 change after the rising edge of ``clk``. ``frame_valid`` and ``frame_data``
@@ -162,8 +162,8 @@ the lost flag clears when that count is at or above the read pointer.
 
 A disabled chip is unplaced and not lost. Its words are discarded, it is
 always ready, and its counters do not count. After it is enabled its next
-word is a first word. A word that completes in the cycle after the write to
-``chip_enable`` is decoded follows the old setting.
+word is a first word. A write of ``chip_enable`` meets words and reads in
+flight as the table in `Where requests meet`_ gives.
 
 Every read produces exactly one stub frame, also when it holds no stub.
 
@@ -230,8 +230,8 @@ Every surviving stub gets a key, lower first:
 The four stubs with the lowest keys go into the frame in key order. The
 number of surviving stubs beyond four is added to the overflow counter at the
 edge that loads the bunch's stub frame into the output register. A chip stub
-with address 253 is kept like any other, and |-8| counts as 8 for the bend
-class.
+with address 253 is kept like any other, and a bend of -8 counts as 8 for the
+bend class.
 
 Stub frame:
 
@@ -308,8 +308,14 @@ Replies leave in packet order, within 24 core cycles of the ``bx_clk`` edge
 that sampled the byte that completed the packet.
 
 A write of 0x00 to ``control`` is accepted and does nothing. Offsets are
-stored as four bits and read back sign-extended. A resync or a counter clear
-acts in the cycle after the write is decoded.
+stored as four bits and read back sign-extended.
+
+Each accepted write is carried out at one rising edge of ``clk``, which we
+call its write edge W. The register holds the new value from W on, and a
+resync or a counter clear acts at W. The reply is loaded into the output
+register at W+1, or at W+2 when a stub frame is loaded at W+1. A testbench
+therefore finds W from the edge that loads the reply, except that W is
+uncertain by one cycle when the frame just before the reply is a stub frame.
 
 After either reset the decoder is outside a packet, so the rest of a packet
 that a reset cut is discarded up to the next marker.
@@ -341,20 +347,53 @@ after a resync. A write of bit 1 clears every counter.
 Where requests meet
 -------------------
 
-=============================================  ===========================================================
-Case                                           Outcome
-=============================================  ===========================================================
-SRAM write and aligned read                    Never in one cycle: phase 0 is the read's alone
-Stub frame and reply due together              Stub frame first, reply in the next cycle
-Counter increment and clear in one cycle       The clear wins and the increment is lost
-Counter increment and read in one cycle        The read returns the value before the increment
-Write of ``window``, ``offset``, ``bend_threshold`` while bunches are in flight
-                                               Free: a bunch read within 8 cycles of the write may use
-                                               the old or the new value in any stage
-Write of ``chip_enable`` or ``read_depth``     Takes effect from the next read decision
-Resync while words are in the receivers        Words completing from the next cycle on are first words;
-                                               bunches already read still leave as frames
-=============================================  ===========================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - SRAM write and aligned read
+     - Never in one cycle: phase 0 is the read's alone
+   * - Stub frame and reply due together
+     - Stub frame first, reply in the next cycle
+   * - Counter increment and clear in one cycle
+     - The clear wins and the increment is lost
+   * - Counter increment and read in one cycle
+     - The read returns the value before the increment
+   * - Write of ``window``, ``offset``, ``bend_threshold`` while bunches are
+       in flight
+     - Free: a bunch read within 8 cycles of the write may use the old or the
+       new value in any stage
+   * - Write of ``chip_enable`` or ``read_depth``
+     - Words that complete before W follow the old value, those that complete
+       at W or later the new one. Reads whose address is sampled at W+3 or
+       later use the new value.
+   * - Resync while words and reads are in flight
+     - A word that completes before W is its chip's last word before the
+       resync, and every word that completes at W or later is a first word.
+       Reads whose address is sampled at W+3 or earlier are made before the
+       resync and leave as frames.
+
+W is the write edge defined in `Downlink packets`_, and a word completes at
+the edge that samples its second beat. A broken run of beats counts under the
+``chip_enable`` of the edge that samples valid low after it, so the same
+boundary at W holds for its error count. Note that the read whose address is
+sampled at W+3 already uses a new ``chip_enable`` or ``read_depth`` but is
+still made before a resync, because the resync takes the chips out of
+placement only at W+1. After a resync the next read waits for a first word,
+which takes the smallest count with its tag at or above the read pointer as
+it stands after the reads made before the resync.
+
+For example, a resync whose reply is loaded at edge 100, after a cycle
+without a stub frame, has W = 99. A word that completes at 98 is placed as
+before the resync. A word that completes at 99 is a first word, placed in
+the first cycle after the resync acts, and it opens the count again unless a
+lower-numbered chip completes a word at the same edge. The read whose address
+is sampled at 102 leaves its frame after edge 110. A write of ``chip_enable``
+with the same reply drops a newly enabled chip's word that completes at 98,
+places its word that completes at 101 as a first word, and leaves a newly
+disabled chip out of the read sampled at 102.
 
 Resets
 ------
@@ -398,7 +437,12 @@ earliest byte that is taken is sampled at B3.
 No port takes a transfer while the logic behind it is in reset. In test mode
 the reset ports act directly, so a ``rst_n`` pulse between two clock edges
 clears the core and the bunch-side logic at once, and no frame or reply
-follows it.
+follows it. The empty word is loaded into each SRAM port's write register only
+at clock edges inside the core reset, so after such a pulse the first clear
+write puts the word that the register last held into address 0. The SRAM
+contents at address 0 are therefore not defined after a core reset in test
+mode that spans no clock edge; in functional mode the reset synchronizer
+holds the core in reset for at least two edges.
 
 Scan
 ----

@@ -16,6 +16,19 @@ package conc_check;
   localparam int PRINT_LIMIT = 40;
   localparam bit [63:0] EMPTY_WORD = 64'h0000_0000_FF0F_F0FF;
 
+  // A resync or a write of chip_enable, with the chips whose words and
+  // broken runs ended just before its write edge and at it
+  typedef struct {
+    int write_edge;
+    bit resync;
+    bit [7:0] disabled;
+    bit [7:0] changed;
+    bit [7:0] chips_before;
+    bit [7:0] chips_after;
+    bit [7:0] runs_before;
+    bit [7:0] runs_after;
+  } control_change_t;
+
   class conc_scoreboard;
 
     int boundary_stubs;
@@ -76,6 +89,7 @@ package conc_check;
       bit [11:0] previous_count;
       bit release_valid;
       bit [11:0] release_count;
+      int place_epoch;
     } chip_state_t;
 
     typedef struct {
@@ -89,6 +103,8 @@ package conc_check;
       bit placed;
       bit discarded;
       bit [11:0] count;
+      int place_epoch;
+      int epoch;
     } word_event_t;
 
     chip_state_t chips [CHIPS];
@@ -115,8 +131,14 @@ package conc_check;
       bit [7:0] new_value;
       int from;
       int to;
+      int write_edge;
     } change_t;
     change_t history [$];
+
+    // Resyncs and disables change the chip state at their write edge, which
+    // the model reaches only after the reply has been seen
+    control_change_t control_changes [$];
+    control_change_t change_log [$];
 
     // Counters: 0 overflow, 1 packet errors, 2 to 9 error counts, 10 to 17 late counts
     localparam int COUNTER_OVERFLOW = 0;
@@ -202,6 +224,22 @@ package conc_check;
       return config_value[REG_CHIP_ENABLE][chip];
     endfunction
 
+    // A register as it stood in the cycle that follows an edge
+    function bit [7:0] value_at(int address, int edge_index);
+      bit [7:0] value;
+      value = config_value[address];
+      for (int i = history.size() - 1; i >= 0; i--)
+        if (history[i].address == address && history[i].write_edge > edge_index)
+          value = history[i].old_value;
+      return value;
+    endfunction
+
+    function bit enabled_at(int chip, int edge_index);
+      bit [7:0] value;
+      value = value_at(REG_CHIP_ENABLE, edge_index);
+      return value[chip];
+    endfunction
+
     function bit [11:0] first_count(bit [11:0] pointer, bit [3:0] tag);
       bit [11:0] count;
       count = {pointer[11:4], tag};
@@ -239,7 +277,7 @@ package conc_check;
       leader = 0;
       old_leader = 0;
       for (int j = 0; j < CHIPS; j++) begin
-        if (!enabled(j) || !state[j].placed || state[j].lost)
+        if (!enabled_at(j, t2) || !state[j].placed || state[j].lost)
           continue;
         if (!have_leader || count_above(state[j].placed_count, leader)) begin
           leader = state[j].placed_count;
@@ -261,11 +299,15 @@ package conc_check;
         count = first_count(r_valid ? r : 12'd0, tag);
         state[chip].unplaced_count = count;
         state[chip].lost = 0;
+        state[chip].place_epoch++;
+        state[chip].written_valid = 0;
       end else if (!state[chip].placed || state[chip].lost) begin
         count = nearest_count(leader, tag);
         if (have_old_leader && nearest_count(old_leader, tag) != count)
           doubtful = 1;
         state[chip].unplaced_count = count;
+        state[chip].place_epoch++;
+        state[chip].written_valid = 0;
         if (state[chip].lost) begin
           early_pointer = pointer_at(t2 + 1);
           late_pointer = pointer_at(t2 + PLACE_LATEST);
@@ -297,13 +339,15 @@ package conc_check;
       int k;
       k = pending_words[index].chip;
       pending_words[index].placed = 1;
-      if (!enabled(k)) begin
+      if (!enabled_at(k, pending_words[index].t2)) begin
         pending_words[index].discarded = 1;
         return;
       end
       was_lost = chips[k].lost;
       place_word(chips, k, pending_words[index].word[63:60], pending_words[index].t2, count, tag_error, doubtful);
       pending_words[index].count = count;
+      pending_words[index].place_epoch = chips[k].place_epoch;
+      pending_words[index].epoch = epoch;
       if (!epoch_started) begin
         epoch_started = 1;
         r = count;
@@ -332,16 +376,19 @@ package conc_check;
       mem_word[e.chip][address] = {e.count[11:8], e.word[59:0]};
       mem_known[e.chip][address] = 1;
       mem_bunch[e.chip][address] = e.bunch;
-      mem_epoch[e.chip][address] = epoch;
+      mem_epoch[e.chip][address] = e.epoch;
       mem_tag_ok[e.chip][address] = e.tag_ok;
-      chips[e.chip].written_valid = 1;
-      chips[e.chip].written_count = e.count;
+      if (e.place_epoch == chips[e.chip].place_epoch) begin
+        chips[e.chip].written_valid = 1;
+        chips[e.chip].written_count = e.count;
+      end
     endfunction
 
     function void commit_words(int place_limit, int write_limit);
       foreach (pending_words[i]) begin
         if (pending_words[i].t2 > place_limit)
           break;
+        apply_changes(pending_words[i].t2);
         if (!pending_words[i].placed)
           commit_placement(i);
       end
@@ -400,6 +447,8 @@ package conc_check;
       bit [63:0] word;
       int bunch;
       bit tag_ok;
+      int place_epoch;
+      int epoch;
     } band_word_t;
 
     function void chip_outcomes(int chip, int t_read, bit [7:0] enable_options [$],
@@ -439,6 +488,8 @@ package conc_check;
           entry.word = pending_words[i].word;
           entry.bunch = pending_words[i].bunch;
           entry.tag_ok = pending_words[i].tag_ok;
+          entry.place_epoch = pending_words[i].place_epoch;
+          entry.epoch = pending_words[i].epoch;
           unwritten.push_back(entry);
         end
       foreach (band[i])
@@ -461,8 +512,14 @@ package conc_check;
               list.push_back(tentative[i]);
           lost_variants = chips[chip].murky ? 2 : 1;
           for (int w = 0; w <= list.size(); w++) begin
-            written_valid = w == 0 ? chips[chip].written_valid : 1'b1;
-            written_count = w == 0 ? chips[chip].written_count : list[w - 1].count;
+            // Only a write since the chip's latest placement from the unplaced state counts
+            written_valid = state.written_valid;
+            written_count = state.written_count;
+            for (int i = 0; i < w; i++)
+              if (list[i].place_epoch == state.place_epoch) begin
+                written_valid = 1;
+                written_count = list[i].count;
+              end
             known = mem_known[chip][address];
             content = mem_word[chip][address];
             content_bunch = mem_bunch[chip][address];
@@ -473,7 +530,7 @@ package conc_check;
                 known = 1;
                 content = {list[i].count[11:8], list[i].word[59:0]};
                 content_bunch = list[i].bunch;
-                content_epoch = epoch;
+                content_epoch = list[i].epoch;
                 content_tag_ok = list[i].tag_ok;
               end
             for (int v = 0; v < lost_variants; v++) begin
@@ -557,6 +614,7 @@ package conc_check;
       int size;
 
       commit_words(t_read - PLACE_LATEST, t_read - WRITE_LATEST);
+      apply_changes(t_read - 4);
       for (int k = 0; k < CHIPS; k++)
         if (chips[k].murky && chips[k].release_valid && count_at_least(r, chips[k].release_count)) begin
           chips[k].murky = 0;
@@ -570,23 +628,31 @@ package conc_check;
           break;
         if (pending_words[i].placed)
           continue;
+
+        // A word after a resync that is still ahead of the model is placed
+        // too late for this read and written after it
+        if (resync_due(pending_words[i].t2))
+          break;
         entry.chip = pending_words[i].chip;
         entry.writable = pending_words[i].t2 + WRITE_EARLIEST <= t_read;
         entry.word = pending_words[i].word;
         entry.bunch = pending_words[i].bunch;
         entry.tag_ok = pending_words[i].tag_ok;
-        entry.discarded = !enabled(entry.chip);
+        entry.discarded = !enabled_at(entry.chip, pending_words[i].t2);
         entry.count = 0;
         if (!entry.discarded) begin
           place_word(copy, entry.chip, entry.word[63:60], pending_words[i].t2, count, tag_error, doubtful);
           entry.count = count;
         end
         entry.after = copy[entry.chip];
+        entry.place_epoch = copy[entry.chip].place_epoch;
+        entry.epoch = epoch;
         band.push_back(entry);
       end
 
-      register_options(REG_CHIP_ENABLE, t_read, enable_options);
-      register_options(REG_READ_DEPTH, t_read, depth_options);
+      // chip_enable and read_depth as they stood at the read decision
+      enable_options.push_back(value_at(REG_CHIP_ENABLE, t_read - 3));
+      depth_options.push_back(value_at(REG_READ_DEPTH, t_read - 3));
       register_options(REG_WINDOW, t_read, window_options);
       register_options(REG_BEND_THRESHOLD, t_read, threshold_options);
       for (int b = 0; b < BOUNDARIES; b++) begin
@@ -609,6 +675,8 @@ package conc_check;
       have_leader = 0;
       possible_leader = 0;
       for (int k = 0; k < CHIPS; k++) begin
+        if (!enable_options[0][k])
+          continue;
         if (chips[k].placed && !chips[k].lost && (!have_leader || count_above(chips[k].placed_count, possible_leader))) begin
           possible_leader = chips[k].placed_count;
           have_leader = 1;
@@ -741,7 +809,7 @@ package conc_check;
           chips[k].murky = 1;
           chips[k].release_valid = 0;
         end
-        if (enabled(k) && (chips[k].lost || chips[k].murky))
+        if (enable_options[0][k] && (chips[k].lost || chips[k].murky))
           count_event(COUNTER_LATE + k, t_read - 1, t_read + 6, (chips[k].lost && !chips[k].murky) ? 1 : 0, 1);
       end
 
@@ -878,8 +946,6 @@ package conc_check;
     int packet_state = 0;
     int packet_address = 0;
     bit [3:0] packet_high = 0;
-    int resync_at = -1;
-    int resync_from = 0;
 
     function void expect_reply(int kind, int address, int data, bit read, real byte_time, int byte_cycle);
       reply_t reply;
@@ -964,39 +1030,70 @@ package conc_check;
       return register_now(address) == data;
     endfunction
 
+    // The write edge is the one before the reply, or two before when the
+    // reply waited behind a stub frame. The model takes the first, so a word
+    // or broken run that ends at the one edge which the choice decides is a
+    // fault of the bench.
+    int last_write_edge = -1;
+
     function void apply_write(reply_t reply, int reply_cycle);
       change_t change;
+      control_change_t control;
       int address;
+      int write_edge;
       bit [7:0] value;
       address = reply.address;
       value = 8'(reply.data);
+      write_edge = reply_cycle - 1;
+      last_write_edge = write_edge;
+      control = '{write_edge: write_edge, resync: 0, disabled: 0, changed: 0, chips_before: 0, chips_after: 0,
+                 runs_before: 0, runs_after: 0};
       if (address == REG_CONTROL) begin
         if (value[1])
           for (int c = 0; c < 18; c++)
             counter_events.push_back('{t_min: reply.byte_cycle, t_max: reply_cycle, low: 0, high: 0, clear: 1,
                                        counter: c});
-        if (value[0]) begin
-          resync_at = reply_cycle + 9;
-          resync_from = reply.byte_cycle;
-        end
-        return;
+        if (!value[0])
+          return;
+        control.resync = 1;
+        control.changed = config_value[REG_CHIP_ENABLE];
+      end else begin
+        change.address = address;
+        change.old_value = config_value[address];
+        change.new_value = value;
+        change.from = reply.byte_cycle;
+        change.to = reply_cycle;
+        change.write_edge = write_edge;
+        history.push_back(change);
+        config_value[address] = value;
+        if (address != REG_CHIP_ENABLE || change.old_value == value)
+          return;
+        control.disabled = change.old_value & ~value;
+        control.changed = change.old_value ^ value;
       end
-      change.address = address;
-      change.old_value = config_value[address];
-      change.new_value = value;
-      change.from = reply.byte_cycle;
-      change.to = reply_cycle;
-      history.push_back(change);
-      config_value[address] = value;
-      if (address == REG_CHIP_ENABLE)
-        for (int k = 0; k < CHIPS; k++)
-          if (!value[k]) begin
-            if (chips[k].lost)
-              log_lost(reply_cycle, k, 0, 1);
-            chips[k].placed = 0;
-            chips[k].lost = 0;
-            chips[k].murky = 0;
-          end
+
+      foreach (pending_words[i])
+        if (control.changed[pending_words[i].chip]) begin
+          if (pending_words[i].t2 == write_edge - 1)
+            control.chips_before[pending_words[i].chip] = 1;
+          if (pending_words[i].t2 == write_edge)
+            control.chips_after[pending_words[i].chip] = 1;
+          if (pending_words[i].t2 == write_edge - 1 && last_stub_cycle == reply_cycle - 1)
+            fail($sformatf("bench: chip %0d completed a word at %0d, and the write edge can be %0d or %0d",
+                           pending_words[i].chip, pending_words[i].t2, write_edge - 1, write_edge));
+        end
+      foreach (broken_runs[i])
+        if (control.changed[broken_runs[i].chip]) begin
+          if (broken_runs[i].edge_index == write_edge - 1)
+            control.runs_before[broken_runs[i].chip] = 1;
+          if (broken_runs[i].edge_index == write_edge)
+            control.runs_after[broken_runs[i].chip] = 1;
+          if (broken_runs[i].edge_index == write_edge - 1 && last_stub_cycle == reply_cycle - 1)
+            fail($sformatf("bench: chip %0d ended a broken run at %0d, and the write edge can be %0d or %0d",
+                           broken_runs[i].chip, broken_runs[i].edge_index, write_edge - 1, write_edge));
+        end
+      control_changes.push_back(control);
+      change_log.push_back(control);
     endfunction
 
     function void check_reply(bit [63:0] frame, int n);
@@ -1148,9 +1245,17 @@ package conc_check;
       counter_events.delete();
       lost_log.delete();
       packet_state = 0;
-      resync_at = -1;
+      control_changes.delete();
+      broken_runs.delete();
       core_e1 = -1;
       last_stub_cycle = -100;
+    endfunction
+
+    // A pulse in test mode that falls between two edges: the core leaves
+    // reset at once, so the first edge after the pulse is its E3
+    function void model_reset_pulse(int first_edge);
+      core_e1 = first_edge - 2;
+      clear_start = first_edge;
     endfunction
 
     function void model_bunch_reset(real now);
@@ -1174,26 +1279,55 @@ package conc_check;
       packet_state = 0;
     endfunction
 
-    function void apply_resync();
-      foreach (pending_words[i])
-        if (pending_words[i].t2 >= resync_from - 2)
-          fail("bench: a word arrived while a resync was in flight");
-      commit_words(1 << 30, 1 << 30);
-      for (int k = 0; k < CHIPS; k++) begin
-        if (chips[k].lost)
-          log_lost(cycle, k, 0, 1);
-        chips[k].placed = 0;
-        chips[k].lost = 0;
-        chips[k].murky = 0;
+    // Resyncs and disables whose write edge is at or before an edge. Words
+    // completing before the write edge were placed in the old state, and the
+    // chips leave it at the edge after.
+    function void apply_changes(int edge_index);
+      control_change_t change;
+      while (control_changes.size() > 0 && control_changes[0].write_edge <= edge_index) begin
+        change = control_changes.pop_front();
+        for (int k = 0; k < CHIPS; k++)
+          if (change.resync || change.disabled[k]) begin
+            if (chips[k].lost)
+              log_lost(change.write_edge + 1, k, 0, 0);
+            chips[k].placed = 0;
+            chips[k].lost = 0;
+            chips[k].murky = 0;
+          end
+        if (change.resync) begin
+          epoch++;
+          epoch_started = 0;
+          read_log.delete();
+        end
       end
-      epoch++;
-      epoch_started = 0;
-      read_log.delete();
-      resync_at = -1;
+    endfunction
+
+    function bit resync_due(int edge_index);
+      foreach (control_changes[i])
+        if (control_changes[i].resync && control_changes[i].write_edge <= edge_index)
+          return 1;
+      return 0;
     endfunction
 
     // ------------------------------------------------------------------
     // Stream monitor, sampled where the design samples
+
+    // A broken run counts under the chip_enable of the edge that samples
+    // valid low after it, which is known once that edge's writes are seen
+    typedef struct {
+      int chip;
+      int edge_index;
+    } broken_run_t;
+    broken_run_t broken_runs [$];
+
+    function void count_broken_runs(int edge_limit);
+      broken_run_t run;
+      while (broken_runs.size() > 0 && broken_runs[0].edge_index <= edge_limit) begin
+        run = broken_runs.pop_front();
+        if (enabled_at(run.chip, run.edge_index))
+          count_event(COUNTER_ERROR + run.chip, run.edge_index, run.edge_index + 8, 1, 1);
+      end
+    endfunction
 
     bit armed [CHIPS];
     bit high_before_arm [CHIPS];
@@ -1219,10 +1353,12 @@ package conc_check;
       e.placed = 0;
       e.discarded = 0;
       e.count = 0;
+      e.place_epoch = 0;
+      e.epoch = epoch;
       pending_words.push_back(e);
       open_word[chip] = e.id;
       words_seen++;
-      if (!epoch_started && enabled(chip)) begin
+      if (!r_valid && enabled(chip)) begin
         epoch_started = 1;
         r = first_count(r, word[63:60]);
         r_valid = 1;
@@ -1274,8 +1410,8 @@ package conc_check;
         else if (run_length[k] == 3)
           set_word_done(open_word[k], 1 << 30);
       end else begin
-        if ((run_length[k] == 1 || run_length[k] >= 3) && enabled(k))
-          count_event(COUNTER_ERROR + k, cycle, cycle + 8, 1, 1);
+        if (run_length[k] == 1 || run_length[k] >= 3)
+          broken_runs.push_back('{chip: k, edge_index: cycle});
         if (run_length[k] >= 3)
           set_word_done(open_word[k], cycle - 1);
         run_length[k] = 0;
@@ -1340,9 +1476,9 @@ package conc_check;
           end
         clear_start = -1;
       end
-      if (resync_at >= 0 && n >= resync_at)
-        apply_resync();
       commit_words(n - 8 - PLACE_LATEST, n - 8 - WRITE_LATEST);
+      apply_changes(n - 8 - PLACE_LATEST);
+      count_broken_runs(n - 8 - PLACE_LATEST);
       run_deferred_checks();
     endfunction
 
@@ -1350,6 +1486,8 @@ package conc_check;
     function void check_drained();
       int owed;
       commit_words(1 << 30, 1 << 30);
+      apply_changes(1 << 30);
+      count_broken_runs(1 << 30);
       foreach (chips[k])
         if (chips[k].murky)
           return;

@@ -566,6 +566,28 @@ package conc_strips;
       directed_bunch(bunch, seed_layer, corr_layer, chip_window, 0, 0);
     endfunction
 
+    // One straight stub in the middle of every chip, so that each used word
+    // adds to the frame's count and the lower chips show in its slots. The
+    // draws come first, because Verilator loses the layers when a method is
+    // called between the calls that fill them.
+    function void case_stub_per_chip(int bunch);
+      layer_t seed_layer;
+      layer_t corr_layer;
+      int strip [CHIPS];
+      int bend [CHIPS];
+      for (int k = 0; k < CHIPS; k++) begin
+        strip[k] = STRIPS * k + pick(20, 100);
+        bend[k] = pick(-1, 1);
+      end
+      seed_layer = '0;
+      corr_layer = '0;
+      for (int k = 0; k < CHIPS; k++) begin
+        add_cluster(seed_layer, strip[k], 1);
+        add_partner(corr_layer, 2 * strip[k] + chip_offset[k] + bend[k]);
+      end
+      directed_bunch(bunch, seed_layer, corr_layer, chip_window, 0, 0);
+    endfunction
+
     // Seed clusters of one to three strips from 7 strips before to 6 after
     // every boundary, with an empty correlation layer: nobody may report them
     function int lone_seed_sweep(int bunch, int finder_offset);

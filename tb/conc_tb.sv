@@ -77,14 +77,22 @@ module conc_tb;
   end
 
   // Sampling edges
+  real clk_edge_time = 0.0;
+  real clk_step = 7.2727;
+  real bx_edge_time = 0.0;
+
   always @(posedge clk) begin
     cycle = cycle + 1;
+    if (cycle > 1)
+      clk_step = $realtime - clk_edge_time;
+    clk_edge_time = $realtime;
     if (board != null)
       board.clock_edge(cycle, $realtime, rst_n, stream_valid, stream_data, stream_bunch, stream_tag_ok);
   end
 
   always @(posedge bx_clk) begin
     bx_cycle = bx_cycle + 1;
+    bx_edge_time = $realtime;
     if (board != null)
       board.bunch_edge(bx_cycle, $realtime, cycle, rst_n, bx_rst_n, downlink_data);
   end
@@ -245,6 +253,128 @@ module conc_tb;
     release_bunch_reset();
     release_core_reset(0.45);
     wait_cycles(CLEAR_CYCLES + 6);
+  endtask
+
+  // Writes that meet words in flight
+  // A reply that waits behind a stub frame leaves its write edge uncertain by
+  // one cycle. Such a write is therefore sent so that its edge falls in a
+  // read decision cycle, where the reply never waits. The write edge follows
+  // the bx_clk edge after the last byte's by a fixed number of clk edges,
+  // which a first write measures while no frame is due. The two clocks drift
+  // against each other, so the prediction is made afresh for every write and
+  // skips bx_clk edges that lie within half a nanosecond of a clk edge.
+  int crossing_edges = -1;
+
+  function automatic int crossing_edge(output real margin);
+    real crossing;
+    int steps;
+    crossing = bx_edge_time + 4 * bx_period_ns;
+    steps = int'($ceil((crossing - clk_edge_time) / clk_step));
+    margin = clk_edge_time + steps * clk_step - crossing;
+    return cycle + steps;
+  endfunction
+
+  task automatic measure_crossing();
+    real margin;
+    int first_edge;
+    wait_bytes_sent();
+    do begin
+      @(posedge bx_clk);
+      #1;
+      first_edge = crossing_edge(margin);
+    end while (margin < 0.5 || margin > clk_step - 0.5);
+    traffic.send_write(REG_CONTROL, 8'h00);
+    wait_downlink();
+    crossing_edges = board.last_write_edge - first_edge;
+  endtask
+
+  task automatic aim_write(output int write_edge);
+    real margin;
+    int slot;
+    wait_bytes_sent();
+    slot = (board.last_stub_cycle + 1) % 3;
+    do begin
+      @(posedge bx_clk);
+      #1;
+      write_edge = crossing_edge(margin) + crossing_edges;
+    end while (margin < 0.5 || margin > clk_step - 0.5 || write_edge % 3 != slot);
+  endtask
+
+  // Called straight after aim_write, within the same bx_clk cycle
+  task automatic send_aimed_write(int address, bit [7:0] value, int write_edge);
+    traffic.send_write(address, value);
+    wait (cycle >= write_edge + 3);
+    if (board.last_write_edge != write_edge)
+      board.fail($sformatf("bench: write to %02h acted at edge %0d, expected %0d", address, board.last_write_edge,
+                           write_edge));
+  endtask
+
+  task automatic send_timed_write(int address, bit [7:0] value, output int write_edge);
+    aim_write(write_edge);
+    send_aimed_write(address, value, write_edge);
+  endtask
+
+  function automatic bit stub_frame_at(int n);
+    for (int i = board.stub_frame_cycles.size() - 1; i >= 0; i--) begin
+      if (board.stub_frame_cycles[i] == n)
+        return 1;
+      if (board.stub_frame_cycles[i] < n)
+        return 0;
+    end
+    return 0;
+  endfunction
+
+  // Reads whose address is sampled at W and W+3, with frames after W+8 and W+11
+  task automatic check_reads_around(string name, int write_edge, bit read_before);
+    wait (cycle >= write_edge + 12);
+    if (stub_frame_at(write_edge + 8) != read_before)
+      board.fail($sformatf("%s: the frame after edge %0d is %s", name, write_edge + 8,
+                           read_before ? "missing" : "there, from a read that was not due"));
+    if (!stub_frame_at(write_edge + 11))
+      board.fail($sformatf("%s: no frame after edge %0d from the read sampled at W+3", name, write_edge + 11));
+  endtask
+
+  // Bunch of a chip's word that completes at an edge, from the beats queued
+  // ahead of it; -1 when it completes no word there
+  function automatic int bunch_at_edge(int chip, int edge_index);
+    int first_sample;
+    int word_edge;
+    first_sample = cycle + ($realtime - clk_edge_time > clk_step / 2.0 ? 2 : 1);
+    word_edge = first_sample + traffic.beat_queue[chip].size() + 1;
+    if (edge_index < word_edge || (edge_index - word_edge) % traffic.slot_cycles != 0)
+      return -1;
+    return traffic.next_bunch[chip] + (edge_index - word_edge) / traffic.slot_cycles;
+  endfunction
+
+  // The write must meet words, and broken runs where the case sends them,
+  // completing just before its edge and at it
+  task automatic check_words_met(string name, bit with_runs);
+    control_change_t change;
+    if (board.change_log.size() == 0) begin
+      board.fail($sformatf("bench: %s left no change", name));
+      return;
+    end
+    change = board.change_log[board.change_log.size() - 1];
+    $display("BENCH NOTE %s: write edge %0d, words of chips %08b at W-1 and %08b at W, broken runs %08b and %08b",
+             name, change.write_edge, change.chips_before, change.chips_after, change.runs_before, change.runs_after);
+    if (change.chips_before == 0 || change.chips_after == 0)
+      board.fail($sformatf("bench: %s met no word at W-1 or none at W", name));
+    if (with_runs && (change.runs_before == 0 || change.runs_after == 0))
+      board.fail($sformatf("bench: %s met no broken run at W-1 or none at W", name));
+  endtask
+
+  // Words of some chips that complete at W-1 and W get a wrong tag, and the
+  // slots of others that would complete there carry a single beat instead
+  task automatic mark_edges(int write_edge, bit [7:0] wrong_tag, bit [7:0] single_beat);
+    int bunch;
+    for (int k = 0; k < CHIPS; k++)
+      for (int e = write_edge - 1; e <= write_edge; e++) begin
+        bunch = bunch_at_edge(k, e);
+        if (bunch >= 0 && wrong_tag[k])
+          traffic.action[traffic.action_key(k, bunch)] = ACT_TAG + 8 + 3;
+        if (bunch >= 0 && single_beat[k])
+          traffic.action[traffic.action_key(k, bunch)] = ACT_SINGLE;
+      end
   endtask
 
   // ------------------------------------------------------------------
@@ -880,6 +1010,126 @@ module conc_tb;
     read_counters();
   endtask
 
+  // Resync, read_depth and chip_enable written while words are in the
+  // receivers, on their way to the SRAMs and in the stub pipeline
+  task automatic test_inflight();
+    int write_edge;
+    for (int k = 0; k < CHIPS; k++)
+      lag[k] = traffic.pick(0, 2);
+    phase = '{0, 1, 0, 2, 1, 2, 0, 1};
+    for (int b = 3990; b < 4800; b++)
+      traffic.case_stub_per_chip(b);
+    measure_crossing();
+    configure(REG_READ_DEPTH, 8'd255);
+    traffic.start_chips(4001, lag, phase, 1);
+    run_slots(30);
+
+    // Case D1: chip 2 stops and the reads wait for it. Lowering read_depth
+    // forces the read decided in the write's cycle, and not the one before
+    // it, and the backlog then stays behind the other chips.
+    traffic.running[2] = 0;
+    fork
+      run_slots(90);
+      begin
+        wait_cycles(60);
+        send_timed_write(REG_READ_DEPTH, 8'd8, write_edge);
+        check_reads_around("D1", write_edge, 0);
+      end
+    join
+
+    // Case D2: resync amid that backlog. The read decided in the resync's
+    // cycle still leaves, a word completing at W-1 is the chip's last before
+    // the resync, and one completing at W, placed in the first cycle after
+    // the resync acts, opens the count again at or above the read pointer.
+    fork
+      run_slots(90);
+      begin
+        send_timed_write(REG_CONTROL, 8'h01, write_edge);
+        check_words_met("D2", 0);
+        check_reads_around("D2", write_edge, 1);
+      end
+    join
+
+    // Case D3: chips 0, 1 and 3 and chips 5 to 7 are disabled while their
+    // words are in flight and the reads run on the backlog. Each group has a
+    // chip in every completion phase. The words of chips 0, 1 and 3 that
+    // complete at W-1 and W carry a wrong tag, chips 5 to 7 send a single
+    // beat in those slots, and only what ends before W may count as an error.
+    fork
+      run_slots(60);
+      begin
+        aim_write(write_edge);
+        mark_edges(write_edge, 8'h0B, 8'hE0);
+        send_aimed_write(REG_CHIP_ENABLE, 8'h14, write_edge);
+        check_words_met("D3", 1);
+        check_reads_around("D3", write_edge, 1);
+      end
+    join
+
+    // Chip 2 returns with chip 4's bunch, then the backlog drains
+    traffic.next_bunch[2] = traffic.next_bunch[4] - lag[4] + lag[2];
+    traffic.running[2] = 1;
+    run_slots(20);
+    stop_chips();
+    read_counters();
+
+    // Case D4: the six chips are enabled again while they send. A word that
+    // completes before the write edge is dropped and the chip's next word is
+    // a first word, and a single beat counts only from W on.
+    resume_chips();
+    for (int k = 0; k < CHIPS; k++)
+      traffic.push_idle(k, phase[k]);
+    run_slots(20);
+    fork
+      run_slots(60);
+      begin
+        aim_write(write_edge);
+        mark_edges(write_edge, 8'h00, 8'hE0);
+        send_aimed_write(REG_CHIP_ENABLE, 8'hFF, write_edge);
+        check_words_met("D4", 1);
+      end
+    join
+    stop_chips();
+    read_counters();
+  endtask
+
+  // Case P1: a reset pulse in test mode between two edges, then functional
+  // traffic without a further reset. The pulse clears the core, so every SRAM
+  // address must hold the empty word, and the read of count 0x100, which
+  // finds a gap of chip 1 at address 0, must not return chip 1's last word
+  // from before the pulse. Chip 1 ends that earlier pass at a count with the
+  // same bits [11:8].
+  task automatic test_pulse_clear();
+    int skip;
+    for (int k = 0; k < CHIPS; k++) begin
+      lag[k] = 0;
+      phase[k] = k % 3;
+    end
+    for (int b = 6000; b < 6700; b++)
+      traffic.case_stub_per_chip(b);
+    traffic.start_chips(6001, lag, phase, 1);
+    run_slots(290);
+    stop_chips();
+    if (board.chips[1].placed_count[11:8] != 4'd1)
+      board.fail($sformatf("bench: chip 1 ended at count %0d, not in the pass that P1 needs",
+                           board.chips[1].placed_count));
+
+    test_mode = 1'b1;
+    pulse_core_reset_in_test_mode();
+    board.model_reset_pulse(cycle + 1);
+    wait_cycles(4);
+    test_mode = 1'b0;
+    wait_cycles(CLEAR_CYCLES + 10);
+
+    // After the reset the first word takes its tag as count
+    traffic.start_chips(6301, lag, phase, 1);
+    skip = 256 + 16 * (traffic.next_bunch[0] / 16);
+    traffic.action[traffic.action_key(1, skip)] = ACT_SKIP;
+    run_slots(skip - traffic.next_bunch[0] + 20);
+    stop_chips();
+    read_counters();
+  endtask
+
   // Random configuration, densities and latencies
   task automatic test_random();
     int window;
@@ -966,6 +1216,8 @@ module conc_tb;
       "tags":        test_tags();
       "boundary":    test_boundary();
       "packets":     test_packets();
+      "inflight":    test_inflight();
+      "pulse_clear": test_pulse_clear();
       "random":      test_random();
       default:       board.fail($sformatf("no test named %s", test_name));
     endcase
