@@ -22,9 +22,11 @@ detailed_placement -max_displacement $DETAIL_PLACE_MAX_DISPLACEMENT
 # paths' slew limit, and the library's alone left 177 ps at clock pins at the
 # typical corner, where sign-off allows 150 ps.
 set_max_transition $CTS_CLOCK_SLEW -clock_path [all_clocks]
+source [file join [file dirname [info script]] clock_trunk.tcl]
 estimate_parasitics -placement
 source $::env(LAYOUT_HOOKS)/clock_tree.tcl
 build_clock_tree $CTS_BUF_LIST $CTS_CLUSTER_SIZE $CTS_MAX_SKEW
+source [file join [file dirname [info script]] clock_balance.tcl]
 
 # Port budgets
 # The SDC puts the port delays at the registers' mean clock arrival once the

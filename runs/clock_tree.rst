@@ -106,5 +106,5 @@ Open
   typical, 0.16 ns fast), against 0.20 ns before routing. That is inside the
   plan's aim of 0.4 ns and the specification's 0.6 ns, but the first netlist
   routed to 0.42 ns and one intermediate netlist to 0.49 ns.
-* The tree's topology was left to the tree builder. A hand-placed trunk up the
-  column's flank was not built.
+* The tree's topology was left to the tree builder. The trunk up the column's
+  flank that replaced it is recorded in ``runs/clock_trunk.rst``.

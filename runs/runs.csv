@@ -22,3 +22,11 @@ signoff-first,current RTL (4897 flip-flops),sign-off,0.87,0.00,0.05,2006,260,137
 signoff-second,later RTL (4865 flip-flops),sign-off,0.73,0.00,0.05,2839,0,1372697,signoff.rst
 gap-rows-open,later RTL (4865 flip-flops),routing repair,0.96,0.00,0.09,2420,264,1367653,clock_tree.rst
 signoff-final,later RTL (4865 flip-flops),sign-off,0.95,0.00,0.06,2420,0,1367653,signoff.rst
+cts-builder-columns,later RTL (4865 flip-flops),clock tree,0.93,0.00,0.10,,,1365138,clock_trunk.rst
+cts-trunk-columns,later RTL (4865 flip-flops),clock tree,0.87,0.00,0.10,,,1367353,clock_trunk.rst
+route-builder-columns,later RTL (4865 flip-flops),detailed route,0.96,0.00,-0.00,2450,264,1365352,clock_trunk.rst
+route-trunk-columns,later RTL (4865 flip-flops),detailed route,0.91,0.00,0.03,2286,264,1367555,clock_trunk.rst
+cts-builder-dataflow,later RTL (4865 flip-flops),clock tree,0.37,0.00,0.10,,,1370478,clock_trunk.rst
+cts-trunk-dataflow,later RTL (4865 flip-flops),clock tree,0.70,0.00,0.10,,,1370505,clock_trunk.rst
+route-builder-dataflow,later RTL (4865 flip-flops),detailed route,0.90,0.00,0.04,886,264,1376006,clock_trunk.rst
+route-trunk-dataflow,later RTL (4865 flip-flops),detailed route,0.88,0.00,-0.02,865,264,1370360,clock_trunk.rst

@@ -1,0 +1,153 @@
+# Tap latencies matched with buffers ahead of the early taps
+
+# Register and SRAM clock pins below a net
+proc clock_sinks {net} {
+    set sinks {}
+    set pending [list $net]
+    while {[llength $pending] > 0} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set passes 0
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"
+                    && [sta::is_clock [get_pins [$inst getName]/[[$output getMTerm] getName]]]} {
+                    lappend pending [$output getNet]
+                    set passes 1
+                }
+            }
+            if {!$passes} {
+                lappend sinks [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+            }
+        }
+    }
+    return $sinks
+}
+
+# Middle of the late arrivals at the sinks of each tap
+proc tap_arrivals {tap_sinks} {
+    estimate_parasitics -placement
+    set middles [dict create]
+    dict for {net sinks} $tap_sinks {
+        set earliest 1e9
+        set latest -1e9
+        foreach pin $sinks {
+            set arrival [get_property $pin arrival_max_rise]
+            set earliest [expr {min($earliest, $arrival)}]
+            set latest [expr {max($latest, $arrival)}]
+        }
+        dict set middles $net [expr {($earliest + $latest) / 2.0}]
+    }
+    return $middles
+}
+
+# Taps and their sinks
+# The trunk's nets are opened again, since buffers now go in ahead of taps.
+foreach net $trunk_nets {
+    unset_dont_touch [get_nets [$net getName]]
+}
+set tap_sinks [dict create]
+foreach net $tap_nets {
+    dict set tap_sinks $net [clock_sinks $net]
+}
+
+# Matching
+# The tap furthest short of its target gets one more buffer at its input, and
+# keeps it only if that brings the middle of its sinks' arrivals nearer to the
+# target. Targets stay fixed, or every tap would chase the last overshoot.
+proc match_taps {targets} {
+    global tap_sinks block CTS_PAD_BUFFER pads
+    set settled {}
+    set arrivals [tap_arrivals $tap_sinks]
+    while {1} {
+        set lagging ""
+        set largest 0.0
+        dict for {net target} $targets {
+            set shortfall [expr {$target - [dict get $arrivals $net]}]
+            if {$net ni $settled && $shortfall > $largest} {
+                set lagging $net
+                set largest $shortfall
+            }
+        }
+        if {$lagging eq ""} {
+            return
+        }
+
+        set tap [[$lagging getFirstOutput] getInst]
+        set tap_input [$tap findITerm A]
+        set feed [$tap_input getNet]
+        lassign [$tap getLocation] x y
+        incr pads
+        set pad_net [add_buffer clock_pad_$pads $CTS_PAD_BUFFER $feed [microns $x] [microns $y]]
+        $tap_input disconnect
+        $tap_input connect $pad_net
+
+        set arrivals [tap_arrivals $tap_sinks]
+        if {abs([dict get $targets $lagging] - [dict get $arrivals $lagging]) >= $largest} {
+            set pad [$block findInst clock_pad_$pads]
+            $tap_input disconnect
+            $tap_input connect $feed
+            odb::dbInst_destroy $pad
+            odb::dbNet_destroy $pad_net
+            incr pads -1
+            lappend settled $lagging
+            set arrivals [tap_arrivals $tap_sinks]
+        }
+    }
+}
+
+# The tree builder balances the sinks below one tap, not the taps against
+# each other: a tap of two SRAM clock pins ends a nanosecond before one with
+# gated branches. The register and gate taps aim at the latest of them as
+# built.
+set pads 0
+set arrivals [tap_arrivals $tap_sinks]
+set latest 0.0
+dict for {net arrival} $arrivals {
+    if {![string match *_srams [[[$net getFirstOutput] getInst] getName]]} {
+        set latest [expr {max($latest, $arrival)}]
+    }
+}
+set targets [dict create]
+foreach net $tap_nets {
+    if {![string match *_srams [[[$net getFirstOutput] getInst] getName]]} {
+        dict set targets $net $latest
+    }
+}
+match_taps $targets
+
+# SRAM taps aim at the earliest register or gate instead. A macro clocked no
+# later than the registers that write it needs fewer hold cells at its
+# inputs, and its read path gains the same time.
+set earliest 1e9
+dict for {net target} $targets {
+    foreach pin [dict get $tap_sinks $net] {
+        set earliest [expr {min($earliest, [get_property $pin arrival_max_rise])}]
+    }
+}
+set targets [dict create]
+foreach net $tap_nets {
+    if {[string match *_srams [[[$net getFirstOutput] getInst] getName]]} {
+        dict set targets $net $earliest
+    }
+}
+match_taps $targets
+global_connect
+
+set arrivals [tap_arrivals $tap_sinks]
+dict for {net arrival} $arrivals {
+    puts [format "clock tap %-34s %4d sinks, middle arrival %.3f ns" [[[$net getFirstOutput] getInst] getName] \
+        [llength [dict get $tap_sinks $net]] $arrival]
+}
+puts "clock pads: $pads"
+
+# Repairs leave the cells of the trunk as they stand
+foreach inst [$block getInsts] {
+    if {[regexp {^clock_(root|feed_|trunk|segment_|tap_|pad_)} [$inst getName]]} {
+        set_dont_touch [get_cells [$inst getName]]
+    }
+}
