@@ -15,8 +15,11 @@ repair_tie_fanout sg13g2_tielo/L_LO
 
 # Slew, capacitance and fanout
 # The chains add a load to every Q, and scan_en and the resets need trees.
+# Sign-off takes the extracted capacitance 12% up at the slow corner, and
+# repaired just to the library's limit the scan_en leaves in channel 1 then
+# reached 2.63 ns of slew against 2.51, so the repair keeps a margin.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $DESIGN_RULE_MARGIN -cap_margin $DESIGN_RULE_MARGIN
 
 # Legal placement
 join_regions

@@ -170,6 +170,10 @@ set scan_first_stage_pattern {*.stage1*}
 # Detailed placement
 set DETAIL_PLACE_MAX_DISPLACEMENT {500 100}
 
+# Design rules
+# Slew and capacitance are repaired to this share (percent) under the limits.
+set DESIGN_RULE_MARGIN 20
+
 # Clock tree
 # IHP's fanout limit of 8 holds on clock nets too, so a leaf cluster takes
 # at most 8 sinks. The skew bound is the plan's aim, inside the specification's
@@ -179,6 +183,15 @@ set CTS_CLUSTER_SIZE 8
 set CTS_MAX_SKEW 0.4
 # Clock slew at the slow corner, where it runs about 1.5 times the typical
 set CTS_CLOCK_SLEW 0.2
+
+# Clock trunk
+# The feed from the pin to the lane gets a buffer every 700 um: unbuffered,
+# its 1,320 um reached 0.24 ns of slew at the slow corner.
+set CTS_TRUNK_BUFFER sg13g2_buf_16
+set CTS_TAP_BUFFER sg13g2_buf_16
+set CTS_PAD_BUFFER sg13g2_buf_2
+set CTS_TRUNK_SPACING 700.0
+set CTS_ROOT_INSET 10.0
 
 # Timing repair after the tree
 # Hold into the SRAMs is 0.4 ns at the fast corner and about 1 ns at the slow
