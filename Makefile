@@ -24,7 +24,7 @@ BENCH_CHECKS := lock,design,bench,coverage,mutants
 EQUIV_NETLIST := $(BUILD_DIR)/4_global_place.v
 EARLY_DEF := $(BUILD_DIR)/4_global_place.def
 
-.PHONY: all ci synth floorplan pdn global_place scan place cts route eco gds views clock-report equiv equiv-synth early check-floorplan bench sim signoff signoff-base clean FORCE
+.PHONY: all ci synth floorplan pdn global_place scan place cts route eco gds views clock-report equiv equiv-synth early check-floorplan bench sim signoff signoff-base port-slack clean FORCE
 
 all: place
 
@@ -187,6 +187,25 @@ latency:
 	$(EXPECT_PASS) $(VERIFICATION_DIR)/latency/latency.log "LATENCY PASS" -- \
 	    $(call simulate,latency_tb,1,$(CELL_MODELS),$(SRAM_MODELS) $(RTL_FILES) tests/latency/latency_tb.sv +limit=$(LATENCY_LIMIT))
 
+# Worst setup and hold slack of each port group at the slow and fast corners,
+# on the layout and parasitics of the last sign-off run, with the base
+# constraints and, as a preview, with the ECO's functional constraints.
+SIGNOFF_RUN := $(BUILD_DIR)/../signoff/conc
+PORT_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+
+port-slack:
+	@mkdir -p $(REPORTS)
+	@rm -f $(REPORTS)/port_slack.txt
+	for sdc in constraints/conc_func.sdc eco/conc_func.sdc; do \
+	    for corner in $(PORT_CORNERS); do \
+	        echo "== $$sdc" >>$(REPORTS)/port_slack.txt; \
+	        PORT_RUN=$(SIGNOFF_RUN) PORT_CORNER=$$corner PORT_SDC=$$sdc \
+	            openroad -no_splash -exit scripts/port_slack.tcl >$(LOGS)/port_slack.log 2>&1 || { tail -5 $(LOGS)/port_slack.log; exit 1; }; \
+	        sed -n '/^corner/,$$p' $(LOGS)/port_slack.log >>$(REPORTS)/port_slack.txt; \
+	    done; \
+	done
+	@cat $(REPORTS)/port_slack.txt
+
 # The whole flow from an empty build folder, then the sign-off command and our
 # own checks on that same build. Each runs even when another fails.
 signoff:
@@ -200,6 +219,7 @@ signoff-base:
 	$(MAKE) views
 	status=0; \
 	signoff run -j $(THREADS) signoff/conc.toml || status=1; \
+	$(MAKE) port-slack || status=1; \
 	$(CLOCK_REPORT) || status=1; \
 	CHECK_DEF=$(BUILD_DIR)/final.def CHECK_ROUTED=1 $(LAYOUT) scripts/check_floorplan.tcl || status=1; \
 	$(MAKE) -k scan-sim xcheck latency || status=1; \
