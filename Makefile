@@ -201,7 +201,7 @@ port-slack:
 	        echo "== $$sdc" >>$(REPORTS)/port_slack.txt; \
 	        PORT_RUN=$(SIGNOFF_RUN) PORT_CORNER=$$corner PORT_SDC=$$sdc \
 	            openroad -no_splash -exit scripts/port_slack.tcl >$(LOGS)/port_slack.log 2>&1 || { tail -5 $(LOGS)/port_slack.log; exit 1; }; \
-	        sed -n '/^corner/,$$p' $(LOGS)/port_slack.log >>$(REPORTS)/port_slack.txt; \
+	        sed -n '/^corner/,$$p' $(LOGS)/port_slack.log | grep -v WARNING >>$(REPORTS)/port_slack.txt; \
 	    done; \
 	done
 	@cat $(REPORTS)/port_slack.txt
