@@ -208,6 +208,11 @@ port-slack:
 
 # The whole flow from an empty build folder, then the sign-off command and our
 # own checks on that same build. Each runs even when another fails.
+# SIGNOFF_FLAGS=--record records a passing run. The layout keeps THREADS, so
+# that it repeats exactly, and the sign-off command runs SIGNOFF_JOBS checks
+# side by side.
+SIGNOFF_FLAGS :=
+SIGNOFF_JOBS := 10
 signoff:
 	$(MAKE) clean
 	status=0; \
@@ -218,7 +223,7 @@ signoff:
 signoff-base:
 	$(MAKE) views
 	status=0; \
-	signoff run -j $(THREADS) signoff/conc.toml || status=1; \
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/conc.toml || status=1; \
 	$(MAKE) port-slack || status=1; \
 	$(CLOCK_REPORT) || status=1; \
 	CHECK_DEF=$(BUILD_DIR)/final.def CHECK_ROUTED=1 $(LAYOUT) scripts/check_floorplan.tcl || status=1; \

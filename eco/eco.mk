@@ -127,6 +127,6 @@ eco-bad-inputs: $(ECO_COMPARE)/base.tsv $(ECO_COMPARE)/eco.tsv $(ECO_BUILD_DIR)/
 signoff-eco:
 	$(MAKE) eco-views
 	status=0; \
-	signoff run -j $(THREADS) signoff/conc_eco.toml -D base=$(ECO_BASE_DIR) -D eco=$(ECO_BUILD_DIR) || status=1; \
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/conc_eco.toml -D base=$(ECO_BASE_DIR) -D eco=$(ECO_BUILD_DIR) || status=1; \
 	$(MAKE) eco-checks || status=1; \
 	exit $$status
