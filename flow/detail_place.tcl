@@ -15,11 +15,15 @@ repair_tie_fanout sg13g2_tielo/L_LO
 
 # Slew, capacitance and fanout
 # The chains add a load to every Q, and scan_en and the resets need trees.
-# Sign-off takes the extracted capacitance 12% up at the slow corner, and
-# repaired just to the library's limit the scan_en leaves in channel 1 then
-# reached 2.63 ns of slew against 2.51, so the repair keeps a margin.
+# Sign-off takes the extracted capacitance 12% up at the slow corner, so the
+# repair keeps a margin under the library's limits.
+# The test controls are constants in both modes, and a constant net gets no
+# design-rule repair, so their case analysis is lifted for it: sign-off judges
+# the slew of the scan_en tree too (3.04 ns at the slow corner without this).
 estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin $DESIGN_RULE_MARGIN -cap_margin $DESIGN_RULE_MARGIN
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Legal placement
 join_regions
