@@ -134,12 +134,12 @@ wrapper.
 Clocks, resets and modes
 ------------------------
 
-========  ===========================  ============================  ==========  =============
+========  ===========================  ============================  ===========  =============
 Mode      ``clk``                      ``bx_clk``                    ``scan_en``  ``test_mode``
-========  ===========================  ============================  ==========  =============
-func      7.2727 ns, 0.22 / 0.05 ns    25 ns, 0.75 / 0.05 ns         0           0
-shift     40 ns                        40 ns                         1           1
-========  ===========================  ============================  ==========  =============
+========  ===========================  ============================  ===========  =============
+func      7.2727 ns, 0.22 / 0.05 ns    25 ns, 0.75 / 0.05 ns         0            0
+shift     40 ns                        40 ns                         1            1
+========  ===========================  ============================  ===========  =============
 
 Uncertainties are given as setup / hold. The two functional clocks are
 asynchronous. The only crossings are the downlink FIFO (Gray pointers through
@@ -187,27 +187,49 @@ the 128 read registers and the write path, and opens to the east.
 
 Stream pins sit on the notch's two inner edges (chips 0 to 3 on the north
 inner edge, 4 to 7 on the east inner edge), and the registers that take the
-streams stay beside them. The receivers stand at their pair's channel mouth
-rather than at the notch's inner corner: at the corner, eight receivers'
-write paths crossed the column's east flank and the first placement's
-global-route overflow rose from 2,240 to 20,365 (see the placement record in
-runs/). The finders stand at the channel mouths in boundary order, the
-filter and group selectors east of them, and the final selector and frame
-registers in the north-east corner next to the frame pins of both revisions.
-The downlink pins sit on the north edge at the east end of its west half and
-the downlink logic at the north-west corner of the logic region. The north
-edge's east half carries no pin, because the ECO moves the frame there.
+streams stay beside them in a region over the stream gap under the column
+and along the notch's east edge. The receivers stand in regions at their
+pair's channel mouth rather than at the notch's inner corner: at the corner,
+eight receivers' write paths crossed the column's east flank and the first
+placement's global-route overflow rose from 2,240 to 20,365 (see the
+placement record in runs/).
+
+The rest of the logic follows the pipeline west to east (``flow/floorplan.tcl``,
+record ``runs/placement_dataflow.rst``). Each finder's registers have a small
+region at the channel mouth of its boundary, in boundary order from the top:
+finder k faces channel k/2 for even k and lies half way between two channels
+for odd k. The group selectors' registers have regions east of their two
+finders, and the final selector and the frame registers a 260 x 260 um region
+in the north-east corner, next to the frame pins of both revisions. The
+regions hold only named registers, each at about a third of its area; the
+combinational cells of the flat netlist follow their registers, and every
+cell that the tools add inside a unit joins its region. The duplicate filter
+and the alignment and control logic are left free. A placement blockage over
+the middle six rows of each channel keeps other logic out of the channels,
+and after global placement every read register that the placer drew out of
+its channel goes back beside its SRAM's data-out pin. The downlink pins sit
+on the north edge at the east end of its west half. The north edge's east
+half carries no pin, because the ECO moves the frame there, and the two rows
+under that pin row stay free for the ECO's pin buffers.
 
 The power grid has Metal5 horizontal straps, also across the SRAMs, where they
 meet the macros' Metal4 supply pins, and TopMetal1 vertical straps, which are
 the block's supply pins. TopMetal2 belongs to the top. Signals route on
-Metal1 to Metal5.
+Metal1 to Metal5. Decoupling cells stand around the clock leaves and in the
+channels (Budgets, Decoupling).
 
-The core clock enters on the south edge, east of the notch. Its tree runs a
-trunk up the column's east flank with a branch into each channel and covers
-the logic region as a balanced tree. The aim is an insertion delay under
-2.2 ns and a skew under 0.4 ns at the slow corner, inside the specification's
-2.7 and 0.6 ns.
+The core clock enters on the south edge, east of the notch, and runs as a
+trunk (``flow/clock_trunk.tcl``, record ``runs/clock_trunk.rst``): a root
+buffer at the pin, a feed buffer, a centre buffer in the 25 um lane along the
+column's east flank and segment drivers in the lane, each driving up to eight
+taps at the heights of the four channels and the stream gap. Each branch has
+taps for its SRAM clock pins, its clock gates and its registers, on the
+column side and on the logic side, where the logic region is cut into one
+band per branch. The tree builder builds the leaf levels below the taps, and
+small buffers ahead of the early taps match their arrivals; the SRAM taps
+aim at the earliest register. The aim is an insertion delay under 2.2 ns and
+a skew under 0.4 ns at the slow corner, inside the specification's 2.7 and
+0.6 ns. The measured figures are in the integration notes.
 
 Budgets
 -------
