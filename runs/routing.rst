@@ -112,10 +112,25 @@ buffers.
 Notch markers
 -------------
 
-Every route leaves 264 markers, one on Metal2 and one on Metal3 at each of
-the 132 stream pins on the notch's two inner edges. The router counts the
-notch as an obstruction, and the pins end on it. Nothing is drawn there, the
-sign-off routing check does not count them, and the GDS passed LVS.
+Every route leaves 264 markers, one at each of the 264 stream pins on the
+notch's two inner edges (132 on Metal2, 132 on Metal3). Each is a short of
+the pin with an obstruction, a line along the die edge 2 nm wide. The pins
+are exact (``stream0_valid`` is Metal2 from (285.96, 260.82) to (286.20,
+261.82) um), nothing of ours lies in the notch, and the DEF holds only the
+three placement blockages of the column. The router counts the whole area
+outside a polygon die as an obstruction with the layer's full spacing: in a
+100 x 100 um L with one pin on each inner edge it marked both, with the
+outline in any vertex order, with the notch drawn as obstructions on a
+rectangular die, on every layer and pin status, and it marked none once the
+pins stood 0.21 um inside. OpenROAD's own check of the same routed DEF found
+nothing, the sign-off routing check passes and the GDS passes LVS. The pins
+must stay on the notch's edges, where the top reaches them, so the markers
+are listed as a fault of the router (its messages are in the tools' notes).
+
+The same work showed that the hand-off LEF covered the whole bounding box
+with obstructions on every layer, the notch and its pins included, and
+TopMetal2 too. ``scripts/write_views.sh`` now cuts the obstructions to the L
+outline, adds the outline as an OVERLAP polygon and leaves TopMetal2 free.
 
 Before and after
 ----------------

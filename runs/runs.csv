@@ -30,3 +30,15 @@ cts-builder-dataflow,later RTL (4865 flip-flops),clock tree,0.37,0.00,0.10,,,137
 cts-trunk-dataflow,later RTL (4865 flip-flops),clock tree,0.70,0.00,0.10,,,1370505,clock_trunk.rst
 route-builder-dataflow,later RTL (4865 flip-flops),detailed route,0.90,0.00,0.04,886,264,1376006,clock_trunk.rst
 route-trunk-dataflow,later RTL (4865 flip-flops),detailed route,0.88,0.00,-0.02,865,264,1370360,clock_trunk.rst
+regions-blockage-8,later RTL (4865 flip-flops),detailed placement,0.08,0.00,,793,,,placement_dataflow.rst
+regions-blockage-6,later RTL (4865 flip-flops),detailed placement,0.03,0.00,,428,,,placement_dataflow.rst
+regions-blockage-6-routed,later RTL (4865 flip-flops),routing repair,0.37,0.00,0.10,700,264,,placement_dataflow.rst
+regions-no-blockage,later RTL (4865 flip-flops),detailed placement,0.24,0.00,,3462,,,placement_dataflow.rst
+read-registers,later RTL (4865 flip-flops),detailed placement,0.42,0.00,,677,,,placement_dataflow.rst
+read-registers-routed,later RTL (4865 flip-flops),routing repair,0.89,0.00,0.10,1007,264,,placement_dataflow.rst
+final-region-340,later RTL (4865 flip-flops),detailed placement,0.32,0.00,,1113,,,placement_dataflow.rst
+filter-region,later RTL (4865 flip-flops),detailed placement,-0.21,,,4814,,,placement_dataflow.rst
+dataflow,later RTL (4865 flip-flops),detailed placement,0.46,0.00,-0.71,631,,1340362,placement_dataflow.rst
+dataflow-routed,later RTL (4865 flip-flops),routing repair,0.90,0.00,0.09,886,264,1377824,placement_dataflow.rst
+dataflow-signoff-partial,later RTL (4865 flip-flops),sign-off (electrical fail),0.87,0.00,0.07,,,,signoff.rst
+trunk-drv-margin-routed,later RTL (4865 flip-flops),routing repair,1.00,0.00,0.06,1385,264,,signoff.rst
