@@ -259,6 +259,94 @@ and logic the block takes about 70 mW at 1.2 V, about 60 mA. There is one
 level, so the whole static IR-drop limit of 2.5% per rail (30 mV) belongs to
 it, and the Metal5 straps over the column are sized for the SRAMs' share.
 
+Decoupling
+~~~~~~~~~~
+
+The routing stage places the kit's decap cells (``sg13g2_decap_8``, and
+``sg13g2_decap_4`` in smaller gaps) around the clock leaves and in the SRAM
+channels, after antenna repair and before detailed routing
+(``flow/decap.tcl``). Placed then, they are clean, because the router keeps
+its Metal1 clear of them. Added after routing as fill, they break rule
+M1.b, so the fill stays filler cells alone.
+
+We size the decoupling from the charge drawn at a clock edge. A power P over
+one core cycle at 1.2 V is a charge of P x 7.2727 ns / 1.2 V per cycle. The
+powers are those of the workload run at the typical corner in the sign-off
+run of the earlier column placement (57.9 mW in all; 58.7 mW in run
+``signoff-base``).
+
+=============================================  ==========  ===========
+Drawn at the clock edge                        Power (mW)  Charge (pC)
+=============================================  ==========  ===========
+Clock network (buffers, gates, clock wires)    5.92        35.9
+Flip-flops, clock alone                        6.42        38.9
+Near the clock leaves                          12.34       74.8
+One SRAM                                       3.90        23.7
+Two SRAMs facing one channel                   7.81        47.4
+=============================================  ==========  ===========
+
+The flip-flops' row holds only the internal energy that a clock cycle costs a
+flip-flop whose data does not change, about 0.021 pJ (17.8 fC) for
+``sg13g2_sdfrbpq_1`` in the typical Liberty, at each flip-flop's clock rate
+in the workload. 1,205 of the 4,865 flip-flops see every edge, and the
+rest sit behind clock gates. The rest of the sequential power (11.1 mW,
+67 pC) follows the data and is not counted. The SRAM rows rest on the
+macro's Liberty, so they are estimates. They are also averages over all
+cycles. A single write takes 63.4 pJ (52.8 pC), and an edge at which both
+SRAMs of a channel write draws 106 pC.
+
+The specification bounds only the static drop, at 2.5% per rail. We choose
+to allow a droop of 5% of the supply (60 mV between VDD and VSS) at a clock
+edge. With the static limit on both rails this adds up to 10% below the
+1.20 V at the block's supply pins, which is the 1.08 V of the slow corner at
+which setup is closed. The capacitance that holds a charge Q to this droop is
+Q / 60 mV.
+
+======================  ===========  ================  ==================
+Area                    Charge (pC)  Capacitance (pF)  ``sg13g2_decap_8``
+======================  ===========  ================  ==================
+Clock leaves, all       74.8         1,247             35,100
+One channel             47.4         790               22,300
+Block                   264          4,407             124,100
+======================  ===========  ================  ==================
+
+We measured ``sg13g2_decap_8`` at 35.5 fF and ``sg13g2_decap_4`` at 17.9 fF
+(ngspice, the kit's typical models, 1.2 V, AC at 1 MHz on the VDD pin). The
+whole amount would take 1.58 mm2 of ``sg13g2_decap_8``, 58% of the core.
+Only part of it fits near the places that draw the charge.
+
+A clock leaf is a buffer that drives flip-flop clock pins. Its area is the
+box around the buffer and its flip-flops, grown by 10 um, and its target is
+the clock share in proportion to its flip-flops (2.05 pF for eight). The
+leaves are served first, in four passes that each add a quarter of every
+target, so that overlapping areas share their room. A channel's area is the
+whole channel between its two pin edges, and its target is the share of its
+two SRAMs. It takes the room that the channel's leaves left, which is mostly
+the middle rows under the channel blockage. The blockage is made soft at this
+point, because the legality check fails any cell under a hard one, and no
+global placement follows. Every row gap keeps 4.8 um free for the hold cells
+and buffers that the routed repair adds (``sg13g2_dlygate4sd3_1`` is 4.32 um
+wide). The decap cells are locked, because the routed repair removes every
+unlocked spacer cell before it places new cells.
+
+On the routed layout of the signed-off base revision (run ``signoff-base``):
+
+======================  ======  ===========  ===========  =====
+Area                    Cells   Placed (pF)  Target (pF)  Share
+======================  ======  ===========  ===========  =====
+Clock leaves (656)      21,259  709.8        1,246.7      57%
+Channel 0               1,413   50.0         790.0        6.3%
+Channel 1               1,249   44.0         790.0        5.6%
+Channel 2               1,222   43.2         790.0        5.5%
+Channel 3               1,125   39.6         790.0        5.0%
+Block                   26,268  886.5        4,406.7      20.1%
+======================  ======  ===========  ===========  =====
+
+The decap cells (23,656 of ``sg13g2_decap_8`` and 2,612 of
+``sg13g2_decap_4``) cover 0.32 mm2, 12% of the core. The shares count the
+decap cells alone. The cells that do not switch, the wells and the grid add
+capacitance of their own, but we have no figure for it.
+
 ECO
 ---
 
