@@ -16,7 +16,7 @@ ECO_BAD = $(ECO_BUILD_DIR)/bad_inputs
 EXPECT_FAIL := scripts/expect_fail.sh
 
 .PHONY: eco-layout eco-gds eco-views eco-checks eco-bad-inputs signoff-eco \
-    eco-disturbance eco-clock-tree eco-port-budgets eco-check-floorplan eco-clock-report eco-scan-sim eco-xcheck
+    eco-disturbance eco-clock-tree eco-port-budgets eco-check-floorplan eco-clock-report eco-scan-sim eco-xcheck eco-port-slack
 
 # The base revision's last stage writes its final database
 $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def: $(BUILD_DIR)/9_eco.odb ;
@@ -122,11 +122,26 @@ eco-bad-inputs: $(ECO_COMPARE)/base.tsv $(ECO_COMPARE)/eco.tsv $(ECO_BUILD_DIR)/
 	$(EXPECT_FAIL) $(ECO_BAD)/check_floorplan.log "FAIL: pin frame_valid is on the east edge, north expected" -- \
 	    env CHECK_DEF=$(ECO_BASE_DIR)/final.def CHECK_ROUTED=1 FRAME_EDGE=north $(LAYOUT) scripts/check_floorplan.tcl
 
+# Worst setup and hold slack of each port group on the ECO sign-off run's
+# layout, with the ECO's functional constraints
+ECO_SIGNOFF_RUN := $(BUILD_DIR)/../signoff/conc_eco
+
+eco-port-slack:
+	@mkdir -p $(ECO_REPORTS) $(ECO_LOGS)
+	@rm -f $(ECO_REPORTS)/port_slack.txt
+	for corner in $(PORT_CORNERS); do \
+	    PORT_RUN=$(ECO_SIGNOFF_RUN) PORT_CORNER=$$corner PORT_SDC=eco/conc_func.sdc \
+	        openroad -no_splash -exit scripts/port_slack.tcl >$(ECO_LOGS)/port_slack.log 2>&1 || { tail -5 $(ECO_LOGS)/port_slack.log; exit 1; }; \
+	    sed -n '/^corner/,$$p' $(ECO_LOGS)/port_slack.log | grep -v WARNING >>$(ECO_REPORTS)/port_slack.txt; \
+	done
+	@cat $(ECO_REPORTS)/port_slack.txt
+
 # Sign-off of the ECO revision: the sign-off command on its own configuration,
 # then our own checks on the same build. Each runs even when another fails.
 signoff-eco:
 	$(MAKE) eco-views
 	status=0; \
 	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/conc_eco.toml -D base=$(ECO_BASE_DIR) -D eco=$(ECO_BUILD_DIR) || status=1; \
+	$(MAKE) eco-port-slack || status=1; \
 	$(MAKE) eco-checks || status=1; \
 	exit $$status
