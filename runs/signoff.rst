@@ -150,3 +150,132 @@ Not checked
 * Inside the SRAMs: the kit's macros are black boxes to DRC and LVS.
 * Each corner's SPEF in the hand-off views is the same nominal extraction,
   since the kit has one set of rules.
+
+
+Data-flow placement, clock trunk and the ECO
+============================================
+
+After the placement by data flow, the decoupling cells and the clock trunk
+(``runs/placement_dataflow.rst``, ``runs/clock_trunk.rst``), a whole sign-off
+run on the data-flow placement with the earlier tree failed one check::
+
+    FAIL  electrical   17 of 19 items passed, 259 s
+            fail slew/func/slow_1p08V_125C: 16 pins over; worst g_chip[3].u_port.buffer_data[34]$_SDFF_PP0_/SCE 2.628 ns (at most 2.507), ...
+
+Every failing pin was a scan enable. A 20% margin on the design-rule repair
+made it worse (66 pins, up to 3.04 ns): the nets of ``scan_en`` and
+``test_mode`` are constants by case analysis in both modes, so the repair
+had never touched them, and the placer had left a scan enable inverter in
+the stream gap under the column driving registers in channel 1, 900 um
+north round the SRAMs. With the case analysis lifted for the repair (and the
+margin kept), electrical, slack and clocks passed on the next layout
+(``--only electrical,slack,clocks``: setup +0.83 ns, hold +0.061 ns).
+
+Runs ``signoff-base`` and ``signoff-eco``
+-----------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` then ran from an empty build folder
+at commit 15333fa in 99 minutes: both revisions' flows, views, sign-off runs
+and own checks. Both sign-off runs gave SIGNOFF PASS and were recorded in
+``runs/signoff.csv``; the ECO's run is described in ``runs/eco.rst``. The
+base revision's verdict lines (notes left out)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 10 s
+    PASS  structure    6 of 6 items passed, 46 s
+    PASS  placement    3 of 3 items passed, 80 s
+    PASS  grid         7 of 7 items passed, 115 s
+    PASS  antenna      1 of 1 items passed, 123 s
+    PASS  equiv        6 of 6 items passed, 128 s
+    PASS  crossings    6 of 6 items passed, 135 s
+    PASS  bench        15 of 15 items passed, 150 s
+    PASS  macros       7 of 7 items passed, 151 s
+    PASS  parasitics   3 of 3 items passed, 214 s
+    PASS  electrical   19 of 19 items passed, 215 s
+    PASS  slack        36 of 36 items passed, 218 s
+    PASS  corners      12 of 12 items passed, 222 s
+    PASS  coverage     3 of 3 items passed, 232 s
+    PASS  gatesim      22 of 22 items passed, 309 s
+    PASS  rtl          6 of 6 items passed, 346 s
+    PASS  clocks       16 of 16 items passed, 424 s
+    PASS  constrained  19 of 19 items passed, 432 s
+    PASS  exceptions   3 of 3 items passed, 446 s
+    PASS  sdc          23 of 23 items passed, 461 s
+    PASS  power        4 of 4 items passed, 462 s
+    PASS  ir           2 of 2 items passed, 652 s
+    PASS  mutants      2 of 2 items passed, 662 s
+    PASS  routing      6 of 6 items passed, 834 s
+    PASS  lvs          10 of 10 items passed, 933 s
+    PASS  drc          3 of 3 items passed, 2627 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS conc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Our own checks on the base revision passed: the floorplan and scan-chain
+check on the routed DEF, the scan shift through all nine chains, the
+four-state reset check and the latency check (8 of 9 cycles). The clock
+check, over all 4,828 sinks of ``clk``, with the mean of each pin's early and
+late arrival::
+
+    Clock clk, 4828 sinks, SPEF of build/conc/views
+    corner  insertion   earliest     skew  latest sink / earliest sink
+    slow        1.982      1.566    0.416  g_chip[5].u_port.buffer_data[49]$_SDFF_PP0_/CLK / u_stub_pipe.u_filter.boundary_class[1]$_DFF_P_/CLK
+    slow   SRAM clock pins 1.629 to 1.729 ns
+    typ         1.268      1.014    0.255  g_chip[5].u_port.buffer_data[42]$_SDFF_PP0_/CLK / u_stub_pipe.u_filter.boundary_class[1]$_DFF_P_/CLK
+    typ    SRAM clock pins 1.043 to 1.101 ns
+    fast        0.853      0.693    0.160  g_chip[5].u_port.buffer_data[42]$_SDFF_PP0_/CLK / u_stub_pipe.u_filter.boundary_class[1]$_DFF_P_/CLK
+    fast   SRAM clock pins 0.720 to 0.755 ns
+
+The skew at the slow corner, 0.42 ns, is above the plan's aim of 0.4 ns and
+inside the specification's 0.6 ns; the sign-off command's own skew figure,
+with derates, is 0.39 ns.
+
+The port groups' worst slack on the run's layout and parasitics
+(``make port-slack``), with the base constraints and, as a preview outside
+the signed configuration, with the ECO's::
+
+    == constraints/conc_func.sdc
+    corner           group              setup ns    hold ns
+    slow_1p08V_125C  stream inputs         3.166      0.311
+    slow_1p08V_125C  frame outputs         3.436      0.392
+    slow_1p08V_125C  downlink inputs      13.331      0.356
+    == constraints/conc_func.sdc
+    corner           group              setup ns    hold ns
+    fast_1p32V_m40C  stream inputs         3.941      0.099
+    fast_1p32V_m40C  frame outputs         3.835      0.144
+    fast_1p32V_m40C  downlink inputs      13.917      0.099
+    == eco/conc_func.sdc
+    corner           group              setup ns    hold ns
+    slow_1p08V_125C  stream inputs         2.166      0.311
+    slow_1p08V_125C  frame outputs         2.736      0.392
+    slow_1p08V_125C  downlink inputs      13.331      0.356
+    == eco/conc_func.sdc
+    corner           group              setup ns    hold ns
+    fast_1p32V_m40C  stream inputs         2.941      0.099
+    fast_1p32V_m40C  frame outputs         3.135      0.144
+    fast_1p32V_m40C  downlink inputs      13.917      0.099
+
+=================================  ==============  ==============
+Figure                             signoff-final   signoff-base
+                                   (column)        (data flow)
+=================================  ==============  ==============
+Setup slack, func, slow            +0.953 ns       +0.828 ns
+Hold slack, func, fast             +0.058 ns       +0.061 ns
+Clock latency, slow (mean)         1.912 ns        1.908 ns
+Clock skew (sign-off's figure)     0.436 ns        0.392 ns
+Clock power, workload              5.92 mW         6.36 mW
+Static IR drop, VDD / VSS          0.13%           0.25% / 0.13%
+Power, workload                    57.9 mW         58.7 mW
+Wire length                        2.73 m          3.35 m
+Decoupling                         none            886 pF
+Global-route overflow (route)      2,420           1,385
+Router markers (all at notch)      264             264
+=================================  ==============  ==============
+
+The data-flow layout has 0.6 m more wire and 0.13 ns less setup slack. Its
+worst setup path in our own routed timing runs inside the alignment unit
+(``u_align.placed_count[37]`` to ``u_align.leader[9]``); the wire was not
+broken down by unit.
