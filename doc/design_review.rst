@@ -208,9 +208,9 @@ changes that followed:
      - The 65 new buffers may not fit in the two rows under the pins once
        the base has filled them.
      - medium
-     - The base revision keeps decoupling cells out of those rows; the ECO
-       fails if a buffer cannot be placed there.
-     - ECO layout log (legalized displacement of the new buffers)
+     - The base revision keeps decoupling cells out of those rows, and the
+       ECO's log reports how far legalization moved the new buffers.
+     - ECO layout log (at most 4.5 um in run ``signoff-eco``)
    * - E4
      - The plan names no equivalence proof of the ECO's netlist.
      - medium

@@ -173,7 +173,8 @@ The RTL and the outline are frozen. The die is an L with a bounding box of
 1641.60 x 1708.56 um and a notch of 809.28 x 260.82 um at the south-west
 corner, derived in ``flow/settings.tcl`` so that the synthesized cells (every
 flip-flop counted as its scan twin) and the eight SRAMs fill 52% of the
-L-shaped core. The placed design measures 52.1%.
+L-shaped core. The floorplan stage measures 51.5% and the globally placed
+design 52.2% (run ``signoff-base``).
 
 The outline is an L. The deserializer neighbour fills a notch at the
 south-west corner. The eight SRAMs stand in one column on the west side,
@@ -258,6 +259,9 @@ so at one bunch per three cycles the eight SRAMs take about 41 mW. With clock
 and logic the block takes about 70 mW at 1.2 V, about 60 mA. There is one
 level, so the whole static IR-drop limit of 2.5% per rail (30 mV) belongs to
 it, and the Metal5 straps over the column are sized for the SRAMs' share.
+The sign-off run ``signoff-base`` measured 58.7 mW on the sustained workload
+and a static drop of 0.25% on VDD and 0.13% on VSS, both estimates on the
+SRAM's typical Liberty.
 
 Decoupling
 ~~~~~~~~~~
@@ -398,9 +402,15 @@ recorded sign-off run the stream inputs kept 3.20 ns and the frame outputs
 the new wire and buffer on the frame outputs (estimated 0.1 to 0.3 ns). Hold
 on the frame outputs can only improve, since the wire and buffer add delay,
 and the stream paths do not change. The downlink (10 ns) and scan (10 ns in
-shift mode) budgets stay.
+shift mode) budgets stay. On the data-flow layout that was finally signed
+off, the base revision kept 3.17 and 3.44 ns (run ``signoff-base``), and the
+ECO left the stream and frame ports 2.17 and 2.48 ns of setup at the slow
+corner and 0.10 and 0.20 ns of hold at the fast one (run ``signoff-eco``);
+the moved pins cost the frame outputs 0.26 ns against the base layout timed
+with the ECO's constraints.
 
-Disturbance. The ECO adds the 65 buffers and moves nothing. The count
+Disturbance. The ECO adds the 65 buffers and moves nothing (in run
+``signoff-eco``: 65 of 40,253 instances, 0.16%, and no repair round). The count
 compares every instance of the two final databases by name, master, place
 and orientation: an instance counts as added, removed or moved if any of
 these differ, antenna diodes and decoupling cells included. Fill cells carry
