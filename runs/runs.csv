@@ -42,3 +42,5 @@ dataflow,later RTL (4865 flip-flops),detailed placement,0.46,0.00,-0.71,631,,134
 dataflow-routed,later RTL (4865 flip-flops),routing repair,0.90,0.00,0.09,886,264,1377824,placement_dataflow.rst
 dataflow-signoff-partial,later RTL (4865 flip-flops),sign-off (electrical fail),0.87,0.00,0.07,,,,signoff.rst
 trunk-drv-margin-routed,later RTL (4865 flip-flops),routing repair,1.00,0.00,0.06,1385,264,,signoff.rst
+signoff-base,later RTL (4865 flip-flops),sign-off,0.83,0.00,0.06,1385,0,1377024,signoff.rst
+signoff-eco,later RTL (4865 flip-flops),ECO sign-off,0.83,0.00,0.06,,0,1377614,eco.rst
