@@ -279,3 +279,89 @@ The data-flow layout has 0.6 m more wire and 0.13 ns less setup slack. Its
 worst setup path in our own routed timing runs inside the alignment unit
 (``u_align.placed_count[37]`` to ``u_align.leader[9]``); the wire was not
 broken down by unit.
+
+
+Release runs
+------------
+
+With both recorded runs passing, the sign-off command ran once more on each
+configuration with ``--release`` (``signoff run -j 10 signoff/conc.toml
+--release`` and the same for ``signoff/conc_eco.toml``), on the same builds
+of commit 15333fa, so that their figures are also held to
+``runs/signoff.csv``. Their verdict lines:
+
+``signoff/conc.toml``::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 12 s
+    PASS  structure    6 of 6 items passed, 65 s
+    PASS  placement    3 of 3 items passed, 130 s
+    PASS  bench        15 of 15 items passed, 176 s
+    PASS  grid         7 of 7 items passed, 181 s
+    PASS  macros       7 of 7 items passed, 193 s
+    PASS  equiv        6 of 6 items passed, 198 s
+    PASS  crossings    6 of 6 items passed, 204 s
+    PASS  electrical   19 of 19 items passed, 213 s
+    PASS  parasitics   3 of 3 items passed, 215 s
+    PASS  slack        36 of 36 items passed, 221 s
+    PASS  antenna      1 of 1 items passed, 224 s
+    PASS  corners      12 of 12 items passed, 225 s
+    PASS  coverage     3 of 3 items passed, 229 s
+    PASS  rtl          6 of 6 items passed, 368 s
+    PASS  gatesim      22 of 22 items passed, 369 s
+    PASS  exceptions   3 of 3 items passed, 426 s
+    PASS  constrained  19 of 19 items passed, 427 s
+    PASS  clocks       16 of 16 items passed, 427 s
+    PASS  sdc          23 of 23 items passed, 432 s
+    PASS  power        4 of 4 items passed, 433 s
+    PASS  routing      6 of 6 items passed, 999 s
+    PASS  mutants      2 of 2 items passed, 1009 s
+    PASS  ir           2 of 2 items passed, 1074 s
+    PASS  lvs          10 of 10 items passed, 1140 s
+    PASS  drc          3 of 3 items passed, 1200 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS conc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``signoff/conc_eco.toml``::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 14 s
+    PASS  structure    6 of 6 items passed, 103 s
+    PASS  placement    3 of 3 items passed, 130 s
+    PASS  bench        15 of 15 items passed, 234 s
+    PASS  grid         7 of 7 items passed, 283 s
+    PASS  equiv        6 of 6 items passed, 283 s
+    PASS  antenna      1 of 1 items passed, 284 s
+    PASS  parasitics   3 of 3 items passed, 297 s
+    PASS  coverage     3 of 3 items passed, 297 s
+    PASS  electrical   19 of 19 items passed, 297 s
+    PASS  slack        36 of 36 items passed, 307 s
+    PASS  crossings    6 of 6 items passed, 307 s
+    PASS  macros       7 of 7 items passed, 308 s
+    PASS  corners      12 of 12 items passed, 310 s
+    PASS  gatesim      22 of 22 items passed, 435 s
+    PASS  exceptions   3 of 3 items passed, 512 s
+    PASS  clocks       16 of 16 items passed, 518 s
+    PASS  constrained  19 of 19 items passed, 518 s
+    PASS  sdc          23 of 23 items passed, 530 s
+    PASS  rtl          6 of 6 items passed, 567 s
+    PASS  frozen       8 of 8 items passed, 589 s
+    PASS  mutants      2 of 2 items passed, 636 s
+    PASS  power        4 of 4 items passed, 639 s
+    PASS  ir           2 of 2 items passed, 902 s
+    PASS  routing      6 of 6 items passed, 1155 s
+    PASS  lvs          10 of 10 items passed, 1378 s
+    PASS  drc          3 of 3 items passed, 1399 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS conc_eco: 31 passed; not applicable: rebuilt, levels, faults
