@@ -25,6 +25,11 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin $DESIGN_RULE_MARGIN -cap_margin $DESIGN_RULE_MARGIN
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
+# Spare cells
+source [file join [file dirname [info script]] spares.tcl]
+file mkdir $BUILD_DIR/reports
+place_spares $BUILD_DIR/reports/6_spares.rpt
+
 # Legal placement
 join_regions
 detailed_placement -max_displacement $DETAIL_PLACE_MAX_DISPLACEMENT

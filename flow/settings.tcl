@@ -174,6 +174,37 @@ set DETAIL_PLACE_MAX_DISPLACEMENT {500 100}
 # Slew and capacitance are repaired to this share (percent) under the limits.
 set DESIGN_RULE_MARGIN 20
 
+# Spare cells
+# Groups of spare gates and flip-flops for metal-only fixes, placed with the
+# logic before the clock tree (doc/spec.rst, Spare cells). Each unit gets
+# groups in proportion to its cells times its weight; units where late fixes
+# are likeliest weigh double. One more group stands outside each channel
+# mouth, the offset (um) east of the column. A unit whose registers lie
+# farther than the reach (um) from their nearest group gets more groups.
+set spare_groups 32
+set spare_reach 200.0
+set spare_mix {
+    sg13g2_nand2_1 2  sg13g2_nor2_1 2  sg13g2_inv_2 2  sg13g2_buf_2 1
+    sg13g2_mux2_1 1  sg13g2_a21oi_1 1  sg13g2_o21ai_1 1  sg13g2_a22oi_1 1
+    sg13g2_sdfrbpq_1 2  sg13g2_tiehi 1
+}
+set spare_tie_cell {sg13g2_tielo L_LO}
+set spare_tie_fanout 8
+set spare_register_pin SCD
+set spare_mouth_offset 40.0
+set spare_units {
+    receivers 2 {g_chip*.u_receiver.*}
+    ports     1 {g_chip*.u_port.*}
+    finders   1 {u_stub_pipe.g_finder*}
+    filter    1 {u_stub_pipe.u_filter.*}
+    groups    1 {u_stub_pipe.g_group* u_stub_pipe.u_last_group.*}
+    final     2 {u_stub_pipe.u_final.* u_stub_pipe.u_output.*}
+    pipeline  1 {u_stub_pipe.*}
+    align     1 {u_align.*}
+    decoder   2 {u_control.u_decoder.*}
+    control   1 {u_control.* u_core_reset.*}
+}
+
 # Clock tree
 # IHP's fanout limit of 8 holds on clock nets too, so a leaf cluster takes
 # at most 8 sinks. The skew bound is the plan's aim, inside the specification's
@@ -222,6 +253,13 @@ set decap_clock_charge 74.8
 set decap_sram_charge 23.7
 set decap_leaf_halo 10.0
 set decap_spare_width 4.8
+# The block's charge per cycle (pC) sets its target. Cells and SRAMs hold
+# their own supply capacitance, and what remains goes into the bins (um
+# square) where cells fill less than the whitespace share.
+set decap_block_charge 264.0
+set decap_capacitance_file [file join [file dirname [info script]] supply_capacitance.csv]
+set decap_bin 50.0
+set decap_whitespace_share 0.25
 # Rows kept free under the ECO's frame pins (um below the core's north edge,
 # and beyond the pin row's west end)
 set decap_keepout_depth 15.12

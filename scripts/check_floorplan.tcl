@@ -405,11 +405,53 @@ proc next_scan_stage {net} {
     return {}
 }
 
+# Spare cells
+# From detailed placement on, every spare input is tied low by a tie cell of
+# the spares, every output is open, and the spare flip-flops stay off the
+# clock tree and out of the chains.
 set scan_flops {}
+set spare_flops {}
+set spare_cells 0
+foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} {
+        continue
+    }
+    incr spare_cells
+    if {[$inst findITerm SCD] ne "NULL"} {
+        lappend spare_flops [$inst getName]
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[$iterm isOutputSignal] && ![string match sg13g2_tie* [[$inst getMaster] getName]] && $net ne "NULL"} {
+            fail "spare [$inst getName] drives [$net getName]"
+        }
+        if {[$iterm isInputSignal]} {
+            set driver ""
+            if {$net ne "NULL"} {
+                foreach other [$net getITerms] {
+                    if {[$other isOutputSignal]} {
+                        set driver [[$other getInst] getMaster]
+                    }
+                }
+            }
+            if {$driver eq "" || [$driver getName] ne [lindex $spare_tie_cell 0]} {
+                fail "spare input [$inst getName]/[[$iterm getMTerm] getName] is not tied low"
+            }
+        }
+    }
+}
+if {$spare_cells == 0 && $routed} {
+    fail "the layout has no spare cells"
+}
+puts "spare cells: $spare_cells, of which [llength $spare_flops] flip-flops"
+
 set tied 0
 foreach inst [$block getInsts] {
     set scd [$inst findITerm SCD]
-    if {$scd eq "NULL"} {
+    if {$scd eq "NULL" || [string match spare_* [$inst getName]]} {
         continue
     }
     lappend scan_flops [$inst getName]
@@ -463,6 +505,11 @@ if {[llength $scan_flops] == 0} {
             lappend core_lengths $length
         }
         puts "chain $chain ($expected): $length flip-flops"
+    }
+    foreach spare $spare_flops {
+        if {[dict exists $seen $spare]} {
+            fail "spare $spare is on chain [dict get $seen $spare]"
+        }
     }
     if {[dict size $seen] != [llength $scan_flops]} {
         fail "[expr {[llength $scan_flops] - [dict size $seen]}] scan flip-flops are on no chain"

@@ -30,6 +30,7 @@ set units {
 }
 set clock_colour #ffffff
 set other_colour #a0a0a4
+set spare_colour #ff0000
 set pin_groups {
     #ff3030 "Stream pins"              {stream*}
     #b0b0ff "Frame pins"               {frame_*}
@@ -159,6 +160,10 @@ foreach inst [$block getInsts] {
         lappend clock_boxes "clock $clock_colour [box_in_microns [$inst getBBox]]"
         continue
     }
+    if {[string match spare_* [$inst getName]]} {
+        lappend scene "cell $spare_colour [box_in_microns [$inst getBBox]]"
+        continue
+    }
     if {![info exists unit($inst)] || $unit($inst) eq "" || [[$inst getMaster] isBlock]} {
         continue
     }
@@ -233,6 +238,7 @@ foreach {colour label prefixes} $units {
     lappend scene "legend $colour $label"
 }
 lappend scene "legend $clock_colour Clock tree"
+lappend scene "legend $spare_colour Spare cells"
 lappend scene "legend $other_colour Other cells"
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {

@@ -181,6 +181,97 @@ foreach channel $channels {
     incr index
 }
 
+# Spare cells
+# For each unit, the farthest of its registers from the nearest spare of each
+# kind (Manhattan distance), and the spares' share of the free row area in
+# each channel mouth, 100 um either side of the column's east edge.
+source [file join [file dirname [info script]] .. flow spares.tcl]
+set spare_kinds {}
+foreach {master_name count} [concat $spare_mix [list [lindex $spare_tie_cell 0] 1]] {
+    lappend spare_kinds [string map {sg13g2_ ""} $master_name]
+}
+set spares [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp {^spare_\d+_(.+)_\d+$} [$inst getName] -> kind]} {
+        lassign [$inst getLocation] x y
+        dict lappend spares $kind [list [expr {$x / $dbu}] [expr {$y / $dbu}]]
+    }
+}
+if {[dict size $spares] == 0} {
+    error "the layout has no spare cells"
+}
+foreach kind $spare_kinds {
+    if {![dict exists $spares $kind]} {
+        error "the layout has no spare $kind"
+    }
+}
+set unit_registers [dict create]
+foreach inst [$block getInsts] {
+    set unit [spare_unit [$inst getName]]
+    if {$unit ne "" && [$inst findITerm $spare_register_pin] ne "NULL" && ![string match spare_* [$inst getName]]} {
+        lassign [$inst getLocation] x y
+        dict lappend unit_registers $unit [list [expr {$x / $dbu}] [expr {$y / $dbu}]]
+    }
+}
+puts "\nSpare cells: farthest register of each unit from the nearest spare of a kind (um)"
+puts [format "%-10s %9s %s" unit registers [join [lmap kind $spare_kinds {format %10s $kind}] ""]]
+foreach {unit weight patterns} $spare_units {
+    if {![dict exists $unit_registers $unit]} {
+        error "unit $unit has no registers"
+    }
+    set row {}
+    foreach kind $spare_kinds {
+        set farthest 0.0
+        foreach register [dict get $unit_registers $unit] {
+            lassign $register x y
+            set nearest Inf
+            foreach spare [dict get $spares $kind] {
+                lassign $spare sx sy
+                set nearest [expr {min($nearest, abs($x - $sx) + abs($y - $sy))}]
+            }
+            set farthest [expr {max($farthest, $nearest)}]
+        }
+        lappend row [format %10.0f $farthest]
+    }
+    puts [format "%-10s %9d %s" $unit [llength [dict get $unit_registers $unit]] [join $row ""]]
+}
+
+set mouth_reach [expr {100.0 * $dbu}]
+puts "\nSpare cells in the channel mouths"
+puts [format "%-8s %12s %12s %12s %8s" channel "free um2" "spare um2" "spare cells" share]
+set index 0
+foreach channel $channels {
+    lassign $channel bottom top
+    set x0 [expr {$column_east - $mouth_reach}]
+    set x1 [expr {$column_east + $mouth_reach}]
+    set rows 0.0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] >= $bottom && [$box yMax] <= $top && [$box xMax] > $x0 && [$box xMin] < $x1} {
+            set rows [expr {$rows + (min([$box xMax], $x1) - max([$box xMin], $x0)) * double([$box dy])}]
+        }
+    }
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        if {![$blockage isSoft] && [$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $bottom && [$box yMin] < $top} {
+            set rows [expr {$rows - (min([$box xMax], $x1) - max([$box xMin], $x0)) * double(min([$box yMax], $top) - max([$box yMin], $bottom))}]
+        }
+    }
+    set spare_area 0.0
+    set spare_count 0
+    foreach inst [$block getInsts] {
+        lassign [$inst getLocation] x y
+        if {[string match spare_* [$inst getName]] && $x >= $x0 && $x < $x1 && $y >= $bottom && $y < $top} {
+            set master [$inst getMaster]
+            set spare_area [expr {$spare_area + [$master getWidth] * double([$master getHeight])}]
+            incr spare_count
+        }
+    }
+    set free [expr {$rows / ($dbu * $dbu)}]
+    puts [format "%-8d %12.0f %12.1f %12d %7.2f%%" $index $free [expr {$spare_area / ($dbu * $dbu)}] $spare_count [expr {100.0 * $spare_area / $rows}]]
+    incr index
+}
+
 # Channel mouths
 # Demand is the nets with pins both inside a channel and outside it, each of
 # which must cross the mouth. Capacity is the horizontal tracks there on
