@@ -144,6 +144,7 @@ proc decap_fill {block gaps_name box target spare_sites} {
 
 proc place_decaps {report_file} {
     global decap_droop decap_cells decap_clock_charge decap_sram_charge decap_leaf_halo decap_spare_width decap_placed
+    global decap_capacitance_file decap_block_charge decap_bin decap_whitespace_share
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
@@ -317,6 +318,128 @@ proc place_decaps {report_file} {
         incr index
     }
 
+    # Capacitance already held
+    # Every cell but the clock network's holds its own supply capacitance
+    # (flow/supply_capacitance.csv, from the kit's typical models); the
+    # clock network's switches at every edge and is the load, not a reserve.
+    set held [dict create]
+    set stream [open $decap_capacitance_file]
+    while {[gets $stream line] >= 0} {
+        if {[string match "#*" $line] || [string match "cell,*" $line] || [string trim $line] eq ""} {
+            continue
+        }
+        lassign [split $line ,] cell capacitance state
+        if {![string is double -strict $capacitance]} {
+            error "unreadable supply capacitance line: $line"
+        }
+        dict lappend held $cell $capacitance
+    }
+    close $stream
+    set clock_cells [dict create]
+    set nets {}
+    foreach port {clk bx_clk} {
+        lappend nets [[$block findBTerm $port] getNet]
+    }
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {![$iterm isInputSignal] || [dict exists $clock_cells $inst]
+                || !([string match sg13g2_buf* $master] || [string match sg13g2_inv* $master] || [string match sg13g2_*lgcp* $master])} {
+                continue
+            }
+            dict set clock_cells $inst 1
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend nets [$output getNet]
+                }
+            }
+        }
+    }
+    set intrinsic 0.0
+    set sram_capacitance 0.0
+    set missing {}
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[string match DECAP_* [$inst getName]] || [dict exists $clock_cells $inst]} {
+            continue
+        }
+        if {![dict exists $held $master]} {
+            lappend missing $master
+            continue
+        }
+        set values [dict get $held $master]
+        set capacitance [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        if {[[$inst getMaster] isBlock]} {
+            set sram_capacitance [expr {$sram_capacitance + $capacitance}]
+        } else {
+            set intrinsic [expr {$intrinsic + $capacitance}]
+        }
+    }
+    if {[llength $missing] > 0} {
+        error "no supply capacitance for [lsort -unique $missing]"
+    }
+    puts [format "supply capacitance held: cells %.1f pF, SRAMs %.1f pF, clock network left out (%d cells)" \
+        [expr {$intrinsic / 1000.0}] [expr {$sram_capacitance / 1000.0}] [dict size $clock_cells]]
+    puts $report [format "%-40s %8s %12.2f %12s" "cells' own" - [expr {$intrinsic / 1000.0}] -]
+    puts $report [format "%-40s %8s %12.2f %12s" "SRAMs' own" - [expr {$sram_capacitance / 1000.0}] -]
+
+    # Whitespace
+    # The shortfall against the block's target goes into the emptiest bins of
+    # the core, those whose cells fill less than the whitespace share.
+    set block_target [expr {$decap_block_charge / $decap_droop * 1000.0}]
+    set shortfall [expr {$block_target - $intrinsic - $sram_capacitance - $leaf_capacitance - $channel_capacitance}]
+    set bin [expr {round($decap_bin * $dbu)}]
+    set core [$block getCoreArea]
+    set used [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set key [list [expr {([$box xMin] - [$core xMin]) / $bin}] [expr {([$box yMin] - [$core yMin]) / $bin}]]
+        dict incr used $key [expr {[$box dx] * [$box dy]}]
+    }
+    set rows_in_bin [dict create]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set by [expr {([$box yMin] - [$core yMin]) / $bin}]
+        for {set bx [expr {([$box xMin] - [$core xMin]) / $bin}]} {[$core xMin] + $bx * $bin < [$box xMax]} {incr bx} {
+            set x0 [expr {max([$box xMin], [$core xMin] + $bx * $bin)}]
+            set x1 [expr {min([$box xMax], [$core xMin] + ($bx + 1) * $bin)}]
+            dict incr rows_in_bin [list $bx $by] [expr {($x1 - $x0) * [$box dy]}]
+        }
+    }
+    set empty_bins {}
+    dict for {key area} $rows_in_bin {
+        set cell_area [expr {[dict exists $used $key] ? [dict get $used $key] : 0}]
+        if {$area >= $bin * $bin / 2 && $cell_area < $decap_whitespace_share * $area} {
+            lappend empty_bins $key
+        }
+    }
+    set white_count 0
+    set white_capacitance 0.0
+    foreach key [lsort -index 1 -integer [lsort -index 0 -integer $empty_bins]] {
+        if {$white_capacitance >= $shortfall} {
+            break
+        }
+        lassign $key bx by
+        set x0 [expr {[$core xMin] + $bx * $bin}]
+        set y0 [expr {[$core yMin] + $by * $bin}]
+        lassign [decap_fill $block gaps [list $x0 $y0 [expr {$x0 + $bin}] [expr {$y0 + $bin}]] \
+            [expr {$shortfall - $white_capacitance}] $spare_sites] count capacitance
+        incr white_count $count
+        set white_capacitance [expr {$white_capacitance + $capacitance}]
+    }
+    puts [format "decoupling in whitespace (%d bins under %.0f%% cells): %d cells, %.1f pF of a %.1f pF shortfall" \
+        [llength $empty_bins] [expr {100 * $decap_whitespace_share}] $white_count [expr {$white_capacitance / 1000.0}] [expr {$shortfall / 1000.0}]]
+    puts $report [format "%-40s %8d %12.2f %12.2f" whitespace $white_count [expr {$white_capacitance / 1000.0}] [expr {$shortfall / 1000.0}]]
+
+    set total_held [expr {$intrinsic + $sram_capacitance + $leaf_capacitance + $channel_capacitance + $white_capacitance}]
+    puts [format "block: %.1f pF held of %.1f pF, droop %.1f mV for %.1f pC" [expr {$total_held / 1000.0}] \
+        [expr {$block_target / 1000.0}] [expr {$decap_block_charge / $total_held * 1e6}] $decap_block_charge]
+    puts $report [format "%-40s %8s %12.2f %12.2f" block - [expr {$total_held / 1000.0}] [expr {$block_target / 1000.0}]]
     close $report
 
     # Supply pins
@@ -335,8 +458,6 @@ proc place_decaps {report_file} {
         error "$open_pins supply pins of decoupling cells are not connected"
     }
 
-    set total [expr {$channel_capacitance + $leaf_capacitance}]
-    set target [expr {[llength $channels] * $channel_target + $clock_target}]
-    puts [format "decoupling in all: %d cells, %.1f pF of %.1f pF (%.1f%%)" \
-        [expr {$channel_count + $leaf_count}] [expr {$total / 1000.0}] [expr {$target / 1000.0}] [expr {100.0 * $total / $target}]]
+    set total [expr {$channel_capacitance + $leaf_capacitance + $white_capacitance}]
+    puts [format "decoupling cells in all: %d cells, %.1f pF" [expr {$channel_count + $leaf_count + $white_count}] [expr {$total / 1000.0}]]
 }

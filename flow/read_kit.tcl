@@ -26,14 +26,13 @@ foreach corner $timing_corners {
 
 # Layer parasitics
 # Per-layer values of the kit's extraction correlation. Metal1 carries no
-# signal route, so it keeps the LEF's.
+# signal route, so it keeps the LEF's. The cuts keep the technology LEF's
+# resistance (20 ohms for Via1 to Via4), which the extraction also reads and
+# sign-off extracts with.
 set_layer_rc -layer Metal2 -resistance 2.53519E-03 -capacitance 1.69121E-04
 set_layer_rc -layer Metal3 -resistance 1.54329E-03 -capacitance 1.82832E-04
 set_layer_rc -layer Metal4 -resistance 6.31424E-04 -capacitance 1.66454E-04
 set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 8.57431E-05
-foreach via {Via1 Via2 Via3 Via4} {
-    set_layer_rc -via $via -resistance 2.0E-3
-}
 
 # Placement estimates
 # Signal wires average the two lower routing layers, clock wires the two upper
