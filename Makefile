@@ -14,7 +14,7 @@ UNIT_LIBERTY := $(PLATFORM_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib \
 
 STAGE_SCRIPTS := flow/floorplan.tcl flow/pdn.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/detail_place.tcl \
     flow/clock_tree.tcl flow/route.tcl flow/eco_fix.tcl
-FLOW_SETTINGS := $(filter-out $(STAGE_SCRIPTS),$(wildcard flow/*.tcl))
+FLOW_SETTINGS := $(filter-out $(STAGE_SCRIPTS),$(wildcard flow/*.tcl)) $(wildcard flow/*.csv)
 STAMP := scripts/stamp.sh
 LOGS := $(BUILD_DIR)/logs
 REPORTS := $(BUILD_DIR)/reports
@@ -24,7 +24,7 @@ BENCH_CHECKS := lock,design,bench,coverage,mutants
 EQUIV_NETLIST := $(BUILD_DIR)/4_global_place.v
 EARLY_DEF := $(BUILD_DIR)/4_global_place.def
 
-.PHONY: all ci synth floorplan pdn global_place scan place cts route eco gds views clock-report equiv equiv-synth early check-floorplan bench sim signoff signoff-base port-slack clean FORCE
+.PHONY: all ci synth floorplan pdn global_place scan place cts route eco gds views clock-report equiv equiv-synth early check-floorplan bench sim signoff signoff-base port-slack view-arcs clean FORCE
 
 all: place
 
@@ -206,6 +206,20 @@ port-slack:
 	done
 	@cat $(REPORTS)/port_slack.txt
 
+# Port slack through each corner's hand-off view against flat timing of the
+# sign-off run's layout and parasitics, both with the views' model SDC
+VIEW_ARCS_CORNERS := slow fast
+
+view-arcs: $(VIEWS)/done
+	@mkdir -p $(REPORTS)
+	@rm -f $(REPORTS)/view_arcs.txt
+	for corner in $(VIEW_ARCS_CORNERS); do \
+	    ARCS_CORNER=$$corner ARCS_VIEWS=$(VIEWS) ARCS_RUN=$(SIGNOFF_RUN) ARCS_WORK=$(BUILD_DIR)/view_arcs \
+	        $(LAYOUT) scripts/view_arcs.tcl >$(LOGS)/view_arcs_$$corner.log 2>&1 || { tail -5 $(LOGS)/view_arcs_$$corner.log; exit 1; }; \
+	    sed -n '/^corner/,$$p' $(LOGS)/view_arcs_$$corner.log >>$(REPORTS)/view_arcs.txt; \
+	done
+	@cat $(REPORTS)/view_arcs.txt
+
 # The whole flow from an empty build folder, then the sign-off command and our
 # own checks on that same build. Each runs even when another fails.
 # SIGNOFF_FLAGS=--record records a passing run. The layout keeps THREADS, so
@@ -225,6 +239,7 @@ signoff-base:
 	status=0; \
 	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/conc.toml || status=1; \
 	$(MAKE) port-slack || status=1; \
+	$(MAKE) view-arcs || status=1; \
 	$(CLOCK_REPORT) || status=1; \
 	CHECK_DEF=$(BUILD_DIR)/final.def CHECK_ROUTED=1 $(LAYOUT) scripts/check_floorplan.tcl || status=1; \
 	$(MAKE) -k scan-sim xcheck latency || status=1; \

@@ -16,7 +16,7 @@ ECO_BAD = $(ECO_BUILD_DIR)/bad_inputs
 EXPECT_FAIL := scripts/expect_fail.sh
 
 .PHONY: eco-layout eco-gds eco-views eco-checks eco-bad-inputs signoff-eco \
-    eco-disturbance eco-clock-tree eco-port-budgets eco-check-floorplan eco-clock-report eco-scan-sim eco-xcheck eco-port-slack
+    eco-disturbance eco-clock-tree eco-port-budgets eco-check-floorplan eco-clock-report eco-scan-sim eco-xcheck eco-port-slack eco-view-arcs
 
 # The base revision's last stage writes its final database
 $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def: $(BUILD_DIR)/9_eco.odb ;
@@ -121,6 +121,9 @@ eco-bad-inputs: $(ECO_COMPARE)/base.tsv $(ECO_COMPARE)/eco.tsv $(ECO_BUILD_DIR)/
 	    BUDGET_APPLIED=$(ECO_BAD)/base_port_budgets.sdc $(LAYOUT) scripts/eco_port_budgets.tcl
 	$(EXPECT_FAIL) $(ECO_BAD)/check_floorplan.log "FAIL: pin frame_valid is on the east edge, north expected" -- \
 	    env CHECK_DEF=$(ECO_BASE_DIR)/final.def CHECK_ROUTED=1 FRAME_EDGE=north $(LAYOUT) scripts/check_floorplan.tcl
+	sed 's/( spare_00_sdfrbpq_1_0 CLK )//' $(ECO_BASE_DIR)/final.def >$(ECO_BAD)/spare_clock_open.def
+	$(EXPECT_FAIL) $(ECO_BAD)/check_floorplan_spare.log "FAIL: spare input spare_00_sdfrbpq_1_0/CLK is not tied low" -- \
+	    env CHECK_DEF=$(ECO_BAD)/spare_clock_open.def CHECK_ROUTED=1 $(LAYOUT) scripts/check_floorplan.tcl
 
 # Worst setup and hold slack of each port group on the ECO sign-off run's
 # layout, with the ECO's functional constraints
@@ -136,6 +139,17 @@ eco-port-slack:
 	done
 	@cat $(ECO_REPORTS)/port_slack.txt
 
+# Port slack through the ECO revision's views against its sign-off run
+eco-view-arcs: $(ECO_VIEWS)/done
+	@mkdir -p $(ECO_REPORTS)
+	@rm -f $(ECO_REPORTS)/view_arcs.txt
+	for corner in $(VIEW_ARCS_CORNERS); do \
+	    ARCS_CORNER=$$corner ARCS_VIEWS=$(ECO_VIEWS) ARCS_RUN=$(ECO_SIGNOFF_RUN) ARCS_WORK=$(ECO_BUILD_DIR)/view_arcs \
+	        $(LAYOUT) scripts/view_arcs.tcl >$(ECO_LOGS)/view_arcs_$$corner.log 2>&1 || { tail -5 $(ECO_LOGS)/view_arcs_$$corner.log; exit 1; }; \
+	    sed -n '/^corner/,$$p' $(ECO_LOGS)/view_arcs_$$corner.log >>$(ECO_REPORTS)/view_arcs.txt; \
+	done
+	@cat $(ECO_REPORTS)/view_arcs.txt
+
 # Sign-off of the ECO revision: the sign-off command on its own configuration,
 # then our own checks on the same build. Each runs even when another fails.
 signoff-eco:
@@ -143,5 +157,6 @@ signoff-eco:
 	status=0; \
 	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/conc_eco.toml -D base=$(ECO_BASE_DIR) -D eco=$(ECO_BUILD_DIR) || status=1; \
 	$(MAKE) eco-port-slack || status=1; \
+	$(MAKE) eco-view-arcs || status=1; \
 	$(MAKE) eco-checks || status=1; \
 	exit $$status

@@ -1,26 +1,31 @@
 # Worst setup and hold slack of each port group at one corner, on the layout,
 # parasitics and SRAM views of a sign-off run
-#   PORT_RUN=build/signoff/conc PORT_CORNER=slow_1p08V_125C PORT_SDC=constraints/conc_func.sdc \
-#       openroad -no_splash -exit scripts/port_slack.tcl
+#   PORT_RUN=build/signoff/conc PORT_CORNER=slow_1p08V_125C PORT_SDC=constraints/conc_func.sdc
 
+source [file join [file dirname [info script]] .. flow settings.tcl]
 set run $::env(PORT_RUN)
 set corner $::env(PORT_CORNER)
 set sdc $::env(PORT_SDC)
-set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
-set libs [list \
-    $flow_home/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$corner.lib \
-    [exec find $run/liberty -name RM_IHPSG13_1P_256x64_c2_bm_bist_[string map {m40C m55C} $corner].lib]]
+set sram_lib [exec find $run/liberty -name ${sram_master}_[string map {m40C m55C} $corner].lib]
+set libs [list $kit/lib/sg13g2_stdcell_$corner.lib $sram_lib]
+set layout $run/layout/final.def
+set parasitics $run/parasitics/$corner.spef
 
-foreach file [concat $libs [list $run/layout/final.odb $run/parasitics/$corner.spef $sdc]] {
+foreach file [concat $libs [list $layout $parasitics $sdc]] {
     if {![file exists $file]} {
         error "missing input: $file"
     }
 }
+read_lef $TECH_LEF
+read_lef $SC_LEF
+foreach lef $ADDITIONAL_LEFS {
+    read_lef $lef
+}
 foreach lib $libs {
     read_liberty $lib
 }
-read_db $run/layout/final.odb
-read_spef $run/parasitics/$corner.spef
+read_def $layout
+read_spef $parasitics
 set ::clock_tree_built 1
 read_sdc $sdc
 

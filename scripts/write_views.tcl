@@ -14,11 +14,28 @@ read_db $BUILD_DIR/final.odb
 
 if {$view_corner ne ""} {
     # Parasitics
-    # The kit has one set of extraction rules, so every corner's SPEF comes
-    # from the same nominal extraction.
+    # The kit's extraction rules are nominal only. Sign-off times the slow
+    # corner with their capacitance times 1.12 and the fast one times 0.88,
+    # resistance unchanged, so each corner's SPEF carries that factor in its
+    # capacitance unit, as the sign-off SPEF files do.
+    set capacitance_factor [dict get {slow 1.12 typ 1 fast 0.88} $view_corner]
+    set spef $view_dir/${DESIGN_NAME}_$view_corner.spef
     extract_parasitics -ext_model_file $RCX_RULES
-    write_spef $view_dir/${DESIGN_NAME}_$view_corner.spef
-    read_spef $view_dir/${DESIGN_NAME}_$view_corner.spef
+    write_spef $spef.nominal
+    set nominal [open $spef.nominal]
+    set scaled [open $spef w]
+    while {[gets $nominal line] >= 0 && ![regexp {^\*C_UNIT (\S+) (\S+)} $line -> unit_value unit]} {
+        puts $scaled $line
+    }
+    if {![info exists unit]} {
+        error "no *C_UNIT line in $spef.nominal"
+    }
+    puts $scaled "*C_UNIT [format %g [expr {$unit_value * $capacitance_factor}]] $unit"
+    fcopy $nominal $scaled
+    close $nominal
+    close $scaled
+    file delete $spef.nominal
+    read_spef $spef
 
     # Timing model
     # The driving cells of the ports name the slow library and would be
@@ -51,7 +68,7 @@ write_abstract_lef -bloat_occupied_layers $view_dir/$DESIGN_NAME.lef
 
 # Constraints by mode
 # The port budgets follow the routed clock arrivals, so the parasitics come
-# first. Every corner's SPEF is the same extraction.
+# first.
 read_spef $view_dir/${DESIGN_NAME}_slow.spef
 source [file join [file dirname [info script]] .. flow read_modes.tcl]
 write_sdc -mode func $view_dir/${DESIGN_NAME}_func.sdc
