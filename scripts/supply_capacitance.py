@@ -14,6 +14,7 @@ KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2")
 STDCELL = os.path.join(KIT, "libs.ref/sg13g2_stdcell")
 SRAM_DIR = os.path.join(KIT, "libs.ref/sg13g2_sram")
 SRAM = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+BIT_CELL = "RM_IHPSG13_256x64_c2_1P_BITKIT_CELL"
 SUPPLY = 1.2
 FREQUENCY = 1e6
 
@@ -54,19 +55,6 @@ def stdcell_directions():
     return directions
 
 
-def sram_directions():
-    directions = {}
-    pin = None
-    for line in open(os.path.join(SRAM_DIR, f"lef/{SRAM}.lef")):
-        match = re.match(r"\s*PIN\s+(\S+)", line)
-        if match:
-            pin = re.sub(r"\[(\d+)\]", r"<\1>", match.group(1))
-        match = re.match(r"\s*DIRECTION\s+(\w+)", line)
-        if match and pin:
-            directions[pin] = match.group(1)[0]
-    return directions
-
-
 # CDL to ngspice
 def node(name):
     return re.sub(r"[<>!]", "_", name)
@@ -91,6 +79,11 @@ def sram_netlist(path):
         elif words[0].upper() == ".SUBCKT":
             words = words[:2] + [node(word) for word in words[2:]]
         lines.append(" ".join(words))
+
+        # Without a start value every bit cell settles at its metastable point, which draws
+        # about 7 uA and shows the wrong capacitance
+        if words[:2] == [".SUBCKT", BIT_CELL]:
+            lines.append(".nodeset v(NT)=0 v(NC)=1.2")
     with open(path, "w") as netlist:
         netlist.write("\n".join(lines) + "\n")
 
@@ -103,6 +96,9 @@ def deck(title, include, instance, corner, options=""):
 vsupply vdd 0 dc {SUPPLY} ac 1
 {instance}
 .control
+op
+let supply_ua = -1e6 * i(vsupply)
+print supply_ua
 ac lin 1 {FREQUENCY:g} {FREQUENCY:g}
 let cap_ff = 1e15 * imag(-i(vsupply)) / (2 * pi * {FREQUENCY:g})
 print cap_ff
@@ -130,30 +126,28 @@ def stdcell_deck(cell, ports, directions, state, corner):
     return deck(f"{cell} supply capacitance, inputs {state}", include, instance, corner)
 
 
-def sram_deck(workdir, corner):
-    sram_netlist(os.path.join(workdir, "sram.sp"))
-    directions = sram_directions()
-    header = next(line for line in read_lines(f"{SRAM_DIR}/cdl/{SRAM}.cdl")
-                  if line.upper().startswith(f".SUBCKT {SRAM.upper()} "))
-    nodes = []
-    for port in header.split()[2:]:
-        if port in ("VDD!", "VDDARRAY!"):
-            nodes.append("vdd")
-        elif port == "VSS!":
-            nodes.append("0")
-        elif directions.get(port) == "O":
-            nodes.append(f"open_{node(port)}")
-        elif directions.get(port) == "I":
-            nodes.append("0")
-        else:
-            fail(f"{SRAM}: no direction for pin {port}")
-    instance = f"xsram {' '.join(nodes)} {SRAM}"
+def bit_cell_count(path):
+    children = {}
+    for line in open(path):
+        words = line.split()
+        if words[0] == ".SUBCKT":
+            parent = words[1]
+            children[parent] = []
+        elif words[0].startswith("X"):
+            children[parent].append(words[-1])
 
-    # The default solver had not found the operating point after 20 minutes, where KLU takes about 14
-    return deck(f"{SRAM} supply capacitance, idle", "sram.sp", instance, corner, ".option klu\n")
+    def count(cell):
+        return 1 if cell == BIT_CELL else sum(count(child) for child in children.get(cell, []))
+    return count(SRAM)
 
 
-def simulate(workdir, name, text, timeout):
+def bit_cell_deck(corner):
+    # Bit lines precharged, word lines low, wells on the rails
+    instance = f"xcell vdd vdd vdd vdd 0 vdd 0 0 vdd 0 {BIT_CELL}"
+    return deck(f"{BIT_CELL} supply capacitance, idle", "sram.sp", instance, corner)
+
+
+def simulate(workdir, name, text, timeout, leakage_limit):
     path = os.path.join(workdir, name + ".sp")
     with open(path, "w") as file:
         file.write(text)
@@ -165,16 +159,18 @@ def simulate(workdir, name, text, timeout):
         return name, None, f"timed out after {timeout} s"
     with open(os.path.join(workdir, name + ".log"), "w") as log:
         log.write(run.stdout + run.stderr)
-    match = re.search(r"^cap_ff\s*=\s*(\S+)", run.stdout, re.M)
-    if run.returncode != 0 or not match:
+    values = {}
+    for key in ("supply_ua", "cap_ff"):
+        match = re.search(rf"^{key}\s*=\s*(\S+)", run.stdout, re.M)
+        try:
+            values[key] = float(match.group(1))
+        except (AttributeError, ValueError):
+            values[key] = math.nan
+    if run.returncode != 0 or not all(math.isfinite(value) for value in values.values()):
         return name, None, f"no result (exit {run.returncode}), see {workdir}/{name}.log"
-    try:
-        value = float(match.group(1))
-    except ValueError:
-        value = math.nan
-    if not math.isfinite(value):
-        return name, None, f"can't read '{match.group(1)}', see {workdir}/{name}.log"
-    return name, value, None
+    if values["supply_ua"] > leakage_limit:
+        return name, None, f"{values['supply_ua']:.3g} uA from the supply, not a settled state"
+    return name, values["cap_ff"], None
 
 
 def main():
@@ -184,7 +180,6 @@ def main():
     parser.add_argument("--workdir", help="folder for the decks and logs (default: a new temporary one)")
     parser.add_argument("--corner", default="tt")
     parser.add_argument("--no-sram", action="store_true")
-    parser.add_argument("--sram-timeout", type=float, default=1200)
     arguments = parser.parse_args()
 
     if not shutil.which("ngspice"):
@@ -200,14 +195,17 @@ def main():
     if unknown:
         fail(f"not in the kit's netlist: {' '.join(unknown)}")
 
-    # Decks
+    # Decks, each with a timeout (s) and a limit on the idle supply current (uA)
+    # A cell leaks about 1 nA, so a larger current means a node that settled between the rails
     jobs = []
     for cell in cells:
         for state in ("low", "high"):
             text = stdcell_deck(cell, ports[cell], directions.get(cell, {}), state, arguments.corner)
-            jobs.append((f"{cell}.{state}", text, 120))
+            jobs.append((f"{cell}.{state}", text, 120, 1.0))
     if not arguments.no_sram:
-        jobs.append((SRAM, sram_deck(workdir, arguments.corner), arguments.sram_timeout))
+        sram_netlist(os.path.join(workdir, "sram.sp"))
+        bit_cells = bit_cell_count(os.path.join(workdir, "sram.sp"))
+        jobs.append((BIT_CELL, bit_cell_deck(arguments.corner), 120, 1.0))
 
     # Run, at most four at a time
     results = {}
@@ -227,14 +225,15 @@ def main():
         low, high = results[f"{cell}.low"], results[f"{cell}.high"]
         rows += [(cell, low, "inputs_low"), (cell, high, "inputs_high"), (cell, (low + high) / 2, "mean")]
     if not arguments.no_sram:
-        rows.append((SRAM, results[SRAM], "idle"))
+        rows.append((SRAM, bit_cells * results[BIT_CELL], "idle_bit_cells_only"))
 
     with open(arguments.output, "w") as csv:
         csv.write("# generated by scripts/supply_capacitance.py; do not edit\n")
         csv.write(f"# ngspice, corner {arguments.corner}, 27 C, VDD {SUPPLY} V, 1 V AC on VDD at {FREQUENCY / 1e6:g} MHz, "
                   "outputs open, inputs tied to VSS (low) or VDD (high)\n")
         if not arguments.no_sram:
-            csv.write(f"# {SRAM}: whole CDL netlist, every input low, VDD! and VDDARRAY! on VDD\n")
+            csv.write(f"# {SRAM}: {bit_cells} bit cells of {results[BIT_CELL]:.3f} fF (bit lines precharged, "
+                      "word lines low), periphery not counted\n")
         csv.write("cell,capacitance_ff,state\n")
         for cell, value, state in rows:
             csv.write(f"{cell},{round(value, 2) + 0.0:.2f},{state}\n")
