@@ -21,7 +21,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 proc routed_timing {spef_file} {
-    extract_parasitics -ext_model_file $::RCX_RULES
+    extract_routed $::RCX_RULES
     write_spef $spef_file
     read_spef $spef_file
     report_tns -max

@@ -39,8 +39,15 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Setup and hold
+# The test controls are constants in both modes, so timing repair sees no
+# slew on their trees. Free to, it took the scan enable tree that design-rule
+# repair built at placement down to chains of rebuffer cells, whose longest
+# net had 3.2 ns of slew at sign-off against the library's 2.5 ns. Their
+# trees are held during the repair.
+hold_test_trees 1
 repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN -skip_pin_swap
 repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN
+hold_test_trees 0
 
 # Input buffers
 # Inputs that still meet logic directly get a buffer now. The stream inputs

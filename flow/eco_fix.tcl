@@ -11,7 +11,7 @@ foreach {layer adjustment} $ROUTING_LAYER_ADJUSTMENTS {
 }
 
 proc routed_timing {spef_file} {
-    extract_parasitics -ext_model_file $::RCX_RULES
+    extract_routed $::RCX_RULES
     write_spef $spef_file
     read_spef $spef_file
     report_tns -max
@@ -31,8 +31,10 @@ for {set round 1} {$round <= $ECO_ROUNDS} {incr round} {
 
     remove_fillers
     global_route -start_incremental -allow_congestion
+    hold_test_trees 1
     repair_timing -hold -hold_margin $ECO_HOLD_SLACK_MARGIN
     repair_timing -setup -setup_margin $ECO_SETUP_SLACK_MARGIN -skip_pin_swap
+    hold_test_trees 0
     join_regions
     detailed_placement -max_displacement $DETAIL_PLACE_MAX_DISPLACEMENT
     check_placement -verbose

@@ -25,14 +25,31 @@ foreach corner $timing_corners {
 }
 
 # Layer parasitics
-# Per-layer values of the kit's extraction correlation. Metal1 carries no
-# signal route, so it keeps the LEF's. The cuts keep the technology LEF's
-# resistance (20 ohms for Via1 to Via4), which the extraction also reads and
-# sign-off extracts with.
+# Per-layer values of the kit's extraction correlation, for the estimates.
+# Metal1 carries no signal route, so it keeps the LEF's.
 set_layer_rc -layer Metal2 -resistance 2.53519E-03 -capacitance 1.69121E-04
 set_layer_rc -layer Metal3 -resistance 1.54329E-03 -capacitance 1.82832E-04
 set_layer_rc -layer Metal4 -resistance 6.31424E-04 -capacitance 1.66454E-04
 set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 8.57431E-05
+foreach via {Via1 Via2 Via3 Via4} {
+    set_layer_rc -via $via -resistance 2.0E-3
+}
+
+# Extraction
+# The estimates' cut resistance would also go into the extraction. Sign-off
+# extracts with the technology LEF's 20 ohms a cut, which the extraction
+# takes here too. With 20 ohms in the estimates as well, the repair after
+# the tree rebuilt the reset and scan enable trees, whose recovery paths and
+# constant nets the layout tool's timer does not see.
+proc extract_routed {rules} {
+    foreach via {Via1 Via2 Via3 Via4} {
+        set_layer_rc -via $via -resistance 20.0E-3
+    }
+    extract_parasitics -ext_model_file $rules
+    foreach via {Via1 Via2 Via3 Via4} {
+        set_layer_rc -via $via -resistance 2.0E-3
+    }
+}
 
 # Placement estimates
 # Signal wires average the two lower routing layers, clock wires the two upper

@@ -55,3 +55,34 @@ proc join_regions {} {
     }
     puts "cells joined to a region: $joined"
 }
+
+# Test control trees
+# Nets and buffers from the scan enable and test mode ports down to their
+# loads. Timing repair sees them as constants, so they are held dont_touch
+# while it runs.
+proc hold_test_trees {held} {
+    set block [ord::get_db_block]
+    set nets {}
+    foreach port {scan_en test_mode} {
+        lappend nets [[$block findBTerm $port] getNet]
+    }
+    set count 0
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets net]
+        $net setDoNotTouch $held
+        incr count
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+                continue
+            }
+            $inst setDoNotTouch $held
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend nets [$output getNet]
+                }
+            }
+        }
+    }
+    puts "test control trees [expr {$held ? "held" : "released"}]: $count nets"
+}

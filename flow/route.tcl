@@ -28,7 +28,9 @@ report_worst_slack -min
 # later than once routed, and hold repair then added 1,745 cells that the
 # routed layout did not need.
 global_route -start_incremental
+hold_test_trees 1
 repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN -skip_pin_swap
+hold_test_trees 0
 join_regions
 detailed_placement -max_displacement $DETAIL_PLACE_MAX_DISPLACEMENT
 global_route -end_incremental -congestion_report_file $BUILD_DIR/reports/8_congestion_repaired.rpt
@@ -74,7 +76,7 @@ write_def $BUILD_DIR/8_route.def
 write_verilog -remove_cells $FILL_CELLS $BUILD_DIR/8_route.v
 
 # Routed timing
-extract_parasitics -ext_model_file $RCX_RULES
+extract_routed $RCX_RULES
 write_spef $BUILD_DIR/8_route.spef
 read_spef $BUILD_DIR/8_route.spef
 report_tns -max

@@ -34,7 +34,7 @@ if {$spef_dir ne ""} {
     }
     set parasitics "SPEF of $spef_dir"
 } elseif {[$clock_net getWire] ne "NULL"} {
-    extract_parasitics -ext_model_file $RCX_RULES
+    extract_routed $RCX_RULES
     set spef_file [file rootname $report_file].spef
     write_spef $spef_file
     read_spef $spef_file

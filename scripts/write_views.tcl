@@ -20,7 +20,7 @@ if {$view_corner ne ""} {
     # capacitance unit, as the sign-off SPEF files do.
     set capacitance_factor [dict get {slow 1.12 typ 1 fast 0.88} $view_corner]
     set spef $view_dir/${DESIGN_NAME}_$view_corner.spef
-    extract_parasitics -ext_model_file $RCX_RULES
+    extract_routed $RCX_RULES
     write_spef $spef.nominal
     set nominal [open $spef.nominal]
     set scaled [open $spef w]
