@@ -31,6 +31,7 @@ set units {
 set clock_colour #ffffff
 set other_colour #a0a0a4
 set spare_colour #ff0000
+set decap_colour #6b5a3a
 set pin_groups {
     #ff3030 "Stream pins"              {stream*}
     #b0b0ff "Frame pins"               {frame_*}
@@ -160,6 +161,10 @@ foreach inst [$block getInsts] {
         lappend clock_boxes "clock $clock_colour [box_in_microns [$inst getBBox]]"
         continue
     }
+    if {[string match sg13g2_decap_* [[$inst getMaster] getName]]} {
+        lappend scene "cell $decap_colour [box_in_microns [$inst getBBox]]"
+        continue
+    }
     if {[string match spare_* [$inst getName]]} {
         lappend scene "cell $spare_colour [box_in_microns [$inst getBBox]]"
         continue
@@ -239,6 +244,7 @@ foreach {colour label prefixes} $units {
 }
 lappend scene "legend $clock_colour Clock tree"
 lappend scene "legend $spare_colour Spare cells"
+lappend scene "legend $decap_colour Decap cells"
 lappend scene "legend $other_colour Other cells"
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
