@@ -16,10 +16,20 @@ Base        ``build/conc/views/``       ``make views`` (``make signoff-base``)
 ECO         ``build/conc_eco/views/``   ``make eco-views`` (``make signoff-eco``)
 ==========  ==========================  =======================================
 
+Each corner's SPEF and Liberty hold that corner's RC, as the sign-off
+command times it. The kit's extraction rules are nominal only, so the views
+come from one extraction with those rules and the technology LEF's cut
+resistances, and each corner's SPEF carries the sign-off corners' factor in
+its capacitance unit: 1.12 at slow (maximum RC), 1.0 at typical and 0.88 at
+fast (minimum RC), with resistance unchanged. Each Liberty model is timed on
+its own corner's SPEF in a session with that corner alone. ``make
+view-arcs`` and ``make eco-view-arcs`` compare the port slack through each
+view with flat timing of the sign-off run (see Timing budgets).
+
 Both come from one ``make signoff``. This note gives what the top needs to
 place, feed, clock and time either revision. Figures name the run they come
-from; ``signoff-base`` and ``signoff-eco`` are the recorded sign-off runs of
-``runs/signoff.rst``.
+from; ``signoff-base-1.1`` and ``signoff-eco-1.1`` are the recorded sign-off
+runs of release 1.1 (``runs/release_1_1.rst``).
 
 Outline and pins
 ----------------
@@ -99,14 +109,18 @@ Supply
 The supply pins are the block's TopMetal1 straps, 16 for VDD and 17 for VSS,
 4 um wide at a pitch of 100.8 um. The top connects them from its own
 TopMetal2 grid, which the block leaves free. The block's static IR drop,
-with every TopMetal1 strap taken as an ideal source, is 0.25% on VDD
-(3.03 mV) and 0.13% on VSS (1.57 mV) on the sustained workload (run
-``signoff-base``; the SRAMs' power rests on their typical Liberty, so these
-are estimates), against the specification's 2.5% per rail. The top's own
-drop down to the straps must therefore stay within the rest of that share.
-The block holds 886 pF of decoupling cells at its clock leaves and in the
-SRAM channels (specification, Decoupling), and draws about 58.7 mW at 1.2 V
-on the workload.
+with every TopMetal1 strap taken as an ideal source, is 0.12% on VDD
+(1.48 mV) and 0.13% on VSS (1.61 mV) on the sustained workload (run
+``signoff-base-1.1``; the SRAMs' power rests on their typical Liberty, so
+these are estimates), against the specification's 2.5% per rail. The top's
+own drop down to the straps must therefore stay within the rest of that
+share. The block holds 1,687 pF of decoupling cells at its clock leaves, in
+the SRAM channels and in its whitespace, and with the cells' and SRAMs' own
+supply capacitance at least 2.30 nF, 52% of the 4.4 nF that the
+specification's Decoupling section derives; the derivation then gives a
+droop of up to 115 mV at the average edge, which the top's grid and package
+analysis should take in. The block draws about 58.8 mW at 1.2 V on the
+workload, 47 uW of it leakage at the typical corner.
 
 Clocks and resets
 -----------------
@@ -120,15 +134,16 @@ registers in ns, the SRAM clock pins included for ``clk``:
 ============  ==========  ======  =======  ======
 Revision      Clock       Slow    Typical  Fast
 ============  ==========  ======  =======  ======
-Base, ECO     ``clk``     1.91    1.21     0.81
-Base, ECO     ``bx_clk``  0.66    0.43     0.30
+Base, ECO     ``clk``     1.85    1.17     0.78
+Base, ECO     ``bx_clk``  0.65    0.42     0.29
 ============  ==========  ======  =======  ======
 
 The ECO changes no clock cell, and its arrivals equal the base's
-(run ``signoff-eco``: the same mean arrivals at every corner). The latest ``clk`` register arrives at
-1.98 ns and the skew is 0.42 ns at the slow corner (``make clock-report``,
-within the specification's 2.7 and 0.6 ns; sign-off's own skew figure, with
-derates, is 0.39 ns). Both resets may be asserted at any time and need no
+(run ``signoff-eco-1.1``: the same mean arrivals at every corner). The
+latest ``clk`` register arrives at 2.07 ns and the skew is 0.38 ns at the
+slow corner (``make clock-report`` on the slow view's SPEF, within the
+specification's 2.7 and 0.6 ns; sign-off's own skew figure, with derates,
+is 0.38 ns). Both resets may be asserted at any time and need no
 relation to either clock. After ``rst_n`` rises the block clears its SRAMs
 and takes no stream beat for 259 cycles (see Resets in the interface
 specification).
@@ -150,15 +165,15 @@ Ports                Clock          Base          ECO
 
 Worst slack of each port group on the routed layout of each revision, slow
 and fast corners, with its own constraints (``make port-slack`` on run
-``signoff-base`` and ``make eco-port-slack`` on run ``signoff-eco``, both on
+``signoff-base-1.1`` and ``make eco-port-slack`` on run ``signoff-eco-1.1``, both on
 the sign-off runs' layouts and parasitics):
 
 ===================  ==================  ==================  ==================  ==================
 Ports                Base setup, slow    Base hold, fast     ECO setup, slow     ECO hold, fast
 ===================  ==================  ==================  ==================  ==================
-Stream inputs        3.166 ns            0.099 ns            2.166 ns            0.099 ns
-Frame outputs        3.436 ns            0.144 ns            2.475 ns            0.195 ns
-Downlink inputs      13.331 ns           0.099 ns            13.331 ns            0.099 ns
+Stream inputs        3.012 ns            0.097 ns            2.012 ns            0.097 ns
+Frame outputs        3.407 ns            0.143 ns            2.387 ns            0.204 ns
+Downlink inputs      13.423 ns           0.093 ns            13.423 ns           0.093 ns
 ===================  ==================  ==================  ==================  ==================
 
 Stream inputs and frame outputs are registered next to their pins in the
@@ -166,6 +181,100 @@ base revision. Every output leaves through a buffer after its register, and
 in the ECO revision through a second buffer under its new pin. Each stream
 input reaches its register through the hold delay cells that serve as its
 buffer. In functional mode ``scan_en`` and ``test_mode`` must be tied low.
+
+The Liberty views carry these arcs at each corner's RC. Worst setup slack
+through the view against flat timing of the same sign-off run, both with the
+views' model SDC, in which every budget counts from the clock port (``make
+view-arcs`` on run ``signoff-base-1.1``, ``make eco-view-arcs`` on run
+``signoff-eco-1.1``):
+
+=================  ==============  ========  ========  ===========
+Revision, corner   Port group      View      Flat      View - flat
+=================  ==============  ========  ========  ===========
+Base, slow         stream inputs   4.930     4.913     +0.017
+Base, slow         frame outputs   1.543     1.558     -0.015
+Base, fast         stream inputs   4.761     4.756     +0.005
+Base, fast         frame outputs   3.036     3.041     -0.005
+ECO, slow          stream inputs   3.930     3.913     +0.017
+ECO, slow          frame outputs   0.518     0.537     -0.019
+ECO, fast          stream inputs   3.761     3.756     +0.005
+ECO, fast          frame outputs   2.233     2.239     -0.005
+=================  ==============  ========  ========  ===========
+
+The views of release 1.0 held the nominal extraction at every corner and
+were optimistic by up to 0.15 ns at the slow corner's frame outputs
+(``runs/release_1_1.rst``); use the views of this release.
+
+Spare cells and metal-only fixes
+--------------------------------
+
+The base revision holds 56 groups of spare cells for logic fixes in the
+metal layers alone (specification, Spare cells), and the ECO revision the
+same groups unchanged. Count by cell in run ``signoff-base-1.1``:
+
+======================  =========  =====
+Cell                    Per group  Block
+======================  =========  =====
+``sg13g2_nand2_1``      2          112
+``sg13g2_nor2_1``       2          112
+``sg13g2_inv_2``        2          112
+``sg13g2_buf_2``        1          56
+``sg13g2_mux2_1``       1          56
+``sg13g2_a21oi_1``      1          56
+``sg13g2_o21ai_1``      1          56
+``sg13g2_a22oi_1``      1          56
+``sg13g2_sdfrbpq_1``    2          112
+``sg13g2_tiehi``        1          56
+``sg13g2_tielo``        5          280
+All                     19         1,064
+======================  =========  =====
+
+Every spare input is tied low by a tie cell of its group and every output is
+open. The spare flip-flops are off the clock tree and the scan chains. Their
+places (the centre that each group was placed at, before legalization) and
+the unit that each was placed for, from ``build/conc/reports/6_spares.rpt``
+of the same run:
+
+==========  ==========  ========  ========  ==========  ==========  ========  ========  ==========  ==========  ========  ========
+Group       Serves      x (um)    y (um)    Group       Serves      x (um)    y (um)    Group       Serves      x (um)    y (um)
+==========  ==========  ========  ========  ==========  ==========  ========  ========  ==========  ==========  ========  ========
+spare_00    receivers   865.5     1189.0    spare_19    groups      1105.7    1100.5    spare_38    reach       506.1     302.0
+spare_01    receivers   780.2     359.7     spare_20    groups      1105.5    756.0     spare_39    reach       842.6     125.7
+spare_02    ports       1305.5    751.8     spare_21    final       1558.2    1624.3    spare_40    reach       217.2     1532.2
+spare_03    ports       342.0     1395.6    spare_22    final       1419.2    1494.5    spare_41    reach       538.8     844.1
+spare_04    ports       409.3     633.9     spare_23    final       1419.8    1632.1    spare_42    reach       543.1     1529.9
+spare_05    ports       687.6     1139.9    spare_24    final       1543.5    1487.9    spare_43    reach       453.4     1189.2
+spare_06    finders     1001.4    1529.5    spare_25    pipeline    1352.7    1217.5    spare_44    reach       575.5     497.0
+spare_07    finders     1001.2    467.4     spare_26    align       1211.8    875.8     spare_45    reach       1195.5    1639.0
+spare_08    finders     1001.9    1012.9    spare_27    align       1491.9    577.4     spare_46    reach       1605.6    947.4
+spare_09    finders     1001.7    692.5     spare_28    align       1498.2    815.5     spare_47    reach       1605.9    691.0
+spare_10    finders     1001.8    1356.4    spare_29    decoder     1463.6    1109.2    spare_48    reach       1346.3    506.2
+spare_11    finders     1002.1    839.5     spare_30    control     1469.2    1057.1    spare_49    reach       1279.6    1380.8
+spare_12    finders     1002.0    1185.7    spare_31    mouth 0     834.6     499.0     spare_50    reach       331.7     483.8
+spare_13    finders     1001.0    640.2     spare_32    mouth 1     834.6     842.9     spare_51    reach       1219.7    610.7
+spare_14    finders     1002.5    519.1     spare_33    mouth 2     834.6     1186.9    spare_52    reach       1354.5    953.8
+spare_15    filter      866.8     1344.5    spare_34    mouth 3     834.6     1530.9    spare_53    reach       359.6     824.2
+spare_16    filter      829.0     553.2     spare_35    reach       173.2     844.2     spare_54    reach       799.0     1016.5
+spare_17    groups      1105.2    1446.2    spare_36    reach       137.7     486.2     spare_55    reach       909.5     262.5
+spare_18    groups      1105.4    496.2     spare_37    reach       183.3     1192.9
+==========  ==========  ========  ========  ==========  ==========  ========  ========  ==========  ==========  ========  ========
+
+The groups stand over the logic regions
+in proportion to each unit's cells, denser at the receivers, the final
+selector and frame registers and the downlink decoder, one outside each
+channel mouth, and no register is farther than about 220 um from a full group
+(``scripts/placement_report.tcl`` on the placed layout).
+
+A metal-only fix may change Metal1 to Metal5 and Via1 to Via4, and nothing
+below them: the cells, their places and every layer up to the contacts stay
+as made, and the fill stays. It cuts a spare's tie connection at the pin,
+wires the spare in on Metal1 to Metal5 and reroutes the touched nets
+incrementally. The supply grid (Metal1 rails, Metal5 and TopMetal1 straps),
+the pins, the clock tree and every other net stay frozen, and TopMetal2
+remains the top's. The sign-off command's frozen check, with this revision's final DEF as its
+start and ``keep = ["base_layers", "clock_tree", "pins", "outline"]``, judges
+such a revision against this one. A fix that needs a clock at a spare flip-flop
+takes it from the nearest clock leaf, which then needs a skew check.
 
 What the top provides
 ---------------------

@@ -259,16 +259,17 @@ so at one bunch per three cycles the eight SRAMs take about 41 mW. With clock
 and logic the block takes about 70 mW at 1.2 V, about 60 mA. There is one
 level, so the whole static IR-drop limit of 2.5% per rail (30 mV) belongs to
 it, and the Metal5 straps over the column are sized for the SRAMs' share.
-The sign-off run ``signoff-base`` measured 58.7 mW on the sustained workload
-and a static drop of 0.25% on VDD and 0.13% on VSS, both estimates on the
+The sign-off run ``signoff-base-1.1`` measured 58.8 mW on the sustained
+workload and a static drop of 0.12% on VDD and 0.13% on VSS (release 1.0,
+run ``signoff-base``: 58.7 mW, 0.25% and 0.13%), both estimates on the
 SRAM's typical Liberty.
 
 Decoupling
 ~~~~~~~~~~
 
 The routing stage places the kit's decap cells (``sg13g2_decap_8``, and
-``sg13g2_decap_4`` in smaller gaps) around the clock leaves and in the SRAM
-channels, after antenna repair and before detailed routing
+``sg13g2_decap_4`` in smaller gaps) around the clock leaves, in the SRAM
+channels and in the whitespace, after antenna repair and before detailed routing
 (``flow/decap.tcl``). Placed then, they are clean, because the router keeps
 its Metal1 clear of them. Added after routing as fill, they break rule
 M1.b, so the fill stays filler cells alone.
@@ -311,13 +312,46 @@ Area                    Charge (pC)  Capacitance (pF)  ``sg13g2_decap_8``
 ======================  ===========  ================  ==================
 Clock leaves, all       74.8         1,247             35,100
 One channel             47.4         790               22,300
-Block                   264          4,407             124,100
+Block                   264          4,400             123,900
 ======================  ===========  ================  ==================
 
-We measured ``sg13g2_decap_8`` at 35.5 fF and ``sg13g2_decap_4`` at 17.9 fF
-(ngspice, the kit's typical models, 1.2 V, AC at 1 MHz on the VDD pin). The
-whole amount would take 1.58 mm2 of ``sg13g2_decap_8``, 58% of the core.
-Only part of it fits near the places that draw the charge.
+Cells hold supply capacitance of their own, in their gates, junctions and
+wells. ``scripts/supply_capacitance.py`` measures it for every cell of the
+kit and for the SRAM macro in the circuit simulator (the kit's typical
+models, 1.2 V, AC of 1 V at 1 MHz on VDD, outputs open, the inputs all low
+and all high), and writes ``flow/supply_capacitance.csv``. Some figures, as
+the mean of the two input states:
+
+========================  ===========
+Cell                      Supply (fF)
+========================  ===========
+``sg13g2_inv_1``          2.3
+``sg13g2_nand2_1``        4.4
+``sg13g2_buf_2``          6.1
+``sg13g2_a22oi_1``        8.0
+``sg13g2_sdfrbpq_1``      30.7
+``sg13g2_decap_4``        17.9
+``sg13g2_decap_8``        35.5
+SRAM, bit cells only      32,587
+========================  ===========
+
+The kit gives no such figure in its views, so these are our own
+measurements. The SRAM's is a lower bound: the simulator found no settled
+operating point for the macro's whole transistor netlist within 20 minutes,
+so we measure one bit cell in a defined state (1.99 fF, bit lines precharged
+and word lines low) and count its 16,384 bit cells, without the periphery.
+The N-well junctions under the cells and the wiring are in no figure.
+
+The routing stage counts what the layout already holds before it places
+any decap cell: every cell but the clock network's, whose capacitance is
+the load that switches at every edge rather than a reserve, and the eight
+SRAMs. The workload switches about 2% of the logic outputs and 6% of the
+flip-flop outputs in a cycle (transition densities of run ``signoff-base``
+of release 1.0), so we count the logic in full. Then the decap cells go
+around the clock leaves and into the channels as before, and the shortfall
+against the block's target goes into the whitespace: the 50 um bins whose
+cells fill less than a quarter of their rows, from the south edge up. Most
+of them are in the south-east quarter and east of the final selector.
 
 A clock leaf is a buffer that drives flip-flop clock pins. Its area is the
 box around the buffer and its flip-flops, grown by 10 um, and its target is
@@ -333,23 +367,110 @@ and buffers that the routed repair adds (``sg13g2_dlygate4sd3_1`` is 4.32 um
 wide). The decap cells are locked, because the routed repair removes every
 unlocked spacer cell before it places new cells.
 
-On the routed layout of the signed-off base revision (run ``signoff-base``):
+On the routed layout of run ``signoff-base-1.1``, against release 1.0 (run
+``signoff-base``):
 
-======================  ======  ===========  ===========  =====
-Area                    Cells   Placed (pF)  Target (pF)  Share
-======================  ======  ===========  ===========  =====
-Clock leaves (656)      21,259  709.8        1,246.7      57%
-Channel 0               1,413   50.0         790.0        6.3%
-Channel 1               1,249   44.0         790.0        5.6%
-Channel 2               1,222   43.2         790.0        5.5%
-Channel 3               1,125   39.6         790.0        5.0%
-Block                   26,268  886.5        4,406.7      20.1%
-======================  ======  ===========  ===========  =====
+==========================  ===========  ===========  ===========
+Capacitance (pF)            Release 1.0  Release 1.1  Target
+==========================  ===========  ===========  ===========
+Cells' own                  not counted  353.9        \-
+SRAMs' own (lower bound)    not counted  260.7        \-
+Decap at the clock leaves   709.8        683.4        1,246.7
+Decap in the channels       176.8        169.6        3,160.0
+Decap in the whitespace     \-           833.5        \-
+Block                       886.5        2,301.2      4,400.0
+==========================  ===========  ===========  ===========
 
-The decap cells (23,656 of ``sg13g2_decap_8`` and 2,612 of
-``sg13g2_decap_4``) cover 0.32 mm2, 12% of the core. The shares count the
-decap cells alone. The cells that do not switch, the wells and the grid add
-capacitance of their own, but we have no figure for it.
+The 49,565 decap cells (45,421 of ``sg13g2_decap_8`` and 4,144 of
+``sg13g2_decap_4``, against 26,268 before) cover 0.69 mm2, 25% of the core.
+The whitespace took 24,271 of them in 142 bins.
+The block then holds at least 2.30 nF, 52% of its target, and the
+derivation gives a droop of at most 264 pC / 2.30 nF = 115 mV (9.6% of the
+supply) at the average edge, against the 60 mV that we chose. The rest does not fit: the whitespace
+bins are full, and filling the bins where the logic stands would take the
+room that the routed repair and a later fix need. A droop of 115 mV at the
+average edge comes on top of the static drop; whether it holds at the
+slow corner depends on the grid and the package, which the top analyses.
+The channels' local figures mean little on their own, because their charge
+is drawn inside the SRAMs, which carry at least 65 pF per channel, and through the
+Metal5 straps across them.
+
+The decap cells leak 0.79 nW each (``sg13g2_decap_8``, typical Liberty),
+2.9 nW at the fast corner. The extra 23,297 cells add about 18 uW at typical
+and 68 uW at fast, against the block's 58.7 mW.
+
+Spare cells
+-----------
+
+Spare cells let a logic fix be made in the metal layers alone after the base
+layers have been made. They are placed in groups, each with the same mix:
+
+=======================  =====  ==========================================
+Cell                     Count  Use in a fix
+=======================  =====  ==========================================
+``sg13g2_nand2_1``       2      any two-input function with the inverters
+``sg13g2_nor2_1``        2      any two-input function with the inverters
+``sg13g2_inv_2``         2      polarity, or a small buffer
+``sg13g2_buf_2``         1      a split or a longer wire
+``sg13g2_mux2_1``        1      a select, or a hold in front of a register
+``sg13g2_a21oi_1``       1      an and-or term
+``sg13g2_o21ai_1``       1      an or-and term
+``sg13g2_a22oi_1``       1      two-way select or and-or of two pairs
+``sg13g2_sdfrbpq_1``     2      a new state bit, with reset, scan-ready
+``sg13g2_tiehi``         1      a constant one
+``sg13g2_tielo``         5      hold the group's 34 inputs low
+=======================  =====  ==========================================
+
+A group covers a typical late fix of a few gates and a register or two. It
+takes 270 um2, about as much as four scan flip-flops. Every spare input is
+tied low by one of the group's own tie cells (at most eight loads each, the
+library's fanout limit), and every output is left open. The spare
+flip-flops' clock, reset and scan pins are tied low too, so they hold zero,
+stay off the clock tree and out of the scan chains. A fix cuts a tie
+connection at a spare's pin and wires the spare in. The gates and tie cells
+are marked dont_touch, so that repair neither sizes nor removes them. The
+flip-flops are not, because the tree builder stops on a flip-flop that may
+not be touched.
+
+The groups are placed at detailed placement, before the clock tree and
+timing repair, so that the tree, the repair and the router work around them
+(``flow/spares.tcl``). Each unit gets groups in proportion to its cells, the
+unnamed logic counting with the register that it feeds. The receivers, the
+final selector with the frame output and the downlink decoder count double,
+because late fixes in a receiver's framing, the frame format or the
+command set are the likeliest. 32 groups are shared out this way, placed at
+the centres of k-means clusters of each unit's registers. One more group
+stands 40 um east of each channel mouth, beside the receivers and read
+registers there. Finally, every register farther than 200 um (Manhattan)
+from a group gets one: a fix's wire then stays under about 40 fF, four gate
+loads, and costs under 0.1 ns at the slow corner. In the layout of run
+``signoff-base-1.1`` this gave 31 groups by share, 4 at the mouths and 21
+for reach: 56 groups of 1,064 cells (784 spares and 280 tie cells that hold
+them), 15,140 um2 or 1.1% of the placed cell area. The integration notes
+give the count by cell and the groups' places, and
+``scripts/placement_report.tcl`` the reach of each unit:
+
+==========  =========  ======  ====================
+Unit        Registers  Groups  Farthest register
+==========  =========  ======  ====================
+receivers   1,072      2       180 to 198 um
+ports       1,272      4       178 to 195 um
+finders     609        9       91 to 124 um
+filter      374        2       180 to 206 um
+groups      336        4       86 to 97 um
+final       470        4       115 to 142 um
+pipeline    12         1       186 to 214 um
+align       428        3       157 to 179 um
+decoder     13         1       55 to 83 um
+control     279        1       178 to 222 um
+==========  =========  ======  ====================
+
+The farthest register is the largest distance from a register of the unit
+to the nearest spare of a kind, over the eleven kinds; it passes 200 um by up to
+22 um where the cells of a group stand beside its centre. The groups column
+counts the unit's share; the mouth and reach groups serve every unit near
+them. The spares take 1.8% to 4.9% of the free row area within 100 um of
+each channel mouth (two reach groups stand at the mouth of channel 1).
 
 ECO
 ---
@@ -407,10 +528,14 @@ off, the base revision kept 3.17 and 3.44 ns (run ``signoff-base``), and the
 ECO left the stream and frame ports 2.17 and 2.48 ns of setup at the slow
 corner and 0.10 and 0.20 ns of hold at the fast one (run ``signoff-eco``);
 the moved pins cost the frame outputs 0.26 ns against the base layout timed
-with the ECO's constraints.
+with the ECO's constraints. Release 1.1, rebuilt with spare cells, gives
+3.01 and 3.41 ns in the base revision (run ``signoff-base-1.1``) and 2.01
+and 2.39 ns of setup and 0.10 and 0.20 ns of hold in the ECO revision (run
+``signoff-eco-1.1``).
 
 Disturbance. The ECO adds the 65 buffers and moves nothing (in run
-``signoff-eco``: 65 of 40,253 instances, 0.16%, and no repair round). The count
+``signoff-eco``: 65 of 40,253 instances, 0.16%, and no repair round; in
+run ``signoff-eco-1.1``, with the spare cells in its base, 65 of 41,312). The count
 compares every instance of the two final databases by name, master, place
 and orientation: an instance counts as added, removed or moved if any of
 these differ, antenna diodes and decoupling cells included. Fill cells carry

@@ -44,3 +44,7 @@ dataflow-signoff-partial,later RTL (4865 flip-flops),sign-off (electrical fail),
 trunk-drv-margin-routed,later RTL (4865 flip-flops),routing repair,1.00,0.00,0.06,1385,264,,signoff.rst
 signoff-base,later RTL (4865 flip-flops),sign-off,0.83,0.00,0.06,1385,0,1377024,signoff.rst
 signoff-eco,later RTL (4865 flip-flops),ECO sign-off,0.83,0.00,0.06,,0,1377614,eco.rst
+rebuild-cuts-20,later RTL (4865 flip-flops),sign-off (electrical fail),0.82,0.00,0.01,,,,release_1_1.rst
+rebuild-1.0,later RTL (4865 flip-flops),sign-off partial (slack clocks power ir parasitics),0.83,0.00,0.06,1385,,1377024,release_1_1.rst
+signoff-base-1.1,later RTL (4865 flip-flops),sign-off,0.70,0.00,0.09,1511,0,1392407,release_1_1.rst
+signoff-eco-1.1,later RTL (4865 flip-flops),ECO sign-off,0.70,0.00,0.09,,0,1392996,release_1_1.rst
