@@ -1,10 +1,11 @@
 Release 1.1: spare cells, decoupling, corner views, rebuilt and signed off
-=========================================================================
+==========================================================================
 
 This record covers ``make signoff SIGNOFF_FLAGS=--record`` from an empty
 build folder at commit 68bd375 (runs ``signoff-base-1.1`` and
 ``signoff-eco-1.1``) and the release runs that followed on the same builds.
-The flow's own steps took about 3 minutes, each sign-off run about 30.
+The flow's own steps took about 3 minutes, each recorded sign-off run about
+30 and each release run about 11.
 The RTL, the clock targets, the outline, both revisions' pins and the ECO's
 script are those of release 1.0 (runs ``signoff-base`` and ``signoff-eco``,
 commit 15333fa). The base layout was rebuilt with the changes below, and the ECO
@@ -125,7 +126,178 @@ did not break that remainder down.
 Sign-off verdicts
 -----------------
 
-VERDICTS
+Both recorded runs came from ``make signoff SIGNOFF_FLAGS=--record``
+(``signoff run -j 10 --record`` on each configuration, with the ECO's given
+``-D base=build/conc -D eco=build/conc_eco``), and wrote their figures to
+``runs/signoff.csv``. With both passing, the sign-off command ran once more
+on each with ``--release`` (``signoff run -j 10 --release signoff/conc.toml``,
+then ``signoff/conc_eco.toml`` with the same ``-D`` entries), on the same
+builds; the release runs' ``record`` check compared their figures with
+``runs/signoff.csv``. No configuration lists the spare cells: no check
+named them. Verdict lines, in the order printed:
+
+Run ``signoff-base-1.1``, ``signoff/conc.toml --record``::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 9 s
+    PASS  structure    6 of 6 items passed, 39 s
+    PASS  antenna      1 of 1 items passed, 76 s
+    PASS  placement    3 of 3 items passed, 84 s
+    PASS  equiv        6 of 6 items passed, 87 s
+    PASS  bench        15 of 15 items passed, 116 s
+    PASS  grid         7 of 7 items passed, 128 s
+    PASS  crossings    6 of 6 items passed, 151 s
+    PASS  electrical   19 of 19 items passed, 166 s
+    PASS  parasitics   3 of 3 items passed, 166 s
+    PASS  slack        36 of 36 items passed, 175 s
+    PASS  corners      12 of 12 items passed, 175 s
+    PASS  coverage     3 of 3 items passed, 176 s
+    PASS  macros       7 of 7 items passed, 179 s
+    PASS  gatesim      22 of 22 items passed, 242 s
+    PASS  rtl          6 of 6 items passed, 281 s
+    PASS  exceptions   3 of 3 items passed, 307 s
+    PASS  constrained  19 of 19 items passed, 307 s
+    PASS  clocks       16 of 16 items passed, 307 s
+    PASS  sdc          23 of 23 items passed, 315 s
+    PASS  power        4 of 4 items passed, 315 s
+    PASS  ir           2 of 2 items passed, 469 s
+    PASS  mutants      2 of 2 items passed, 536 s
+    PASS  lvs          10 of 10 items passed, 657 s
+    PASS  routing      6 of 6 items passed, 673 s
+    PASS  drc          3 of 3 items passed, 1742 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS conc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Release run, ``signoff/conc.toml --release``::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  size         2 of 2 items passed, 6 s
+    PASS  structure    6 of 6 items passed, 25 s
+    PASS  antenna      1 of 1 items passed, 46 s
+    PASS  placement    3 of 3 items passed, 48 s
+    PASS  equiv        6 of 6 items passed, 69 s
+    PASS  crossings    6 of 6 items passed, 72 s
+    PASS  bench        15 of 15 items passed, 72 s
+    PASS  grid         7 of 7 items passed, 82 s
+    PASS  macros       7 of 7 items passed, 90 s
+    PASS  parasitics   3 of 3 items passed, 115 s
+    PASS  electrical   19 of 19 items passed, 117 s
+    PASS  slack        36 of 36 items passed, 119 s
+    PASS  corners      12 of 12 items passed, 119 s
+    PASS  coverage     3 of 3 items passed, 136 s
+    PASS  rtl          6 of 6 items passed, 165 s
+    PASS  gatesim      22 of 22 items passed, 188 s
+    PASS  constrained  19 of 19 items passed, 261 s
+    PASS  clocks       16 of 16 items passed, 262 s
+    PASS  exceptions   3 of 3 items passed, 264 s
+    PASS  power        4 of 4 items passed, 271 s
+    PASS  sdc          23 of 23 items passed, 271 s
+    PASS  ir           2 of 2 items passed, 404 s
+    PASS  mutants      2 of 2 items passed, 584 s
+    PASS  routing      6 of 6 items passed, 613 s
+    PASS  drc          3 of 3 items passed, 614 s
+    PASS  lvs          10 of 10 items passed, 627 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS conc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Run ``signoff-eco-1.1``, ``signoff/conc_eco.toml --record``::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  size         2 of 2 items passed, 7 s
+    PASS  structure    6 of 6 items passed, 36 s
+    PASS  placement    3 of 3 items passed, 82 s
+    PASS  bench        15 of 15 items passed, 98 s
+    PASS  equiv        6 of 6 items passed, 99 s
+    PASS  grid         7 of 7 items passed, 106 s
+    PASS  crossings    6 of 6 items passed, 120 s
+    PASS  antenna      1 of 1 items passed, 124 s
+    PASS  macros       7 of 7 items passed, 131 s
+    PASS  parasitics   3 of 3 items passed, 144 s
+    PASS  electrical   19 of 19 items passed, 145 s
+    PASS  corners      12 of 12 items passed, 147 s
+    PASS  slack        36 of 36 items passed, 147 s
+    PASS  coverage     3 of 3 items passed, 164 s
+    PASS  gatesim      22 of 22 items passed, 175 s
+    PASS  constrained  19 of 19 items passed, 248 s
+    PASS  clocks       16 of 16 items passed, 248 s
+    PASS  exceptions   3 of 3 items passed, 248 s
+    PASS  rtl          6 of 6 items passed, 248 s
+    PASS  frozen       8 of 8 items passed, 250 s
+    PASS  sdc          23 of 23 items passed, 251 s
+    PASS  power        4 of 4 items passed, 324 s
+    PASS  ir           2 of 2 items passed, 485 s
+    PASS  mutants      2 of 2 items passed, 492 s
+    PASS  lvs          10 of 10 items passed, 689 s
+    PASS  routing      6 of 6 items passed, 696 s
+    PASS  drc          3 of 3 items passed, 1681 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS conc_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Release run, ``signoff/conc_eco.toml --release``::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  size         2 of 2 items passed, 8 s
+    PASS  structure    6 of 6 items passed, 38 s
+    PASS  placement    3 of 3 items passed, 78 s
+    PASS  crossings    6 of 6 items passed, 93 s
+    PASS  bench        15 of 15 items passed, 102 s
+    PASS  antenna      1 of 1 items passed, 105 s
+    PASS  grid         7 of 7 items passed, 106 s
+    PASS  equiv        6 of 6 items passed, 108 s
+    PASS  macros       7 of 7 items passed, 124 s
+    PASS  parasitics   3 of 3 items passed, 155 s
+    PASS  electrical   19 of 19 items passed, 156 s
+    PASS  slack        36 of 36 items passed, 160 s
+    PASS  corners      12 of 12 items passed, 160 s
+    PASS  coverage     3 of 3 items passed, 188 s
+    PASS  frozen       8 of 8 items passed, 250 s
+    PASS  constrained  19 of 19 items passed, 250 s
+    PASS  clocks       16 of 16 items passed, 251 s
+    PASS  exceptions   3 of 3 items passed, 251 s
+    PASS  gatesim      22 of 22 items passed, 251 s
+    PASS  rtl          6 of 6 items passed, 255 s
+    PASS  sdc          23 of 23 items passed, 256 s
+    PASS  power        4 of 4 items passed, 343 s
+    PASS  routing      6 of 6 items passed, 701 s
+    PASS  ir           2 of 2 items passed, 711 s
+    PASS  mutants      2 of 2 items passed, 724 s
+    PASS  lvs          10 of 10 items passed, 724 s
+    PASS  drc          3 of 3 items passed, 749 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS conc_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Our own checks on the same builds all passed: port slack and view arcs of
+both revisions, the clock reports (insertion 2.07 ns, skew 0.38 ns at the
+slow corner), the floorplan, scan-chain and spare-cell check on both routed
+DEFs (1,064 spare cells, 112 of them flip-flops, on no chain), the scan
+shift simulation of all nine chains, the four-state checks, the latency
+check (8 cycles), the ECO's disturbance count (65 of 41,312, 0.16%), its
+clock tree comparison (1,048 cells and 1,050 nets unchanged) and port
+budgets (3.6 ns), and each ECO check on its damaged copy, where it failed as
+it must (the spare check on a copy whose spare flip-flop's clock pin was
+left open).
 
 Before and after
 ----------------
@@ -138,44 +310,44 @@ whose recorded figures equal theirs. Release 1.1 figures come from runs
 give setup at the slow corner and hold at the fast one, each revision with
 its own constraints (``make port-slack``, ``make eco-port-slack``).
 
-====================================  ===========  ===========  ===========  ===========
-Figure                                Base 1.0     Base 1.1     ECO 1.0      ECO 1.1
-====================================  ===========  ===========  ===========  ===========
-Setup, func, slow                     +0.828       +0.698       +0.828       +0.698
-Setup, func, typical                  +2.595       +2.599       +2.595       +2.599
-Setup, func, fast                     +3.219       +3.225       +2.941       +2.937
-Hold, func, slow                      +0.289       +0.282       +0.289       +0.282
-Hold, func, typical                   +0.152       +0.181       +0.152       +0.181
-Hold, func, fast                      +0.061       +0.089       +0.061       +0.089
-Stream inputs, setup / hold           3.166/0.099  3.012/0.097  2.166/0.099  2.012/0.097
-Frame outputs, setup / hold           3.436/0.144  3.407/0.143  2.475/0.195  2.387/0.204
-Downlink inputs, setup / hold         13.331/0.099 13.423/0.093 13.331/0.099 13.423/0.093
-Clock latency, slow, mean (sign-off)  1.909 ns     1.852 ns     1.909 ns     1.852 ns
-Clock skew, slow (sign-off)           0.392 ns     0.379 ns     0.392 ns     0.379 ns
-Clock insertion / skew, slow (ours)   1.98/0.42    2.065/0.381  1.98/0.42    2.065/0.381
-Power, workload                       58.69 mW     58.79 mW     58.72 mW     58.82 mW
-Clock power                           6.36 mW      6.38 mW      6.36 mW      6.38 mW
-Leakage power                         29 uW        47 uW        29 uW        47 uW
-Static drop, VDD / VSS                0.25/0.13%   0.12/0.13%   0.26/0.13%   0.12/0.13%
-Global-route overflow, last / final   1,385/1,199  1,511/1,328  unchanged    unchanged
-Decap cells placed                    886.5 pF     1,686.6 pF   unchanged    unchanged
-Supply capacitance counted            886.5 pF     2,301.2 pF   unchanged    unchanged
-Cell area (sign-off)                  631,580 um2  646,962 um2  632,170 um2  647,552 um2
-Wire length                           3.351 m      3.363 m      3.360 m      3.371 m
-Spare cells                           0            1,064        0            1,064
-Flip-flops                            4,865        4,865        4,865        4,865
-Clock gates                           55           55           55           55
-Buffers                               5,346        5,333        5,411        5,398
-Inverters                             5,606        5,606        5,606        5,606
-Delay cells                           1,291        1,304        1,291        1,304
-Tie cells                             2,266        2,266        2,266        2,266
-Antenna diodes                        21           16           21           16
-Other logic                           20,795       20,795       20,795       20,795
-Decap cells                           26,268       49,565       26,268       49,565
-Filler cells                          76,656       57,301       76,708       57,352
-ECO: cells added, moved or removed    \-           \-           65 of 40,253 65 of 41,312
-ECO: clock cells / nets unchanged     \-           \-           1,047/1,049  1,048/1,050
-====================================  ===========  ===========  ===========  ===========
+====================================  =============  =============  =============  =============
+Figure                                Base 1.0       Base 1.1       ECO 1.0        ECO 1.1
+====================================  =============  =============  =============  =============
+Setup, func, slow                     +0.828         +0.698         +0.828         +0.698
+Setup, func, typical                  +2.595         +2.599         +2.595         +2.599
+Setup, func, fast                     +3.219         +3.225         +2.941         +2.937
+Hold, func, slow                      +0.289         +0.282         +0.289         +0.282
+Hold, func, typical                   +0.152         +0.181         +0.152         +0.181
+Hold, func, fast                      +0.061         +0.089         +0.061         +0.089
+Stream inputs, setup / hold           3.166/0.099    3.012/0.097    2.166/0.099    2.012/0.097
+Frame outputs, setup / hold           3.436/0.144    3.407/0.143    2.475/0.195    2.387/0.204
+Downlink inputs, setup / hold         13.331/0.099   13.423/0.093   13.331/0.099   13.423/0.093
+Clock latency, slow, mean (sign-off)  1.909 ns       1.852 ns       1.909 ns       1.852 ns
+Clock skew, slow (sign-off)           0.392 ns       0.379 ns       0.392 ns       0.379 ns
+Clock insertion / skew, slow (ours)   1.98/0.42      2.065/0.381    1.98/0.42      2.065/0.381
+Power, workload                       58.69 mW       58.79 mW       58.72 mW       58.82 mW
+Clock power                           6.36 mW        6.38 mW        6.36 mW        6.38 mW
+Leakage power                         29 uW          47 uW          29 uW          47 uW
+Static drop, VDD / VSS                0.25/0.13%     0.12/0.13%     0.26/0.13%     0.12/0.13%
+Global-route overflow, last / final   1,385/1,199    1,511/1,328    unchanged      unchanged
+Decap cells placed                    886.5 pF       1,686.6 pF     unchanged      unchanged
+Supply capacitance counted            886.5 pF       2,301.2 pF     unchanged      unchanged
+Cell area (sign-off)                  631,580 um2    646,962 um2    632,170 um2    647,552 um2
+Wire length                           3.351 m        3.363 m        3.360 m        3.371 m
+Spare cells                           0              1,064          0              1,064
+Flip-flops                            4,865          4,865          4,865          4,865
+Clock gates                           55             55             55             55
+Buffers                               5,346          5,333          5,411          5,398
+Inverters                             5,606          5,606          5,606          5,606
+Delay cells                           1,291          1,304          1,291          1,304
+Tie cells                             2,266          2,266          2,266          2,266
+Antenna diodes                        21             16             21             16
+Other logic                           20,795         20,795         20,795         20,795
+Decap cells                           26,268         49,565         26,268         49,565
+Filler cells                          76,656         57,301         76,708         57,352
+ECO: cells added, moved or removed    \-             \-             65 of 40,253   65 of 41,312
+ECO: clock cells / nets unchanged     \-             \-             1,047/1,049    1,048/1,050
+====================================  =============  =============  =============  =============
 
 The cells by kind come from ``scripts/cell_kinds.py`` on each final DEF;
 the spare cells are counted apart from the kinds below them. The global-route
