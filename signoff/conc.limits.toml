@@ -68,3 +68,7 @@ max = 3.0
 [[goal]]
 figure = "die_area_um2"        # frozen outline: bounding box 1641.60 x 1708.56 um at 52% starting utilization
 max = 2804773
+
+[[goal]]
+figure = "power_mw"            # sustained workload at the typical corner: 10% below the 58.8 mW of release 1.1
+max = 52.9
