@@ -97,7 +97,7 @@ set receiver_region_overhang 30.0
 # Stream register region
 # Of the 15 rows in the stream gap under the column the region takes 11, and
 # the 4 above stay open for the clock leaves and hold cells of its registers.
-set stream_register_pattern {g_chip*.u_receiver.pin_*}
+set stream_register_pattern {g_chip*.u_receiver.*pin_*}
 set stream_region_width 150.0
 set stream_gap_region_rows 11
 

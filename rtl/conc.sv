@@ -129,6 +129,7 @@ module conc #(
     conc_align u_align (
         .clk           (clk),
         .rst_n         (core_rst_n),
+        .scan_en       (scan_en),
         .word_valid    (word_valid),
         .word_tag      (word_tag),
         .framing_error (framing_error),

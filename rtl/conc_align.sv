@@ -9,6 +9,7 @@
 module conc_align (
     input  logic             clk,
     input  logic             rst_n,
+    input  logic             scan_en,
 
     input  logic [7:0]       word_valid,
     input  logic [7:0][3:0]  word_tag,
@@ -90,6 +91,8 @@ module conc_align (
     logic             depth_reached;
     logic             read_now;
     logic [7:0]       new_loss;
+    logic             position_clk;
+    logic             result_clk;
 
     // Slot counter, one-hot
     always_ff @(posedge clk or negedge rst_n) begin
@@ -268,22 +271,45 @@ module conc_align (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            epoch        <= '0;
-            placed_count <= '0;
-            next_count   <= '0;
-            first_count  <= '0;
-        end else begin
-            for (int k = 0; k < 8; k++) begin
-                if (from_unplaced[k]) begin
-                    epoch[k]       <= !epoch[k];
-                    first_count[k] <= count[k];
-                end
-                if (place[k]) begin
-                    placed_count[k] <= count[k];
-                    next_count[k]   <= count[k] + 12'd1;
-                end
+    // Count registers
+    // Each chip's first count and its placed and next counts sit behind gates
+    // of their own. The gates are also open during reset, so that the reset
+    // values load on a clock edge too, as in the configuration unit.
+    for (genvar k = 0; k < 8; k++) begin : g_count
+        logic first_clk;
+        logic place_clk;
+
+        conc_clock_gate u_first_gate (
+            .clk       (clk),
+            .enable    (from_unplaced[k] || !rst_n),
+            .scan_en   (scan_en),
+            .gated_clk (first_clk)
+        );
+
+        always_ff @(posedge first_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                epoch[k]       <= 1'b0;
+                first_count[k] <= '0;
+            end else begin
+                epoch[k]       <= !epoch[k];
+                first_count[k] <= count[k];
+            end
+        end
+
+        conc_clock_gate u_place_gate (
+            .clk       (clk),
+            .enable    (place[k] || !rst_n),
+            .scan_en   (scan_en),
+            .gated_clk (place_clk)
+        );
+
+        always_ff @(posedge place_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                placed_count[k] <= '0;
+                next_count[k]   <= '0;
+            end else begin
+                placed_count[k] <= count[k];
+                next_count[k]   <= count[k] + 12'd1;
             end
         end
     end
@@ -322,11 +348,16 @@ module conc_align (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (read_now) begin
-            read_position <= read_pointer;
-            used_at_read  <= usable;
-        end
+    conc_clock_gate u_position_gate (
+        .clk       (clk),
+        .enable    (read_now),
+        .scan_en   (scan_en),
+        .gated_clk (position_clk)
+    );
+
+    always_ff @(posedge position_clk) begin
+        read_position <= read_pointer;
+        used_at_read  <= usable;
     end
 
     // The clear borrows the read address bus, so the ports need no second address input.
@@ -341,11 +372,16 @@ module conc_align (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (phase[1] && read_request) begin
-            read_count <= read_position;
-            chip_used  <= used_at_read;
-        end
+    conc_clock_gate u_result_gate (
+        .clk       (clk),
+        .enable    (phase[1] && read_request),
+        .scan_en   (scan_en),
+        .gated_clk (result_clk)
+    );
+
+    always_ff @(posedge result_clk) begin
+        read_count <= read_position;
+        chip_used  <= used_at_read;
     end
 
     // Event pulses

@@ -59,6 +59,9 @@ module conc_config (
     logic            config_clock_enable;
     logic            clear_counters;
     logic            config_clk;
+    logic            overflow_clk;
+    logic            packet_clk;
+    logic            reply_clk;
     logic [7:0]      overflow_count;
     logic [8:0]      overflow_sum;
     logic [7:0]      packet_errors;
@@ -179,43 +182,76 @@ module conc_config (
     // Counters, where a clear beats an increment in the same cycle
     assign overflow_sum = {1'b0, overflow_count} + {3'd0, overflow_amount};
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Each counter sits behind a gate that opens on a clear or an increment,
+    // and during reset, as the configuration gate does.
+    conc_clock_gate u_overflow_gate (
+        .clk       (clk),
+        .enable    (clear_counters || overflow_valid || !rst_n),
+        .scan_en   (scan_en),
+        .gated_clk (overflow_clk)
+    );
+
+    always_ff @(posedge overflow_clk or negedge rst_n) begin
         if (!rst_n) begin
             overflow_count <= 8'd0;
         end else if (clear_counters) begin
             overflow_count <= 8'd0;
-        end else if (overflow_valid) begin
+        end else begin
             overflow_count <= overflow_sum[8] ? 8'hFF : overflow_sum[7:0];
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    conc_clock_gate u_packet_gate (
+        .clk       (clk),
+        .enable    (clear_counters || request_cut || !rst_n),
+        .scan_en   (scan_en),
+        .gated_clk (packet_clk)
+    );
+
+    always_ff @(posedge packet_clk or negedge rst_n) begin
         if (!rst_n) begin
             packet_errors <= 8'd0;
         end else if (clear_counters) begin
             packet_errors <= 8'd0;
-        end else if (request_cut && packet_errors != 8'hFF) begin
+        end else if (packet_errors != 8'hFF) begin
             packet_errors <= packet_errors + 8'd1;
         end
     end
 
     for (genvar k = 0; k < 8; k++) begin : g_chip_counter
-        always_ff @(posedge clk or negedge rst_n) begin
+        logic error_clk;
+        logic late_clk;
+
+        conc_clock_gate u_error_gate (
+            .clk       (clk),
+            .enable    (clear_counters || error_inc[k] || !rst_n),
+            .scan_en   (scan_en),
+            .gated_clk (error_clk)
+        );
+
+        always_ff @(posedge error_clk or negedge rst_n) begin
             if (!rst_n) begin
                 error_count[k] <= 8'd0;
             end else if (clear_counters) begin
                 error_count[k] <= 8'd0;
-            end else if (error_inc[k] && error_count[k] != 8'hFF) begin
+            end else if (error_count[k] != 8'hFF) begin
                 error_count[k] <= error_count[k] + 8'd1;
             end
         end
 
-        always_ff @(posedge clk or negedge rst_n) begin
+        conc_clock_gate u_late_gate (
+            .clk       (clk),
+            .enable    (clear_counters || late_inc[k] || !rst_n),
+            .scan_en   (scan_en),
+            .gated_clk (late_clk)
+        );
+
+        always_ff @(posedge late_clk or negedge rst_n) begin
             if (!rst_n) begin
                 late_count[k] <= 8'd0;
             end else if (clear_counters) begin
                 late_count[k] <= 8'd0;
-            end else if (late_inc[k] && late_count[k] != 8'hFF) begin
+            end else if (late_count[k] != 8'hFF) begin
                 late_count[k] <= late_count[k] + 8'd1;
             end
         end
@@ -224,7 +260,14 @@ module conc_config (
     // Reply register
     assign reply_ready = ~reply_valid | reply_taken;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    conc_clock_gate u_reply_gate (
+        .clk       (clk),
+        .enable    (request_read || request_write || request_cut || reply_taken || !rst_n),
+        .scan_en   (scan_en),
+        .gated_clk (reply_clk)
+    );
+
+    always_ff @(posedge reply_clk or negedge rst_n) begin
         if (!rst_n) begin
             reply_valid   <= 1'b0;
             reply_kind    <= KIND_READ;

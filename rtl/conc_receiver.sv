@@ -29,6 +29,8 @@ module conc_receiver (
     logic [31:0] pin_data;
     logic [31:0] low_half;
     run_state_t  run_state;
+    logic        pin_load;
+    logic        pin_clk;
     logic        low_load;
     logic        word_load;
     logic        low_clk;
@@ -46,7 +48,18 @@ module conc_receiver (
         end
     end
 
-    always_ff @(posedge clk) begin
+    // The data pins are sampled only where pin_idle will read low, and
+    // pin_data is read only then, so it holds through idle cycles.
+    assign pin_load = stream_valid || clearing;
+
+    conc_clock_gate u_pin_gate (
+        .clk       (clk),
+        .enable    (pin_load),
+        .scan_en   (scan_en),
+        .gated_clk (pin_clk)
+    );
+
+    always_ff @(posedge pin_clk) begin
         pin_data <= stream_data;
     end
 

@@ -40,6 +40,9 @@ module conc_sram_port (
     logic        port_enable;
     logic        port_write;
     logic [7:0]  port_address;
+    logic        address_load;
+    logic        address_clk;
+    logic        written_clk;
     logic [63:0] sram_data;
 
     logic        read_capture;
@@ -95,7 +98,18 @@ module conc_sram_port (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // The address loads only for a cycle in which the macro is enabled, so
+    // the gate opens with the next value of port_enable.
+    assign address_load = clear_write || (read_turn ? read_request : (store || pending)) || !rst_n;
+
+    conc_clock_gate u_address_gate (
+        .clk       (clk),
+        .enable    (address_load),
+        .scan_en   (scan_en),
+        .gated_clk (address_clk)
+    );
+
+    always_ff @(posedge address_clk or negedge rst_n) begin
         if (!rst_n) begin
             port_address <= 8'd0;
         end else if (read_turn || clear_write) begin
@@ -118,11 +132,18 @@ module conc_sram_port (
 
     // Written count
     // Clear writes carry no count, so they leave it at its reset value.
-    always_ff @(posedge clk or negedge rst_n) begin
+    conc_clock_gate u_written_gate (
+        .clk       (clk),
+        .enable    ((port_write && !clearing) || !rst_n),
+        .scan_en   (scan_en),
+        .gated_clk (written_clk)
+    );
+
+    always_ff @(posedge written_clk or negedge rst_n) begin
         if (!rst_n) begin
             written_count <= '0;
             written_epoch <= 1'b0;
-        end else if (port_write && !clearing) begin
+        end else begin
             written_count <= {buffer_data[63:60], buffer_address};
             written_epoch <= buffer_epoch;
         end
