@@ -92,6 +92,7 @@ module conc_align (
     logic             read_now;
     logic [7:0]       new_loss;
     logic             position_clk;
+    logic             clear_clk;
     logic             result_clk;
 
     // Slot counter, one-hot
@@ -111,15 +112,26 @@ module conc_align (
     // clearing flag falls one edge later, when that last write reaches the SRAMs.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            clear_write   <= 1'b1;
-            clearing      <= 1'b1;
-            clear_address <= 8'd1;
+            clear_write <= 1'b1;
+            clearing    <= 1'b1;
         end else begin
-            if (clear_write) begin
-                clear_address <= clear_address + 8'd1;
-            end
             clear_write <= clear_write && (clear_address != 8'hFF);
             clearing    <= clear_write;
+        end
+    end
+
+    conc_clock_gate u_clear_gate (
+        .clk       (clk),
+        .enable    (clear_write || !rst_n),
+        .scan_en   (scan_en),
+        .gated_clk (clear_clk)
+    );
+
+    always_ff @(posedge clear_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            clear_address <= 8'd1;
+        end else begin
+            clear_address <= clear_address + 8'd1;
         end
     end
 
