@@ -24,7 +24,7 @@ BENCH_CHECKS := lock,design,bench,coverage,mutants
 EQUIV_NETLIST := $(BUILD_DIR)/4_global_place.v
 EARLY_DEF := $(BUILD_DIR)/4_global_place.def
 
-.PHONY: all ci synth floorplan pdn global_place scan place cts route eco gds views clock-report equiv equiv-synth early check-floorplan bench sim signoff signoff-base port-slack view-arcs clean FORCE
+.PHONY: all ci synth floorplan pdn global_place scan place cts route eco gds views clock-report equiv equiv-synth early check-floorplan bench sim signoff signoff-base port-slack view-arcs power-budget power-budget-bad-inputs clean FORCE
 
 all: place
 
@@ -206,6 +206,36 @@ port-slack:
 	done
 	@cat $(REPORTS)/port_slack.txt
 
+# Power of the last sign-off run by unit and kind of cell, with the charge at
+# a clock edge, and the same script failing on damaged copies of its report
+POWER_LIBERTY := $(PLATFORM_LIBS)/sg13g2_stdcell_typ_1p20V_25C.lib \
+    $(PLATFORM_LIBS)/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib
+POWER_BAD := $(BUILD_DIR)/bad_inputs/power
+
+power-budget:
+	@mkdir -p $(REPORTS)
+	python3 scripts/power_budget.py $(SIGNOFF_RUN) $(POWER_LIBERTY) --charge --flops $(REPORTS)/power_flops.tsv \
+	    >$(REPORTS)/power_budget.txt || { cat $(REPORTS)/power_budget.txt; exit 1; }
+	@cat $(REPORTS)/power_budget.txt
+
+power-budget-bad-inputs:
+	@rm -rf $(POWER_BAD)
+	@for case in missing truncated unparsed dropped; do \
+	    mkdir -p $(POWER_BAD)/$$case/power; \
+	    ln -s $(abspath $(SIGNOFF_RUN))/layout $(abspath $(SIGNOFF_RUN))/report.json $(abspath $(SIGNOFF_RUN))/activity $(POWER_BAD)/$$case/; \
+	done
+	sed '5s/\t[^\t]*$$//' $(SIGNOFF_RUN)/power/instances.tsv >$(POWER_BAD)/truncated/power/instances.tsv
+	sed '5s/\t[^\t]*$$/\t0.0x1/' $(SIGNOFF_RUN)/power/instances.tsv >$(POWER_BAD)/unparsed/power/instances.tsv
+	awk -F'\t' '$$2 !~ /^RM_/ || dropped++' $(SIGNOFF_RUN)/power/instances.tsv >$(POWER_BAD)/dropped/power/instances.tsv
+	$(EXPECT_FAIL) $(POWER_BAD)/missing.log "no per-instance report" -- \
+	    python3 scripts/power_budget.py $(POWER_BAD)/missing $(POWER_LIBERTY)
+	$(EXPECT_FAIL) $(POWER_BAD)/truncated.log ":5: 5 fields" -- \
+	    python3 scripts/power_budget.py $(POWER_BAD)/truncated $(POWER_LIBERTY)
+	$(EXPECT_FAIL) $(POWER_BAD)/unparsed.log ":5: unparsed value" -- \
+	    python3 scripts/power_budget.py $(POWER_BAD)/unparsed $(POWER_LIBERTY)
+	$(EXPECT_FAIL) $(POWER_BAD)/dropped.log "report.json gives" -- \
+	    python3 scripts/power_budget.py $(POWER_BAD)/dropped $(POWER_LIBERTY)
+
 # Port slack through each corner's hand-off view against flat timing of the
 # sign-off run's layout and parasitics, both with the views' model SDC
 VIEW_ARCS_CORNERS := slow fast
@@ -240,6 +270,7 @@ signoff-base:
 	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/conc.toml || status=1; \
 	$(MAKE) port-slack || status=1; \
 	$(MAKE) view-arcs || status=1; \
+	$(MAKE) power-budget power-budget-bad-inputs || status=1; \
 	$(CLOCK_REPORT) || status=1; \
 	CHECK_DEF=$(BUILD_DIR)/final.def CHECK_ROUTED=1 $(LAYOUT) scripts/check_floorplan.tcl || status=1; \
 	$(MAKE) -k scan-sim xcheck latency || status=1; \

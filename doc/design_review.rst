@@ -6,7 +6,8 @@ and saw only the requirements and the plan. Each finding below came with a
 concrete failing case, and the plan was changed for each. A second reading
 of the plan added the cases C1 to C6. The table keeps the failing case, its
 severity, the fix, and the bench run (``+test=NAME``) or layout run that
-covers it.
+covers it. Row P1 is a change after RTL freeze whose reason is the power
+report of release 1.1, not a review finding.
 
 .. list-table::
    :header-rows: 1
@@ -167,6 +168,24 @@ covers it.
        register's word stays alive for that reason.
      - ``+test=pulse_clear`` shows the behaviour and fails against the
        earlier statement; it is not among the sign-off bench runs
+   * - P1
+     - Change after RTL freeze, for power. Release 1.1 takes 58.8 mW on the
+       sustained workload (run ``signoff-base-1.1``). Its per-instance power
+       shows 1,250 flip-flops clocked at every edge at about 7.4 uW each
+       (9.2 mW), most of them registers that load on an enable through a
+       multiplexer, and the 256 pin registers loading the idle noise of the
+       stream inputs at 12.7 uW each.
+     - medium
+     - Registers that load on an enable sit behind ``conc_clock_gate``
+       cells, one for each enable (align counts per chip, read position and
+       results, each port's address and written count, the configuration
+       counters and reply register, the frame output register, the clear
+       counter), open during reset where the register has a reset value.
+       The pin registers load only at edges where ``pin_idle`` will read low.
+       Port behaviour, latency and throughput stay. (Specification, Power.)
+     - equivalence of the netlist to the RTL (sign-off ``equiv``), every
+       sign-off bench run on the RTL and on both netlists, mutants, sign-off
+       ``power``
 
 ECO plan
 --------

@@ -158,9 +158,17 @@ is held in reset by a copy of ``rst_n`` synchronized to ``bx_clk``.
 
 Clock gates (``conc_clock_gate``, the kit's ``sg13g2_slgcp_1`` with its test
 enable on ``scan_en``) gate the data banks of every pipeline stage, with the
-incoming valid flag as the enable, and the read registers. Valid flags and
-the 65 frame output flip-flops are never gated, because the output register
-must load a stub frame, a reply or zero in every cycle.
+incoming valid flag as the enable, and the read registers. Every register
+that loads on a condition sits behind a gate of its own that opens on that
+condition: the alignment unit's counts (two gates a chip), read position,
+read results and clear counter, each port's address and written count, and
+the configuration counters and reply register. A gate in front of a register
+with a reset value is also open during reset, so that the reset value loads
+on a clock edge as well. The pin registers load only at the edges where
+``pin_idle`` will read low, because nothing reads them otherwise. The frame
+output register loads zero after each frame, so its gate is open while a
+frame is due or still on the outputs. Valid flags and control state see
+every edge. There are 118 gates in all (Power).
 
 Full scan uses eight chains in ``clk`` and one in ``bx_clk``. No chain
 crosses a domain and none ends on a synchronizer's first stage. In test mode
