@@ -29,7 +29,7 @@ report_worst_slack -min
 # routed layout did not need.
 global_route -start_incremental
 hold_test_trees 1
-repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN -skip_pin_swap
+repair_timing -setup -setup_margin $ROUTE_SETUP_SLACK_MARGIN -skip_pin_swap
 hold_test_trees 0
 join_regions
 detailed_placement -max_displacement $DETAIL_PLACE_MAX_DISPLACEMENT

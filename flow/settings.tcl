@@ -224,11 +224,24 @@ set CTS_PAD_BUFFER sg13g2_buf_2
 set CTS_TRUNK_SPACING 700.0
 set CTS_ROOT_INSET 10.0
 
+# Setup margin against sign-off
+# Our routed worst setup slack at the slow corner read above sign-off's in
+# both releases, by 0.172 ns in 1.0 (1.000 against 0.828) and by 0.152 ns in
+# 1.1 (0.850 against 0.698), mostly because sign-off times setup there with
+# the extracted capacitance 12% up. Repair on global routes and on the routed
+# layout aims past the larger gap, so that what it keeps in hand is also kept
+# at sign-off.
+set SIGNOFF_SETUP_GAP 0.17
+
 # Timing repair after the tree
 # Hold into the SRAMs is 0.4 ns at the fast corner and about 1 ns at the slow
 # one. The repair meets it mostly with sg13g2_dlygate4sd3_1, two to a write
 # data pin, placed in the channels.
 set HOLD_SLACK_MARGIN 0.1
+# The placement estimate reads setup lower than sign-off does (0.31 ns after
+# this repair in release 1.1, against 0.85 routed and 0.698 at sign-off), so
+# the repair here takes no margin. With the gap it upsized 1,478 cells for
+# 0.16 ns of routed slack that nothing used.
 set SETUP_SLACK_MARGIN 0.0
 set port_buffer_cell sg13g2_buf_2
 
@@ -240,6 +253,9 @@ set ANTENNA_DIODE sg13g2_antennanp
 set ANTENNA_RATIO_MARGIN 30
 set DETAILED_ROUTE_END_ITERATION 64
 set FILL_CELLS {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Setup repair on global routes
+set ROUTE_SETUP_SLACK_MARGIN $SIGNOFF_SETUP_GAP
 
 # Decoupling
 # Charges (pC) are per clock cycle at 1.2 V, one for the clock network with
@@ -267,9 +283,8 @@ set decap_keepout_margin 20.0
 
 # Timing repair on the routed layout
 # Routed, the scan paths between neighbouring read registers lost up to
-# 0.17 ns of hold against the placed estimate. Sign-off times setup with the
-# extracted capacitance 12% up, which cost 0.06 ns on the worst path, so
-# setup keeps 0.1 ns in hand.
+# 0.17 ns of hold against the placed estimate.
 set ECO_ROUNDS 2
-set ECO_SETUP_SLACK_MARGIN 0.1
+set ECO_SETUP_SLACK_MARGIN $SIGNOFF_SETUP_GAP
 set ECO_HOLD_SLACK_MARGIN 0.05
+
