@@ -288,3 +288,10 @@ set ECO_ROUNDS 2
 set ECO_SETUP_SLACK_MARGIN $SIGNOFF_SETUP_GAP
 set ECO_HOLD_SLACK_MARGIN 0.05
 
+# Power recovery
+# Runs on the routed layout. Sign-off must keep at least this floor (ns) of
+# setup slack at the slow corner, so the downsizing aims our own figure at
+# the floor plus the gap above. The percentage is the share of paths with
+# slack to spare that may give it up.
+set RECOVERY_SETUP_SLACK 0.35
+set RECOVERY_PERCENT 100
