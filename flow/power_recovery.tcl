@@ -12,6 +12,32 @@ foreach {layer adjustment} $ROUTING_LAYER_ADJUSTMENTS {
 file mkdir $BUILD_DIR/reports
 set block [ord::get_db_block]
 
+# Corner parasitics
+# Each corner is timed on the nominal extraction with sign-off's capacitance
+# factor, as the hand-off views are. On the nominal extraction alone, a
+# downsized inverter driving 238 fF into an SRAM address register read
+# 0.375 ns more setup slack than sign-off gave it, where the gap on the
+# release layouts had been 0.17 ns.
+proc read_corner_parasitics {spef_file prefix} {
+    foreach {corner factor} {slow 1.12 fast 0.88} {
+        set scaled_file ${prefix}_$corner.spef
+        set nominal [open $spef_file]
+        set scaled [open $scaled_file w]
+        while {[gets $nominal line] >= 0 && ![regexp {^\*C_UNIT (\S+) (\S+)} $line -> unit_value unit]} {
+            puts $scaled $line
+        }
+        if {![info exists unit]} {
+            error "no *C_UNIT line in $spef_file"
+        }
+        puts $scaled "*C_UNIT [format %g [expr {$unit_value * $factor}]] $unit"
+        fcopy $nominal $scaled
+        close $nominal
+        close $scaled
+        read_spef -corner $corner $scaled_file
+        read_spef -corner shift_$corner $scaled_file
+    }
+}
+
 # Worst slack in each mode at the slow and fast corners
 proc recovery_figures {} {
     set figures {}
@@ -114,7 +140,8 @@ puts "held: [llength $clock_nets] clock nets, [llength $clock_cells] clock cells
 hold_test_trees 1
 
 # Routed figures before
-read_spef $BUILD_DIR/9_eco.spef
+read_corner_parasitics $BUILD_DIR/9_eco.spef $BUILD_DIR/10_recover_before
+file delete $BUILD_DIR/10_recover_before_slow.spef $BUILD_DIR/10_recover_before_fast.spef
 set figures_before [recovery_figures]
 set masters_before [dict create]
 foreach inst [$block getInsts] {
@@ -128,7 +155,7 @@ global_route -start_incremental -allow_congestion
 # It runs without the workload's activity, which would steer its choices, so
 # that the layout does not depend on an earlier sign-off run. Hold is
 # repaired after it at the routed margin.
-set recovery_setup_target [expr {$RECOVERY_SETUP_SLACK + $SIGNOFF_SETUP_GAP}]
+set recovery_setup_target [format %.3f [expr {$RECOVERY_SETUP_SLACK + $RECOVERY_SETUP_MARGIN}]]
 repair_timing -recover_power $RECOVERY_PERCENT -setup_margin $recovery_setup_target
 repair_timing -hold -hold_margin $ECO_HOLD_SLACK_MARGIN
 
@@ -155,7 +182,7 @@ check_placement -verbose
 # Routed figures after
 extract_routed $RCX_RULES
 write_spef $BUILD_DIR/10_recover.spef
-read_spef $BUILD_DIR/10_recover.spef
+read_corner_parasitics $BUILD_DIR/10_recover.spef $BUILD_DIR/10_recover
 report_tns -max
 report_worst_slack -max
 report_worst_slack -min
@@ -209,7 +236,7 @@ dict for {name master} $masters_before {
 set report [open $BUILD_DIR/reports/10_recover.rpt w]
 puts $report "Power recovery on the routed layout"
 puts $report ""
-puts $report "Setup target: $recovery_setup_target ns at the slow corner (sign-off floor $RECOVERY_SETUP_SLACK plus gap $SIGNOFF_SETUP_GAP)"
+puts $report "Setup target: $recovery_setup_target ns at the slow corner (sign-off floor $RECOVERY_SETUP_SLACK plus $RECOVERY_SETUP_MARGIN), on the extraction with sign-off's capacitance factors (1.12 slow, 0.88 fast)"
 puts $report "Held: [llength $clock_cells] clock cells, [llength $spare_cells] spare cells, [llength [lsort -unique $sram_drivers]] SRAM input drivers, [llength $port_cells] cells on stream and frame paths"
 puts $report ""
 puts $report [format "%-34s %10s %10s" "Worst slack (ns)" "Before" "After"]
