@@ -196,7 +196,7 @@ changes that followed:
      - ``make eco-disturbance``, and its failure on a copy with 3% of the
        cells moved (``make eco-bad-inputs``)
    * - E2
-     - Repair with the routed repair's margins (0.1 ns setup, 0.05 ns hold)
+     - Repair with the routed repair's margins (0.17 ns setup, 0.05 ns hold)
        also buffers and resizes base paths that passed the base sign-off
        with less slack than that.
      - high

@@ -254,6 +254,19 @@ Ports. Stream inputs and frame outputs are registered right at their pins, so
 the ECO's tighter budgets (3.6 ns in and out, against 2.6 and 2.9 ns) cost
 only the wire to the moved pins.
 
+Repair margins. Our routed setup slack at the slow corner read above
+sign-off's by 0.172 ns in release 1.0 (1.000 against 0.828 ns) and by
+0.152 ns in 1.1 (0.850 against 0.698 ns), mostly because sign-off times that
+corner with the extracted capacitance 12% up. Setup repair on global routes
+and on the routed layout therefore aims 0.17 ns past zero. The repair after
+the tree aims at zero, since its placement estimate already reads about
+0.5 ns under the routed figure. The gap grows on a path whose driver is small
+for its wire, so the power recovery does not rely on it. It times each corner
+with sign-off's capacitance factor (1.12 at slow, 0.88 at fast) and keeps
+0.40 ns of setup at slow, the 0.35 ns that sign-off must keep plus 0.05 ns
+for the rest of the difference between the two timers
+(``runs/power_recovery.rst``).
+
 Power. The macro's typical Liberty gives 63.4 pJ a write and 49.6 pJ a read,
 so at one bunch per three cycles the eight SRAMs take about 41 mW. With clock
 and logic the block takes about 70 mW at 1.2 V, about 60 mA. There is one

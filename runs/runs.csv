@@ -48,3 +48,6 @@ rebuild-cuts-20,later RTL (4865 flip-flops),sign-off (electrical fail),0.82,0.00
 rebuild-1.0,later RTL (4865 flip-flops),sign-off partial (slack clocks power ir parasitics),0.83,0.00,0.06,1385,,1377024,release_1_1.rst
 signoff-base-1.1,later RTL (4865 flip-flops),sign-off,0.70,0.00,0.09,1511,0,1392407,release_1_1.rst
 signoff-eco-1.1,later RTL (4865 flip-flops),ECO sign-off,0.70,0.00,0.09,,0,1392996,release_1_1.rst
+gap-at-tree,later RTL (4865 flip-flops),routed repair (own timing),1.01,0.00,0.07,,,1389065,power_recovery.rst
+recover-nominal,later RTL (4865 flip-flops),sign-off partial (slack power electrical),0.19,0.00,0.09,,,1391565,power_recovery.rst
+recover-corner-rc,later RTL (4865 flip-flops),sign-off partial (slack power electrical),0.48,0.00,0.09,,,1392111,power_recovery.rst
