@@ -54,9 +54,9 @@ proc recovery_figures {} {
 # port through buffers, inverters and clock gates. The SRAMs' inputs have a
 # tighter slew limit than the cells' (0.595 ns at the slow corner), and the
 # downsizing took an address pin to 0.386 ns, past the 0.357 ns that the
-# repairs aim under. The ECO revision
-# starts from this layout and tightens the stream and frame budgets by up to
-# 1 ns, so the slack of their paths is left to it.
+# repairs aim under. The ECO revision starts from this layout and tightens
+# the stream and frame budgets by up to 1 ns, so the slack of their paths is
+# left to it.
 set clock_nets {}
 set clock_cells {}
 set nets {}
