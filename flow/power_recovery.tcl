@@ -155,8 +155,13 @@ global_route -start_incremental -allow_congestion
 # It runs without the workload's activity, which would steer its choices, so
 # that the layout does not depend on an earlier sign-off run. Hold is
 # repaired after it at the routed margin.
+# It keeps the worst path's slack as it found it, where that is above the
+# floor, because on release 1.1's layout it gave up 0.21 ns of sign-off setup
+# slack for 6 uW.
 set recovery_setup_target [format %.3f [expr {$RECOVERY_SETUP_SLACK + $RECOVERY_SETUP_MARGIN}]]
-repair_timing -recover_power $RECOVERY_PERCENT -setup_margin $recovery_setup_target
+set recovery_aim [format %.3f [expr {max($recovery_setup_target, [lindex $figures_before 0])}]]
+puts "recovery aim: $recovery_aim ns of setup slack at the slow corner"
+repair_timing -recover_power $RECOVERY_PERCENT -setup_margin $recovery_aim
 repair_timing -hold -hold_margin $ECO_HOLD_SLACK_MARGIN
 
 hold_test_trees 0
@@ -237,6 +242,7 @@ set report [open $BUILD_DIR/reports/10_recover.rpt w]
 puts $report "Power recovery on the routed layout"
 puts $report ""
 puts $report "Setup target: $recovery_setup_target ns at the slow corner (sign-off floor $RECOVERY_SETUP_SLACK plus $RECOVERY_SETUP_MARGIN), on the extraction with sign-off's capacitance factors (1.12 slow, 0.88 fast)"
+puts $report "Recovery aim: $recovery_aim ns, the target or the worst slack before, whichever is higher"
 puts $report "Held: [llength $clock_cells] clock cells, [llength $spare_cells] spare cells, [llength [lsort -unique $sram_drivers]] SRAM input drivers, [llength $port_cells] cells on stream and frame paths"
 puts $report ""
 puts $report [format "%-34s %10s %10s" "Worst slack (ns)" "Before" "After"]
