@@ -277,6 +277,30 @@ def main():
     for unit in sorted(by_unit, key=lambda u: -by_unit[u]):
         print(f"{unit:<28} {by_unit[unit] * 1e3:>8.3f} "
               + " ".join(f"{by_unit_kind[unit, k] * 1e3:>8.3f}" for k in KINDS))
+    # Clock network: cells by master and the largest fanout of a clock cell
+    loads = collections.Counter()
+    leaves = set()
+    for name, (cell, pins) in instances.items():
+        for pin, net in pins.items():
+            if pin not in outputs.get(cell, ()) and drivers.get(net) in clock_cells:
+                loads[drivers[net]] += 1
+                if name not in clock_cells:
+                    leaves.add(drivers[net])
+    masters = collections.Counter(instances[name][0] for name in clock_cells)
+    clock_mw = collections.Counter()
+    for name in clock_cells:
+        if name in power:
+            clock_mw[instances[name][0]] += power[name][1][3] * 1e3
+    print()
+    print(f"{'clock cell':<24} {'cells':>7} {'mW':>8}")
+    for master in sorted(masters):
+        print(f"{master:<24} {masters[master]:>7} {clock_mw[master]:>8.3f}")
+    print(f"{'total':<24} {sum(masters.values()):>7} {sum(clock_mw.values()):>8.3f}")
+    if loads:
+        widest = max(loads, key=loads.get)
+        print(f"largest fanout of a clock cell: {loads[widest]} ({widest})")
+        print(f"clock cells that drive sinks: {len(leaves)}, "
+              f"{sum(loads[leaf] for leaf in leaves) / max(len(leaves), 1):.2f} loads each on average")
     if charge:
         print_charge(run, flops, by_kind, count_kind)
     if flops_out:
