@@ -48,9 +48,10 @@ module conc_receiver (
         end
     end
 
-    // The data pins are sampled only where pin_idle will read low, and
-    // pin_data is read only then, so it holds through idle cycles.
-    assign pin_load = stream_valid || clearing;
+    // The data pins are sampled only on a valid beat. pin_data is read only
+    // where pin_idle reads low, which outside the clear means a valid beat,
+    // and during the clear the run state stays blocked from the reset.
+    assign pin_load = stream_valid;
 
     conc_clock_gate u_pin_gate (
         .clk       (clk),
@@ -114,5 +115,9 @@ module conc_receiver (
     always_ff @(posedge word_clk) begin
         word <= {pin_data, low_half};
     end
+
+    // Wherever a beat is used, the pin registers hold what the pins carried
+    // at the edge before.
+    assert property (@(posedge clk) disable iff (!rst_n) (low_load || word_load) |-> pin_data == $past(stream_data));
 
 endmodule
