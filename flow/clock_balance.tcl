@@ -45,6 +45,21 @@ proc tap_arrivals {tap_sinks} {
     return $middles
 }
 
+# Worst slew at the loads of a net, slow corner
+proc worst_load_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        foreach property {slew_max_rise slew_max_fall} {
+            set worst [expr {max($worst, [get_property $pin $property])}]
+        }
+    }
+    return $worst
+}
+
 # Taps and their sinks
 # The trunk's nets are opened again, since buffers now go in ahead of taps.
 foreach net $trunk_nets {
@@ -55,12 +70,40 @@ foreach net $tap_nets {
     dict set tap_sinks $net [clock_sinks $net]
 }
 
+# Tap sizes
+# A tap short of its target first takes the smallest size that keeps its
+# loads within the slew limit and does not pass the target. The delay of a
+# smaller tap costs nothing, where a pad costs a cell at every edge.
+proc size_taps {targets} {
+    global tap_sinks CTS_TAP_SIZES CTS_TAP_SLEW
+    set arrivals [tap_arrivals $tap_sinks]
+    dict for {net target} $targets {
+        if {[dict get $arrivals $net] >= $target} {
+            continue
+        }
+        set tap [[$net getFirstOutput] getInst]
+        set built [[$tap getMaster] getName]
+        foreach master $CTS_TAP_SIZES {
+            if {$master eq $built} {
+                break
+            }
+            replace_cell [get_cells [$tap getName]] $master
+            set arrival [dict get [tap_arrivals [dict create $net [dict get $tap_sinks $net]]] $net]
+            if {[worst_load_slew $net] <= $CTS_TAP_SLEW && $arrival <= $target} {
+                break
+            }
+            replace_cell [get_cells [$tap getName]] $built
+        }
+    }
+}
+
 # Matching
 # The tap furthest short of its target gets one more buffer at its input, and
 # keeps it only if that brings the middle of its sinks' arrivals nearer to the
 # target. Targets stay fixed, or every tap would chase the last overshoot.
 proc match_taps {targets} {
     global tap_sinks block CTS_PAD_BUFFER pads
+    size_taps $targets
     set settled {}
     set arrivals [tap_arrivals $tap_sinks]
     while {1} {
@@ -140,8 +183,9 @@ global_connect
 
 set arrivals [tap_arrivals $tap_sinks]
 dict for {net arrival} $arrivals {
-    puts [format "clock tap %-34s %4d sinks, middle arrival %.3f ns" [[[$net getFirstOutput] getInst] getName] \
-        [llength [dict get $tap_sinks $net]] $arrival]
+    set tap [[$net getFirstOutput] getInst]
+    puts [format "clock tap %-34s %4d sinks, middle arrival %.3f ns, %s" [$tap getName] \
+        [llength [dict get $tap_sinks $net]] $arrival [[$tap getMaster] getName]]
 }
 puts "clock pads: $pads"
 

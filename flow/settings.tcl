@@ -219,7 +219,10 @@ set CTS_CLOCK_SLEW 0.2
 # The feed from the pin to the lane gets a buffer every 700 um: unbuffered,
 # its 1,320 um reached 0.24 ns of slew at the slow corner.
 set CTS_TRUNK_BUFFER sg13g2_buf_16
+# Taps are built large and sized down once the tree below them stands.
 set CTS_TAP_BUFFER sg13g2_buf_16
+set CTS_TAP_SIZES {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set CTS_TAP_SLEW 0.2
 set CTS_PAD_BUFFER sg13g2_buf_2
 set CTS_TRUNK_SPACING 700.0
 set CTS_ROOT_INSET 10.0
