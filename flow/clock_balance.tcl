@@ -98,11 +98,13 @@ proc size_taps {targets} {
 }
 
 # Matching
-# The tap furthest short of its target gets one more buffer at its input, and
+# The tap furthest short of its target gets one more pad at its input, and
 # keeps it only if that brings the middle of its sinks' arrivals nearer to the
-# target. Targets stay fixed, or every tap would chase the last overshoot.
+# target. Pads are tried slowest first, so a long shortfall takes few cells
+# and a short one still finds a pad that fits. Targets stay fixed, or every
+# tap would chase the last overshoot.
 proc match_taps {targets} {
-    global tap_sinks block CTS_PAD_BUFFER pads
+    global tap_sinks block CTS_PAD_BUFFERS pads
     size_taps $targets
     set settled {}
     set arrivals [tap_arrivals $tap_sinks]
@@ -124,19 +126,25 @@ proc match_taps {targets} {
         set tap_input [$tap findITerm A]
         set feed [$tap_input getNet]
         lassign [$tap getLocation] x y
-        incr pads
-        set pad_net [add_buffer clock_pad_$pads $CTS_PAD_BUFFER $feed [microns $x] [microns $y]]
-        $tap_input disconnect
-        $tap_input connect $pad_net
-
-        set arrivals [tap_arrivals $tap_sinks]
-        if {abs([dict get $targets $lagging] - [dict get $arrivals $lagging]) >= $largest} {
+        set kept 0
+        foreach master $CTS_PAD_BUFFERS {
+            incr pads
+            set pad_net [add_buffer clock_pad_$pads $master $feed [microns $x] [microns $y]]
+            $tap_input disconnect
+            $tap_input connect $pad_net
+            set arrivals [tap_arrivals $tap_sinks]
+            if {abs([dict get $targets $lagging] - [dict get $arrivals $lagging]) < $largest} {
+                set kept 1
+                break
+            }
             set pad [$block findInst clock_pad_$pads]
             $tap_input disconnect
             $tap_input connect $feed
             odb::dbInst_destroy $pad
             odb::dbNet_destroy $pad_net
             incr pads -1
+        }
+        if {!$kept} {
             lappend settled $lagging
             set arrivals [tap_arrivals $tap_sinks]
         }

@@ -223,7 +223,9 @@ set CTS_TRUNK_BUFFER sg13g2_buf_16
 set CTS_TAP_BUFFER sg13g2_buf_16
 set CTS_TAP_SIZES {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set CTS_TAP_SLEW 0.2
-set CTS_PAD_BUFFER sg13g2_buf_2
+# Pads, slowest first. A delay cell only ever drives a tap, so its slow edge
+# is rebuffered before any register sees it.
+set CTS_PAD_BUFFERS {sg13g2_dlygate4sd1_1 sg13g2_buf_1}
 set CTS_TRUNK_SPACING 700.0
 set CTS_ROOT_INSET 10.0
 
