@@ -13,6 +13,9 @@ foreach {layer adjustment} $ROUTING_LAYER_ADJUSTMENTS {
 # Output buffers
 # The frame registers drive their ports through a buffer of their own.
 buffer_ports -outputs
+
+# Clock gates
+source [file join [file dirname [info script]] clock_gates.tcl]
 join_regions
 detailed_placement -max_displacement $DETAIL_PLACE_MAX_DISPLACEMENT
 
