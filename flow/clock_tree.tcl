@@ -29,6 +29,7 @@ source [file join [file dirname [info script]] clock_trunk.tcl]
 estimate_parasitics -placement
 source $::env(LAYOUT_HOOKS)/clock_tree.tcl
 build_clock_tree $CTS_BUF_LIST $CTS_CLUSTER_SIZE $CTS_MAX_SKEW
+source [file join [file dirname [info script]] clock_leaves.tcl]
 source [file join [file dirname [info script]] clock_balance.tcl]
 
 # Port budgets

@@ -214,6 +214,9 @@ set CTS_CLUSTER_SIZE 8
 set CTS_MAX_SKEW 0.4
 # Clock slew at the slow corner, where it runs about 1.5 times the typical
 set CTS_CLOCK_SLEW 0.2
+# Leaves are sized down after the builder up to this slew at their loads,
+# about 115 ps at the typical corner against sign-off's 150 ps.
+set CTS_LEAF_SLEW 0.17
 
 # Clock trunk
 # The feed from the pin to the lane gets a buffer every 700 um: unbuffered,
