@@ -45,6 +45,21 @@ proc tap_arrivals {tap_sinks} {
     return $middles
 }
 
+# Worst slew at the loads of a net, slow corner
+proc worst_load_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        foreach property {slew_max_rise slew_max_fall} {
+            set worst [expr {max($worst, [get_property $pin $property])}]
+        }
+    }
+    return $worst
+}
+
 # Taps and their sinks
 # The trunk's nets are opened again, since buffers now go in ahead of taps.
 foreach net $trunk_nets {
@@ -55,12 +70,42 @@ foreach net $tap_nets {
     dict set tap_sinks $net [clock_sinks $net]
 }
 
+# Tap sizes
+# A tap short of its target first takes the smallest size that keeps its
+# loads within the slew limit and does not pass the target. The delay of a
+# smaller tap costs nothing, where a pad costs a cell at every edge.
+proc size_taps {targets} {
+    global tap_sinks CTS_TAP_SIZES CTS_TAP_SLEW
+    set arrivals [tap_arrivals $tap_sinks]
+    dict for {net target} $targets {
+        if {[dict get $arrivals $net] >= $target} {
+            continue
+        }
+        set tap [[$net getFirstOutput] getInst]
+        set built [[$tap getMaster] getName]
+        foreach master $CTS_TAP_SIZES {
+            if {$master eq $built} {
+                break
+            }
+            replace_cell [get_cells [$tap getName]] $master
+            set arrival [dict get [tap_arrivals [dict create $net [dict get $tap_sinks $net]]] $net]
+            if {[worst_load_slew $net] <= $CTS_TAP_SLEW && $arrival <= $target} {
+                break
+            }
+            replace_cell [get_cells [$tap getName]] $built
+        }
+    }
+}
+
 # Matching
-# The tap furthest short of its target gets one more buffer at its input, and
+# The tap furthest short of its target gets one more pad at its input, and
 # keeps it only if that brings the middle of its sinks' arrivals nearer to the
-# target. Targets stay fixed, or every tap would chase the last overshoot.
+# target. Pads are tried slowest first, so a long shortfall takes few cells
+# and a short one still finds a pad that fits. Targets stay fixed, or every
+# tap would chase the last overshoot.
 proc match_taps {targets} {
-    global tap_sinks block CTS_PAD_BUFFER pads
+    global tap_sinks block CTS_PAD_BUFFERS pads
+    size_taps $targets
     set settled {}
     set arrivals [tap_arrivals $tap_sinks]
     while {1} {
@@ -81,19 +126,25 @@ proc match_taps {targets} {
         set tap_input [$tap findITerm A]
         set feed [$tap_input getNet]
         lassign [$tap getLocation] x y
-        incr pads
-        set pad_net [add_buffer clock_pad_$pads $CTS_PAD_BUFFER $feed [microns $x] [microns $y]]
-        $tap_input disconnect
-        $tap_input connect $pad_net
-
-        set arrivals [tap_arrivals $tap_sinks]
-        if {abs([dict get $targets $lagging] - [dict get $arrivals $lagging]) >= $largest} {
+        set kept 0
+        foreach master $CTS_PAD_BUFFERS {
+            incr pads
+            set pad_net [add_buffer clock_pad_$pads $master $feed [microns $x] [microns $y]]
+            $tap_input disconnect
+            $tap_input connect $pad_net
+            set arrivals [tap_arrivals $tap_sinks]
+            if {abs([dict get $targets $lagging] - [dict get $arrivals $lagging]) < $largest} {
+                set kept 1
+                break
+            }
             set pad [$block findInst clock_pad_$pads]
             $tap_input disconnect
             $tap_input connect $feed
             odb::dbInst_destroy $pad
             odb::dbNet_destroy $pad_net
             incr pads -1
+        }
+        if {!$kept} {
             lappend settled $lagging
             set arrivals [tap_arrivals $tap_sinks]
         }
@@ -140,8 +191,9 @@ global_connect
 
 set arrivals [tap_arrivals $tap_sinks]
 dict for {net arrival} $arrivals {
-    puts [format "clock tap %-34s %4d sinks, middle arrival %.3f ns" [[[$net getFirstOutput] getInst] getName] \
-        [llength [dict get $tap_sinks $net]] $arrival]
+    set tap [[$net getFirstOutput] getInst]
+    puts [format "clock tap %-34s %4d sinks, middle arrival %.3f ns, %s" [$tap getName] \
+        [llength [dict get $tap_sinks $net]] $arrival [[$tap getMaster] getName]]
 }
 puts "clock pads: $pads"
 

@@ -13,6 +13,9 @@ foreach {layer adjustment} $ROUTING_LAYER_ADJUSTMENTS {
 # Output buffers
 # The frame registers drive their ports through a buffer of their own.
 buffer_ports -outputs
+
+# Clock gates
+source [file join [file dirname [info script]] clock_gates.tcl]
 join_regions
 detailed_placement -max_displacement $DETAIL_PLACE_MAX_DISPLACEMENT
 
@@ -26,6 +29,7 @@ source [file join [file dirname [info script]] clock_trunk.tcl]
 estimate_parasitics -placement
 source $::env(LAYOUT_HOOKS)/clock_tree.tcl
 build_clock_tree $CTS_BUF_LIST $CTS_CLUSTER_SIZE $CTS_MAX_SKEW
+source [file join [file dirname [info script]] clock_leaves.tcl]
 source [file join [file dirname [info script]] clock_balance.tcl]
 
 # Port budgets

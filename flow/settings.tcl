@@ -214,13 +214,21 @@ set CTS_CLUSTER_SIZE 8
 set CTS_MAX_SKEW 0.4
 # Clock slew at the slow corner, where it runs about 1.5 times the typical
 set CTS_CLOCK_SLEW 0.2
+# Leaves are sized down after the builder up to this slew at their loads,
+# about 115 ps at the typical corner against sign-off's 150 ps.
+set CTS_LEAF_SLEW 0.17
 
 # Clock trunk
 # The feed from the pin to the lane gets a buffer every 700 um: unbuffered,
 # its 1,320 um reached 0.24 ns of slew at the slow corner.
 set CTS_TRUNK_BUFFER sg13g2_buf_16
+# Taps are built large and sized down once the tree below them stands.
 set CTS_TAP_BUFFER sg13g2_buf_16
-set CTS_PAD_BUFFER sg13g2_buf_2
+set CTS_TAP_SIZES {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set CTS_TAP_SLEW 0.2
+# Pads, slowest first. A delay cell only ever drives a tap, so its slow edge
+# is rebuffered before any register sees it.
+set CTS_PAD_BUFFERS {sg13g2_dlygate4sd1_1 sg13g2_buf_1}
 set CTS_TRUNK_SPACING 700.0
 set CTS_ROOT_INSET 10.0
 
