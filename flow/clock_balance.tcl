@@ -171,6 +171,112 @@ foreach net $tap_nets {
 }
 match_taps $targets
 
+# Gate matching
+# The builder balances a tap's tree to the clock pins of its gates, not to
+# the registers behind them, so one gated branch can end 0.6 ns before
+# another below the same tap. A gate whose registers all arrive more than
+# CTS_GATE_SPREAD before the latest register takes pads between its output
+# and its tree, where they switch only while the gate is open. A pad that
+# would drive registers past the clock slew limit is not kept.
+proc add_gate_pad {gate master} {
+    global block pads
+    set gated [[$gate findITerm GCLK] getNet]
+    set loads {}
+    foreach iterm [$gated getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    lassign [$gate getLocation] x y
+    incr pads
+    set pad_net [add_buffer clock_pad_$pads $master $gated [microns $x] [microns $y]]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $pad_net
+    }
+    return [$block findInst clock_pad_$pads]
+}
+
+proc remove_gate_pad {gate pad} {
+    global pads
+    set gated [[$gate findITerm GCLK] getNet]
+    set pad_net [[$pad findITerm X] getNet]
+    set loads {}
+    foreach iterm [$pad_net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $gated
+    }
+    odb::dbInst_destroy $pad
+    odb::dbNet_destroy $pad_net
+    incr pads -1
+}
+
+proc arrival_range {pins} {
+    set earliest 1e9
+    set latest -1e9
+    foreach pin $pins {
+        set arrival [get_property $pin arrival_max_rise]
+        set earliest [expr {min($earliest, $arrival)}]
+        set latest [expr {max($latest, $arrival)}]
+    }
+    return [list $earliest $latest]
+}
+
+proc match_gates {} {
+    global block tap_sinks CTS_GATE_SPREAD CTS_PAD_BUFFERS CTS_CLOCK_SLEW
+    set registers {}
+    dict for {net sinks} $tap_sinks {
+        if {![string match *_srams [[[$net getFirstOutput] getInst] getName]]} {
+            lappend registers {*}$sinks
+        }
+    }
+    set gates {}
+    foreach inst [$block getInsts] {
+        set output [$inst findITerm GCLK]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+            lappend gates [list $inst [clock_sinks [$output getNet]]]
+        }
+    }
+    estimate_parasitics -placement
+    set latest [lindex [arrival_range $registers] 1]
+    set floor [expr {$latest - $CTS_GATE_SPREAD}]
+    set added 0
+    foreach entry $gates {
+        lassign $entry gate sinks
+        while {1} {
+            lassign [arrival_range $sinks] earliest gate_latest
+            if {$earliest >= $floor} {
+                break
+            }
+            set kept 0
+            foreach master $CTS_PAD_BUFFERS {
+                set pad [add_gate_pad $gate $master]
+                estimate_parasitics -placement
+                lassign [arrival_range $sinks] padded_earliest padded_latest
+                set slew [worst_load_slew [[$pad findITerm X] getNet]]
+                if {$padded_latest <= $latest && $padded_earliest > $earliest && $slew <= $CTS_CLOCK_SLEW} {
+                    set kept 1
+                    incr added
+                    break
+                }
+                remove_gate_pad $gate $pad
+            }
+            if {!$kept} {
+                break
+            }
+        }
+    }
+    estimate_parasitics -placement
+    lassign [arrival_range $registers] earliest latest
+    puts [format "clock gate pads: %d, register arrivals %.3f to %.3f ns" $added $earliest $latest]
+}
+match_gates
+
 # SRAM taps aim at the earliest register or gate instead. A macro clocked no
 # later than the registers that write it needs fewer hold cells at its
 # inputs, and its read path gains the same time.

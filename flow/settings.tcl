@@ -229,6 +229,9 @@ set CTS_TAP_SLEW 0.2
 # Pads, slowest first. A delay cell only ever drives a tap, so its slow edge
 # is rebuffered before any register sees it.
 set CTS_PAD_BUFFERS {sg13g2_dlygate4sd1_1 sg13g2_buf_1}
+# Spread of the registers' arrivals that the gate matching leaves, at the
+# placement estimate. Routing added about 0.07 ns to the skew.
+set CTS_GATE_SPREAD 0.35
 set CTS_TRUNK_SPACING 700.0
 set CTS_ROOT_INSET 10.0
 
