@@ -26,14 +26,14 @@ module conc_receiver (
     } run_state_t;
 
     logic        pin_idle;
-    logic [31:0] pin_data;
-    logic [31:0] low_half;
+    logic [31:0] pin_low;
+    logic [31:0] pin_high;
     run_state_t  run_state;
-    logic        pin_load;
-    logic        pin_clk;
     logic        low_load;
+    logic        high_load;
     logic        word_load;
     logic        low_clk;
+    logic        high_clk;
     logic        word_clk;
 
     // Pin registers
@@ -48,20 +48,32 @@ module conc_receiver (
         end
     end
 
-    // The data pins are sampled only on a valid beat. pin_data is read only
-    // where pin_idle reads low, which outside the clear means a valid beat,
-    // and during the clear the run state stays blocked from the reset.
-    assign pin_load = stream_valid;
+    // Each half of a word has pin registers of its own, so that each loads
+    // once a word. A valid beat after an idle edge is a first beat, and one
+    // after a first beat is a second beat. Other beats are not kept.
+    assign low_load = stream_valid && pin_idle;
+    assign high_load = stream_valid && !pin_idle && (run_state == IDLE);
 
-    conc_clock_gate u_pin_gate (
+    conc_clock_gate u_pin_low_gate (
         .clk       (clk),
-        .enable    (pin_load),
+        .enable    (low_load),
         .scan_en   (scan_en),
-        .gated_clk (pin_clk)
+        .gated_clk (low_clk)
     );
 
-    always_ff @(posedge pin_clk) begin
-        pin_data <= stream_data;
+    always_ff @(posedge low_clk) begin
+        pin_low <= stream_data;
+    end
+
+    conc_clock_gate u_pin_high_gate (
+        .clk       (clk),
+        .enable    (high_load),
+        .scan_en   (scan_en),
+        .gated_clk (high_clk)
+    );
+
+    always_ff @(posedge high_clk) begin
+        pin_high <= stream_data;
     end
 
     // Run tracking
@@ -80,7 +92,6 @@ module conc_receiver (
         end
     end
 
-    assign low_load = !pin_idle && (run_state == IDLE);
     assign word_load = !pin_idle && (run_state == ONE_BEAT);
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -94,17 +105,6 @@ module conc_receiver (
     end
 
     // Word assembly
-    conc_clock_gate u_low_gate (
-        .clk       (clk),
-        .enable    (low_load),
-        .scan_en   (scan_en),
-        .gated_clk (low_clk)
-    );
-
-    always_ff @(posedge low_clk) begin
-        low_half <= pin_data;
-    end
-
     conc_clock_gate u_word_gate (
         .clk       (clk),
         .enable    (word_load),
@@ -113,11 +113,11 @@ module conc_receiver (
     );
 
     always_ff @(posedge word_clk) begin
-        word <= {pin_data, low_half};
+        word <= {pin_high, pin_low};
     end
 
-    // Wherever a beat is used, the pin registers hold what the pins carried
-    // at the edge before.
-    assert property (@(posedge clk) disable iff (!rst_n) (low_load || word_load) |-> pin_data == $past(stream_data));
+    // A word takes the first two beats of its run, sampled at the two edges
+    // before its own.
+    assert property (@(posedge clk) disable iff (!rst_n) word_load |-> pin_high == $past(stream_data) && pin_low == $past(stream_data, 2));
 
 endmodule
