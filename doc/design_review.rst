@@ -181,7 +181,9 @@ report of release 1.1, not a review finding.
        results, each port's address and written count, the configuration
        counters and reply register, the frame output register, the clear
        counter), open during reset where the register has a reset value.
-       The pin registers load only at edges where ``pin_idle`` will read low.
+       Each receiver's pin register is split into a low and a high half,
+       each loaded by its own beat, and the low-half register behind them
+       goes.
        Port behaviour, latency and throughput stay. (Specification, Power.)
      - equivalence of the netlist to the RTL (sign-off ``equiv``), every
        sign-off bench run on the RTL and on both netlists, mutants, sign-off

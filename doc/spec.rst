@@ -164,11 +164,12 @@ condition: the alignment unit's counts (two gates a chip), read position,
 read results and clear counter, each port's address and written count, and
 the configuration counters and reply register. A gate in front of a register
 with a reset value is also open during reset, so that the reset value loads
-on a clock edge as well. The pin registers load only at the edges where
-``pin_idle`` will read low, because nothing reads them otherwise. The frame
-output register loads zero after each frame, so its gate is open while a
-frame is due or still on the outputs. Valid flags and control state see
-every edge. There are 118 gates in all (Power).
+on a clock edge as well. Each receiver keeps a word's two halves in two
+pin registers (``pin_low`` and ``pin_high``), each loaded only by its own
+beat, so that each changes once a word and no low-half register is needed
+behind them. The frame output register loads zero after each frame, so its
+gate is open while a frame is due or still on the outputs. Valid flags and
+control state see every edge. There are 118 gates in all (Power).
 
 Full scan uses eight chains in ``clk`` and one in ``bx_clk``. No chain
 crosses a domain and none ends on a synchronizer's first stage. In test mode
