@@ -92,6 +92,17 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Registers keep their size. The recovery took 79 of them from
+# sg13g2_sdfrbpq_2 to _1 without regard to their capacitance limit, and one
+# read register then drove 308 fF at sign-off's slow corner, over the
+# 300 fF that _1 allows.
+set registers {}
+foreach inst [$block getInsts] {
+    if {[regexp {^sg13g2_s?dfr} [[$inst getMaster] getName]]} {
+        lappend registers $inst
+    }
+}
+
 set sram_drivers {}
 foreach sram [$block getInsts] {
     if {![[$sram getMaster] isBlock]} {
@@ -129,20 +140,24 @@ foreach net $clock_nets {
 }
 set held_cells {}
 set held_names {}
-foreach inst [lsort -unique [concat $clock_cells $spare_cells $sram_drivers $port_cells]] {
+foreach inst [lsort -unique [concat $clock_cells $spare_cells $sram_drivers $port_cells $registers]] {
     lappend held_names [$inst getName]
     if {![$inst isDoNotTouch]} {
         $inst setDoNotTouch 1
         lappend held_cells $inst
     }
 }
-puts "held: [llength $clock_nets] clock nets, [llength $clock_cells] clock cells, [llength $spare_cells] spare cells, [llength $sram_drivers] SRAM input drivers, [llength $port_cells] port path cells"
+puts "held: [llength $clock_nets] clock nets, [llength $clock_cells] clock cells, [llength $spare_cells] spare cells, [llength $sram_drivers] SRAM input drivers, [llength $port_cells] port path cells, [llength $registers] registers"
 hold_test_trees 1
 
 # Routed figures before
 read_corner_parasitics $BUILD_DIR/9_eco.spef $BUILD_DIR/10_recover_before
 file delete $BUILD_DIR/10_recover_before_slow.spef $BUILD_DIR/10_recover_before_fast.spef
 set figures_before [recovery_figures]
+# The SRAMs' data outputs stand over the Liberty's capacitance limit of the
+# macro in every layout; only what the recovery adds counts.
+set capacitance_before [sta::max_capacitance_violation_count]
+set slew_before [sta::max_slew_violation_count]
 set masters_before [dict create]
 foreach inst [$block getInsts] {
     dict set masters_before [$inst getName] [[$inst getMaster] getName]
@@ -162,6 +177,36 @@ set recovery_setup_target [format %.3f [expr {$RECOVERY_SETUP_SLACK + $RECOVERY_
 set recovery_aim [format %.3f [expr {max($recovery_setup_target, [lindex $figures_before 0])}]]
 puts "recovery aim: $recovery_aim ns of setup slack at the slow corner"
 repair_timing -recover_power $RECOVERY_PERCENT -setup_margin $recovery_aim
+
+# Design rules at the corners' capacitance
+# Earlier repairs judge capacitance on the nominal extraction, and a read
+# register's routed net read 308 fF at sign-off's slow corner against its
+# 300 fF limit, where our extraction read 300 fF. The repair keeps the
+# placement's margin under the limits, and registers may be resized here.
+# The SRAMs' data outputs are left alone: their Liberty limit of 64 fF lies
+# below any wire to the read registers beside them.
+set macro_nets {}
+foreach sram [$block getInsts] {
+    if {![[$sram getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$sram getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL" && ![$net isDoNotTouch]} {
+            $net setDoNotTouch 1
+            lappend macro_nets $net
+        }
+    }
+}
+foreach inst $registers {
+    if {[lsearch -exact $held_cells $inst] >= 0} {
+        $inst setDoNotTouch 0
+    }
+}
+repair_design -slew_margin $DESIGN_RULE_MARGIN -cap_margin $DESIGN_RULE_MARGIN
+foreach net $macro_nets {
+    $net setDoNotTouch 0
+}
 repair_timing -hold -hold_margin $ECO_HOLD_SLACK_MARGIN
 
 hold_test_trees 0
@@ -194,7 +239,14 @@ report_worst_slack -min
 set figures_after [recovery_figures]
 
 # Outcome
-# A layout under the setup target or with a hold miss is not written.
+# A layout under the setup target, with a hold miss or with more capacitance
+# or slew violations at these corners than before is not written.
+set capacitance_violations [sta::max_capacitance_violation_count]
+set slew_violations [sta::max_slew_violation_count]
+if {$capacitance_violations > $capacitance_before || $slew_violations > $slew_before} {
+    report_check_types -max_slew -max_capacitance -violators
+    error "capacitance violations $capacitance_before before and $capacitance_violations after the recovery, slew violations $slew_before and $slew_violations"
+}
 foreach {scene label} {slow functional shift_slow shift} {
     if {[worst_slack -max -scene $scene] < $recovery_setup_target} {
         error "$label setup slack at the slow corner is under $recovery_setup_target ns after the recovery"
@@ -206,8 +258,11 @@ foreach scene {slow fast shift_slow shift_fast} {
     }
 }
 
-# Held cells unchanged
+# Held cells unchanged, registers aside
 foreach name $held_names {
+    if {[regexp {^sg13g2_s?dfr} [dict get $masters_before $name]]} {
+        continue
+    }
     set inst [$block findInst $name]
     if {$inst eq "NULL" || [[$inst getMaster] getName] ne [dict get $masters_before $name]} {
         error "held cell $name was changed"
@@ -243,7 +298,7 @@ puts $report "Power recovery on the routed layout"
 puts $report ""
 puts $report "Setup target: $recovery_setup_target ns at the slow corner (sign-off floor $RECOVERY_SETUP_SLACK plus $RECOVERY_SETUP_MARGIN), on the extraction with sign-off's capacitance factors (1.12 slow, 0.88 fast)"
 puts $report "Recovery aim: $recovery_aim ns, the target or the worst slack before, whichever is higher"
-puts $report "Held: [llength $clock_cells] clock cells, [llength $spare_cells] spare cells, [llength [lsort -unique $sram_drivers]] SRAM input drivers, [llength $port_cells] cells on stream and frame paths"
+puts $report "Held: [llength $clock_cells] clock cells, [llength $spare_cells] spare cells, [llength [lsort -unique $sram_drivers]] SRAM input drivers, [llength $port_cells] cells on stream and frame paths, [llength $registers] registers"
 puts $report ""
 puts $report [format "%-34s %10s %10s" "Worst slack (ns)" "Before" "After"]
 set labels {
