@@ -273,8 +273,11 @@ the tree aims at zero, since its placement estimate already reads about
 for its wire, so the power recovery does not rely on it. It times each corner
 with sign-off's capacitance factor (1.12 at slow, 0.88 at fast) and keeps
 0.40 ns of setup at slow, the 0.35 ns that sign-off must keep plus 0.05 ns
-for the rest of the difference between the two timers
-(``runs/power_recovery.rst``).
+for the rest of the difference between the two timers, or the worst slack
+it finds if that is higher (``runs/power_recovery.rst``). On the first
+layout of the gated RTL (run ``power-gating``) our routed figure read
+0.57 ns against sign-off's 0.286 ns, a gap of 0.28 ns on a finder path whose
+``sg13g2_nand3_1`` drives 84 fF, so the fixed margin is no bound there.
 
 Power. The macro's typical Liberty gives 63.4 pJ a write and 49.6 pJ a read,
 so at one bunch per three cycles the eight SRAMs take about 41 mW. With clock
