@@ -44,7 +44,7 @@ $(BUILD_DIR)/1_synth.v: FORCE
 # settings or the constraints read differently.
 define layout_stage
 	STAMP_VERSION="$(LAYOUT_VERSION)" $(STAMP) $@ $(LOGS)/$(notdir $(basename $@)).log \
-	    $< flow/$(1).tcl $(FLOW_SETTINGS) $(SDC_FILES) $(wildcard tools/hooks/*.tcl) -- \
+	    $< flow/$(1).tcl $(FLOW_SETTINGS) $(SDC_FILES) eco/conc_func.sdc $(wildcard tools/hooks/*.tcl) -- \
 	    $(LAYOUT) flow/$(1).tcl
 endef
 

@@ -9,6 +9,7 @@ read_db $base_dir/final.odb
 
 set SDC_FILE [file join [file dirname [info script]] conc_func.sdc]
 set SHIFT_SDC_FILE [file join [file dirname [info script]] conc_shift.sdc]
+set LAYOUT_SDC_FILE $SDC_FILE
 source [file join [file dirname [info script]] .. flow read_modes.tcl]
 
 set_dont_use $DONT_USE_CELLS

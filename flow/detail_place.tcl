@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] read_kit.tcl]
 read_db $BUILD_DIR/5_scan.odb
-read_sdc $SDC_FILE
+read_sdc $LAYOUT_SDC_FILE
 
 set_dont_use $DONT_USE_CELLS
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER

@@ -11,7 +11,7 @@ set problems {}
 # Every object that the SDC names must exist: a pattern that matches nothing
 # only warns in STA, so its messages are collected and counted here.
 with_output_to_variable sdc_messages {
-    read_sdc $SDC_FILE
+    read_sdc $LAYOUT_SDC_FILE
 }
 puts -nonewline $sdc_messages
 foreach line [split $sdc_messages "\n"] {

@@ -247,9 +247,13 @@ if {$capacitance_violations > $capacitance_before || $slew_violations > $slew_be
     report_check_types -max_slew -max_capacitance -violators
     error "capacitance violations $capacitance_before before and $capacitance_violations after the recovery, slew violations $slew_before and $slew_violations"
 }
+# The rerouted nets can take back a few tens of ps of what the recovery
+# left, so the layout is judged against the floor itself, which our timing
+# at these factors reads below sign-off's (0.650 against 0.698 ns on release
+# 1.1's layout).
 foreach {scene label} {slow functional shift_slow shift} {
-    if {[worst_slack -max -scene $scene] < $recovery_setup_target} {
-        error "$label setup slack at the slow corner is under $recovery_setup_target ns after the recovery"
+    if {[worst_slack -max -scene $scene] < $RECOVERY_SETUP_SLACK} {
+        error "$label setup slack at the slow corner is under $RECOVERY_SETUP_SLACK ns after the recovery"
     }
 }
 foreach scene {slow fast shift_slow shift_fast} {

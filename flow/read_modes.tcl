@@ -1,7 +1,7 @@
 # Functional and shift constraints, with the clock trees built
 
 set ::clock_tree_built 1
-read_sdc -mode func $SDC_FILE
+read_sdc -mode func $LAYOUT_SDC_FILE
 
 # Hold is repaired in shift mode too. There both clocks have the same period
 # and no exception, so the downlink FIFO's crossing paths need hold as well.

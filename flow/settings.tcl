@@ -6,6 +6,11 @@ set BUILD_DIR [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build
 set THREADS [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 set SDC_FILE [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "constraints/conc_func.sdc"}]
 set SHIFT_SDC_FILE constraints/conc_shift.sdc
+# The layout stages place and repair to the ECO's final port budgets (3.6 ns
+# for the streams and the frame), which hold the base revision's 2.6 and
+# 2.9 ns, so that a stream pin's path to its clock gate closes in both
+# revisions. Sign-off and the hand-off views keep each revision's own.
+set LAYOUT_SDC_FILE [expr {[info exists ::env(LAYOUT_SDC_FILE)] ? $::env(LAYOUT_SDC_FILE) : "eco/conc_func.sdc"}]
 set SYNTH_NETLIST [expr {[info exists ::env(SYNTH_NETLIST)] ? $::env(SYNTH_NETLIST) : "$BUILD_DIR/1_synth.v"}]
 
 # Kit
@@ -239,10 +244,12 @@ set CTS_ROOT_INSET 10.0
 # Our routed worst setup slack at the slow corner read above sign-off's in
 # both releases, by 0.172 ns in 1.0 (1.000 against 0.828) and by 0.152 ns in
 # 1.1 (0.850 against 0.698), mostly because sign-off times setup there with
-# the extracted capacitance 12% up. Repair on global routes and on the routed
-# layout aims past the larger gap, so that what it keeps in hand is also kept
-# at sign-off.
+# the extracted capacitance 12% up. Sign-off keeps the floor (ns) at that
+# corner in both revisions, about 5% of the period, for later fixes in the
+# metal layers, so repair on global routes and on the routed layout aims
+# past the floor plus the larger gap.
 set SIGNOFF_SETUP_GAP 0.17
+set SIGNOFF_SETUP_FLOOR 0.35
 
 # Timing repair after the tree
 # Hold into the SRAMs is 0.4 ns at the fast corner and about 1 ns at the slow
@@ -266,7 +273,7 @@ set DETAILED_ROUTE_END_ITERATION 64
 set FILL_CELLS {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Setup repair on global routes
-set ROUTE_SETUP_SLACK_MARGIN $SIGNOFF_SETUP_GAP
+set ROUTE_SETUP_SLACK_MARGIN [expr {$SIGNOFF_SETUP_FLOOR + $SIGNOFF_SETUP_GAP}]
 
 # Decoupling
 # Charges (pC) are per clock cycle at 1.2 V, one for the clock network with
@@ -296,7 +303,7 @@ set decap_keepout_margin 20.0
 # Routed, the scan paths between neighbouring read registers lost up to
 # 0.17 ns of hold against the placed estimate.
 set ECO_ROUNDS 2
-set ECO_SETUP_SLACK_MARGIN $SIGNOFF_SETUP_GAP
+set ECO_SETUP_SLACK_MARGIN [expr {$SIGNOFF_SETUP_FLOOR + $SIGNOFF_SETUP_GAP}]
 set ECO_HOLD_SLACK_MARGIN 0.05
 
 # Power recovery
@@ -308,6 +315,6 @@ set ECO_HOLD_SLACK_MARGIN 0.05
 # after this stage), and the hand-off views agree with sign-off within
 # 0.017 ns. The percentage is the share of paths with slack to spare that may
 # give it up.
-set RECOVERY_SETUP_SLACK 0.35
+set RECOVERY_SETUP_SLACK $SIGNOFF_SETUP_FLOOR
 set RECOVERY_SETUP_MARGIN 0.05
 set RECOVERY_PERCENT 100

@@ -10,6 +10,7 @@ source [file join [file dirname [info script]] .. flow read_kit.tcl]
 if {[info exists ::env(SHIFT_SDC_FILE)]} {
     set SHIFT_SDC_FILE $::env(SHIFT_SDC_FILE)
 }
+set LAYOUT_SDC_FILE $SDC_FILE
 read_db $BUILD_DIR/final.odb
 
 if {$view_corner ne ""} {
