@@ -186,14 +186,16 @@ report of release 1.1, not a review finding.
        goes.
        Port behaviour, latency and throughput stay. (Specification, Power.)
      - equivalence of the netlist to the RTL (sign-off ``equiv``), every
-       sign-off bench run on the RTL and on both netlists, mutants, sign-off
-       ``power``
+       sign-off bench run on the RTL and on both netlists, mutants (three
+       survivors listed in ``tb/pending``), the receiver's assertion that a
+       word's two halves are the pins two edges and one edge before it
+       loads, sign-off ``power`` (51.39 mW, run ``signoff-base-1.2``)
 
 ECO plan
 --------
 
-The ECO plan (specification, ECO) was read by one reviewer who had no part
-in it and saw only the requirements and the plan. Its findings and the
+The ECO plan (specification, ECO) was read in a review of its own, which
+saw only the requirements and the plan. Its findings and the
 changes that followed:
 
 .. list-table::

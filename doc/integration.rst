@@ -28,8 +28,9 @@ view with flat timing of the sign-off run (see Timing budgets).
 
 Both come from one ``make signoff``. This note gives what the top needs to
 place, feed, clock and time either revision. Figures name the run they come
-from; ``signoff-base-1.1`` and ``signoff-eco-1.1`` are the recorded sign-off
-runs of release 1.1 (``runs/release_1_1.rst``).
+from; ``signoff-base-1.2`` and ``signoff-eco-1.2`` are the recorded sign-off
+runs of release 1.2 (``runs/release_1_2.rst``), and ``signoff-base-1.1`` and
+``signoff-eco-1.1`` those of release 1.1 (``runs/release_1_1.rst``).
 
 Outline and pins
 ----------------
@@ -109,18 +110,21 @@ Supply
 The supply pins are the block's TopMetal1 straps, 16 for VDD and 17 for VSS,
 4 um wide at a pitch of 100.8 um. The top connects them from its own
 TopMetal2 grid, which the block leaves free. The block's static IR drop,
-with every TopMetal1 strap taken as an ideal source, is 0.12% on VDD
-(1.48 mV) and 0.13% on VSS (1.61 mV) on the sustained workload (run
-``signoff-base-1.1``; the SRAMs' power rests on their typical Liberty, so
+with every TopMetal1 strap taken as an ideal source, is 0.10% on VDD
+(1.18 mV) and 0.05% on VSS (0.54 mV) on the sustained workload (run
+``signoff-base-1.2``; the SRAMs' power rests on their typical Liberty, so
 these are estimates), against the specification's 2.5% per rail. The top's
 own drop down to the straps must therefore stay within the rest of that
-share. The block holds 1,687 pF of decoupling cells at its clock leaves, in
+share. The block holds 1,707 pF of decoupling cells at its clock leaves, in
 the SRAM channels and in its whitespace, and with the cells' and SRAMs' own
-supply capacitance at least 2.30 nF, 52% of the 4.4 nF that the
-specification's Decoupling section derives; the derivation then gives a
-droop of up to 115 mV at the average edge, which the top's grid and package
-analysis should take in. The block draws about 58.8 mW at 1.2 V on the
-workload, 47 uW of it leakage at the typical corner.
+supply capacitance at least 2.33 nF, 53% of the 4.4 nF that the
+specification's Decoupling section derives; the derivation from this
+release's powers then gives a droop of up to 106 mV at the average edge,
+which the top's grid and package analysis should take in. The block draws
+about 51.4 mW at 1.2 V on the workload (sign-off's estimate), 48 uW of it
+leakage at the typical corner. Sign-off prices the SRAMs at 31.2 mW; counted
+from the design's access pattern, their Liberty gives about 38.9 mW, so the
+top should allow for about 59 mW (specification, Power).
 
 Clocks and resets
 -----------------
@@ -134,16 +138,17 @@ registers in ns, the SRAM clock pins included for ``clk``:
 ============  ==========  ======  =======  ======
 Revision      Clock       Slow    Typical  Fast
 ============  ==========  ======  =======  ======
-Base, ECO     ``clk``     1.85    1.17     0.78
-Base, ECO     ``bx_clk``  0.65    0.42     0.29
+Base, ECO     ``clk``     2.25    1.40     0.92
+Base, ECO     ``bx_clk``  0.61    0.39     0.26
 ============  ==========  ======  =======  ======
 
 The ECO changes no clock cell, and its arrivals equal the base's
-(run ``signoff-eco-1.1``: the same mean arrivals at every corner). The
-latest ``clk`` register arrives at 2.07 ns and the skew is 0.38 ns at the
-slow corner (``make clock-report`` on the slow view's SPEF, within the
-specification's 2.7 and 0.6 ns; sign-off's own skew figure, with derates,
-is 0.38 ns). Both resets may be asserted at any time and need no
+(runs ``signoff-base-1.2`` and ``signoff-eco-1.2``). The latest ``clk``
+register arrives at 2.46 ns and the skew is 0.45 ns at the slow corner
+(``make clock-report`` on the slow view's SPEF, within the specification's
+2.7 and 0.6 ns; sign-off's own skew figure, with derates, is 0.45 ns).
+Release 1.1's arrivals were 1.85, 1.17 and 0.78 ns for ``clk``: most
+registers now sit behind a clock gate with a tree of its own below it. Both resets may be asserted at any time and need no
 relation to either clock. After ``rst_n`` rises the block clears its SRAMs
 and takes no stream beat for 259 cycles (see Resets in the interface
 specification).
@@ -165,41 +170,56 @@ Ports                Clock          Base          ECO
 
 Worst slack of each port group on the routed layout of each revision, slow
 and fast corners, with its own constraints (``make port-slack`` on run
-``signoff-base-1.1`` and ``make eco-port-slack`` on run ``signoff-eco-1.1``, both on
-the sign-off runs' layouts and parasitics):
+``signoff-base-1.2`` and ``make eco-port-slack`` on run ``signoff-eco-1.2``,
+both on the sign-off runs' layouts and parasitics):
 
 ===================  ==================  ==================  ==================  ==================
 Ports                Base setup, slow    Base hold, fast     ECO setup, slow     ECO hold, fast
 ===================  ==================  ==================  ==================  ==================
-Stream inputs        3.012 ns            0.097 ns            2.012 ns            0.097 ns
-Frame outputs        3.407 ns            0.143 ns            2.387 ns            0.204 ns
-Downlink inputs      13.423 ns           0.093 ns            13.423 ns           0.093 ns
+Stream inputs        1.746 ns            0.103 ns            0.746 ns            0.103 ns
+Frame outputs        3.115 ns            0.140 ns            2.224 ns            0.178 ns
+Downlink inputs      13.160 ns           0.131 ns            13.160 ns           0.131 ns
 ===================  ==================  ==================  ==================  ==================
 
 Stream inputs and frame outputs are registered next to their pins in the
-base revision. Every output leaves through a buffer after its register, and
-in the ECO revision through a second buffer under its new pin. Each stream
-input reaches its register through the hold delay cells that serve as its
-buffer. In functional mode ``scan_en`` and ``test_mode`` must be tied low.
+base revision. Every output leaves through a buffer or a hold delay cell
+after its register (a delay cell at 47 of the 65 frame outputs, since the
+frame registers are the tree's earliest sinks), and in the ECO revision
+through a second buffer under its new pin. Each stream input reaches its
+register through the hold delay cells that serve as its buffer; each
+``stream*_valid`` also reaches its receiver's two pin-register clock gates
+through an inverter and a NOR, which sets the stream group's setup
+slack. In functional mode ``scan_en`` and ``test_mode`` must be tied low.
 
 The Liberty views carry these arcs at each corner's RC. Worst setup slack
 through the view against flat timing of the same sign-off run, both with the
 views' model SDC, in which every budget counts from the clock port (``make
-view-arcs`` on run ``signoff-base-1.1``, ``make eco-view-arcs`` on run
-``signoff-eco-1.1``):
+view-arcs`` on run ``signoff-base-1.2``, ``make eco-view-arcs`` on run
+``signoff-eco-1.2``):
 
 =================  ==============  ========  ========  ===========
 Revision, corner   Port group      View      Flat      View - flat
 =================  ==============  ========  ========  ===========
-Base, slow         stream inputs   4.930     4.913     +0.017
-Base, slow         frame outputs   1.543     1.558     -0.015
-Base, fast         stream inputs   4.761     4.756     +0.005
-Base, fast         frame outputs   3.036     3.041     -0.005
-ECO, slow          stream inputs   3.930     3.913     +0.017
-ECO, slow          frame outputs   0.518     0.537     -0.019
-ECO, fast          stream inputs   3.761     3.756     +0.005
-ECO, fast          frame outputs   2.233     2.239     -0.005
+Base, slow         stream inputs   4.084     4.075     +0.009
+Base, slow         frame outputs   0.842     0.852     -0.010
+Base, fast         stream inputs   4.433     4.426     +0.007
+Base, fast         frame outputs   2.790     2.795     -0.004
+ECO, slow          stream inputs   3.084     3.075     +0.009
+ECO, slow          frame outputs   -0.055    -0.040    -0.015
+ECO, fast          stream inputs   3.433     3.426     +0.007
+ECO, fast          frame outputs   2.019     2.024     -0.005
 =================  ==============  ========  ========  ===========
+
+Counted from the clock port, with no allowance for the block's own clock
+latency, the ECO revision's frame outputs miss 3.6 ns by 0.055 ns at the
+slow corner: their clock-to-output arc in the slow view is about 3.5 ns,
+about 0.6 ns longer than release 1.1's ECO revision (0.7 ns in the base
+revision), from the clock gate in front of the frame register and the hold
+delay cells at the outputs. Counted as the budgets are, from the mean clock arrival at
+the block's registers (2.25 ns at slow), the same outputs keep 2.224 ns
+(table above). A top that balances its tree to the views' mean insertion
+delay sees the latter; one that times the block's clock pin as ideal sees
+the former.
 
 The views of release 1.0 held the nominal extraction at every corner and
 were optimistic by up to 0.15 ns at the slow corner's frame outputs
@@ -233,30 +253,31 @@ Every spare input is tied low by a tie cell of its group and every output is
 open. The spare flip-flops are off the clock tree and the scan chains. Their
 places (the centre that each group was placed at, before legalization) and
 the unit that each was placed for, from ``build/conc/reports/6_spares.rpt``
-of the same run:
+of the same run (the table is generated from it by
+``scripts/spare_table.py``):
 
 ==========  ==========  ========  ========  ==========  ==========  ========  ========  ==========  ==========  ========  ========
 Group       Serves      x (um)    y (um)    Group       Serves      x (um)    y (um)    Group       Serves      x (um)    y (um)
 ==========  ==========  ========  ========  ==========  ==========  ========  ========  ==========  ==========  ========  ========
-spare_00    receivers   865.5     1189.0    spare_19    groups      1105.7    1100.5    spare_38    reach       506.1     302.0
-spare_01    receivers   780.2     359.7     spare_20    groups      1105.5    756.0     spare_39    reach       842.6     125.7
-spare_02    ports       1305.5    751.8     spare_21    final       1558.2    1624.3    spare_40    reach       217.2     1532.2
-spare_03    ports       342.0     1395.6    spare_22    final       1419.2    1494.5    spare_41    reach       538.8     844.1
-spare_04    ports       409.3     633.9     spare_23    final       1419.8    1632.1    spare_42    reach       543.1     1529.9
-spare_05    ports       687.6     1139.9    spare_24    final       1543.5    1487.9    spare_43    reach       453.4     1189.2
-spare_06    finders     1001.4    1529.5    spare_25    pipeline    1352.7    1217.5    spare_44    reach       575.5     497.0
-spare_07    finders     1001.2    467.4     spare_26    align       1211.8    875.8     spare_45    reach       1195.5    1639.0
-spare_08    finders     1001.9    1012.9    spare_27    align       1491.9    577.4     spare_46    reach       1605.6    947.4
-spare_09    finders     1001.7    692.5     spare_28    align       1498.2    815.5     spare_47    reach       1605.9    691.0
-spare_10    finders     1001.8    1356.4    spare_29    decoder     1463.6    1109.2    spare_48    reach       1346.3    506.2
-spare_11    finders     1002.1    839.5     spare_30    control     1469.2    1057.1    spare_49    reach       1279.6    1380.8
-spare_12    finders     1002.0    1185.7    spare_31    mouth 0     834.6     499.0     spare_50    reach       331.7     483.8
-spare_13    finders     1001.0    640.2     spare_32    mouth 1     834.6     842.9     spare_51    reach       1219.7    610.7
-spare_14    finders     1002.5    519.1     spare_33    mouth 2     834.6     1186.9    spare_52    reach       1354.5    953.8
-spare_15    filter      866.8     1344.5    spare_34    mouth 3     834.6     1530.9    spare_53    reach       359.6     824.2
-spare_16    filter      829.0     553.2     spare_35    reach       173.2     844.2     spare_54    reach       799.0     1016.5
-spare_17    groups      1105.2    1446.2    spare_36    reach       137.7     486.2     spare_55    reach       909.5     262.5
-spare_18    groups      1105.4    496.2     spare_37    reach       183.3     1192.9
+spare_00    receivers   860.4     1172.9    spare_19    groups      1108.4    755.5     spare_38    reach       1563.4    711.0
+spare_01    receivers   730.8     282.2     spare_20    groups      1105.7    1100.8    spare_39    reach       492.3     843.0
+spare_02    ports       826.2     1039.2    spare_21    final       1424.1    1497.3    spare_40    reach       433.9     460.1
+spare_03    ports       278.9     686.9     spare_22    final       1560.0    1620.6    spare_41    reach       134.7     825.0
+spare_04    ports       424.9     1377.5    spare_23    final       1420.5    1623.6    spare_42    reach       534.9     1181.6
+spare_05    ports       682.1     603.2     spare_24    final       1546.3    1483.7    spare_43    reach       147.3     503.5
+spare_06    finders     1001.5    1529.8    spare_25    pipeline    1364.4    1204.9    spare_44    reach       1387.6    605.6
+spare_07    finders     992.6     470.6     spare_26    align       1029.1    947.4     spare_45    reach       567.5     1529.6
+spare_08    finders     1000.8    987.2     spare_27    align       1366.7    893.7     spare_46    reach       1090.0    1676.9
+spare_09    finders     1001.8    1186.9    spare_28    decoder     1534.0    1107.2    spare_47    reach       468.9     288.9
+spare_10    finders     1002.9    659.9     spare_29    control     1515.8    950.2     spare_48    reach       1245.8    1006.9
+spare_11    finders     1001.7    838.3     spare_30    mouth 0     834.6     499.0     spare_49    reach       936.3     289.1
+spare_12    finders     1000.2    1357.2    spare_31    mouth 1     834.6     842.9     spare_50    reach       1166.0    1256.0
+spare_13    finders     1001.7    1038.8    spare_32    mouth 2     834.6     1186.9    spare_51    reach       346.8     1201.7
+spare_14    finders     1005.8    522.5     spare_33    mouth 3     834.6     1530.9    spare_52    reach       1494.5    1286.6
+spare_15    filter      936.0     1408.6    spare_34    reach       163.6     1175.0    spare_53    reach       304.7     873.8
+spare_16    filter      892.5     518.3     spare_35    reach       175.6     303.0     spare_54    reach       1269.4    705.6
+spare_17    groups      1105.8    1445.4    spare_36    reach       222.4     1530.9    spare_55    reach       661.5     825.4
+spare_18    groups      1105.9    496.8     spare_37    reach       878.5     115.2
 ==========  ==========  ========  ========  ==========  ==========  ========  ========  ==========  ==========  ========  ========
 
 The groups stand over the logic regions

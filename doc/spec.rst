@@ -178,12 +178,14 @@ the reset synchronizers are bypassed by the reset ports.
 Floorplan
 ---------
 
-The RTL and the outline are frozen. The die is an L with a bounding box of
+The RTL and the outline are frozen, but for the change for power of release
+1.2 (design review, P1). The die is an L with a bounding box of
 1641.60 x 1708.56 um and a notch of 809.28 x 260.82 um at the south-west
 corner, derived in ``flow/settings.tcl`` so that the synthesized cells (every
 flip-flop counted as its scan twin) and the eight SRAMs fill 52% of the
 L-shaped core. The floorplan stage measures 51.5% and the globally placed
-design 52.2% (run ``signoff-base``).
+design 52.2% (run ``signoff-base``); with the gated netlist of release 1.2,
+which has 1,031 fewer cells, 51.2% and 52.0% (run ``signoff-base-1.2``).
 
 The outline is an L. The deserializer neighbour fills a notch at the
 south-west corner. The eight SRAMs stand in one column on the west side,
@@ -239,7 +241,15 @@ band per branch. The tree builder builds the leaf levels below the taps, and
 small buffers ahead of the early taps match their arrivals; the SRAM taps
 aim at the earliest register. The aim is an insertion delay under 2.2 ns and
 a skew under 0.4 ns at the slow corner, inside the specification's 2.7 and
-0.6 ns. The measured figures are in the integration notes.
+0.6 ns. Since release 1.2 the tree is also planned for power: each tap is
+sized down to the smallest buffer that keeps its slew and its target, the
+early taps are padded with delay cells first, every clock gate stands at the
+centroid of its registers, the leaves are sized down to 0.17 ns of slew at
+their loads, and a gated branch that arrives early is padded after its gate.
+With most registers behind a gate, the routed tree of release 1.2 reaches
+2.46 ns of insertion and 0.45 ns of skew (our clock report, run
+``signoff-base-1.2``), past that aim and inside the specification's limits.
+The measured figures are in the integration notes.
 
 Budgets
 -------
@@ -266,8 +276,12 @@ only the wire to the moved pins.
 Repair margins. Our routed setup slack at the slow corner read above
 sign-off's by 0.172 ns in release 1.0 (1.000 against 0.828 ns) and by
 0.152 ns in 1.1 (0.850 against 0.698 ns), mostly because sign-off times that
-corner with the extracted capacitance 12% up. Setup repair on global routes
-and on the routed layout therefore aims 0.17 ns past zero. The repair after
+corner with the extracted capacitance 12% up. Sign-off must keep 0.35 ns of
+setup slack at the slow corner in both revisions, about 5% of the period,
+for later fixes in the metal layers alone. Setup repair on global routes and
+on the routed layout therefore aims 0.52 ns past zero, that floor plus the
+larger gap (``SIGNOFF_SETUP_FLOOR`` and ``SIGNOFF_SETUP_GAP`` in
+``flow/settings.tcl``). The repair after
 the tree aims at zero, since its placement estimate already reads about
 0.5 ns under the routed figure. The gap grows on a path whose driver is small
 for its wire, so the power recovery does not rely on it. It times each corner
@@ -279,15 +293,118 @@ layout of the gated RTL (run ``power-gating``) our routed figure read
 0.57 ns against sign-off's 0.286 ns, a gap of 0.28 ns on a finder path whose
 ``sg13g2_nand3_1`` drives 84 fF, so the fixed margin is no bound there.
 
+Layout constraints. The stream valid inputs now reach clock-gate enables
+through logic, where before they only met registers at their pins. The
+layout stages (placement, the tree, the repairs and the recovery) therefore
+read the ECO's functional constraints, whose 3.6 ns stream and frame budgets
+hold the base's 2.6 and 2.9 ns, so that the paths from the moved pins close
+in the base layout that the ECO starts from. With the base constraints the
+ECO's stream setup on the base layout read +0.16 ns at the slow corner (run
+``recover-rules``); with the ECO's it reads +0.75 ns (run ``eco-budgets``),
+both from ``make port-slack`` with the ECO's constraints.
+Sign-off and the hand-off views keep each revision's own constraints.
+
 Power. The macro's typical Liberty gives 63.4 pJ a write and 49.6 pJ a read,
 so at one bunch per three cycles the eight SRAMs take about 41 mW. With clock
 and logic the block takes about 70 mW at 1.2 V, about 60 mA. There is one
 level, so the whole static IR-drop limit of 2.5% per rail (30 mV) belongs to
 it, and the Metal5 straps over the column are sized for the SRAMs' share.
-The sign-off run ``signoff-base-1.1`` measured 58.8 mW on the sustained
-workload and a static drop of 0.12% on VDD and 0.13% on VSS (release 1.0,
-run ``signoff-base``: 58.7 mW, 0.25% and 0.13%), both estimates on the
-SRAM's typical Liberty.
+The sign-off run ``signoff-base-1.2`` measured 51.4 mW on the sustained
+workload and a static drop of 0.10% on VDD and 0.05% on VSS (release 1.1,
+run ``signoff-base-1.1``: 58.8 mW, 0.12% and 0.13%; release 1.0, run
+``signoff-base``: 58.7 mW, 0.25% and 0.13%), all estimates on the SRAM's
+typical Liberty (see Power below).
+
+Power
+~~~~~
+
+Sign-off measures power on the sustained workload (the bench's
+``+test=workload``, 1,746 cycles at 137.5 MHz) at the typical corner, with
+the activity of every pin from a simulation of the routed netlist and the
+extracted parasitics. ``scripts/power_budget.py`` (``make power-budget``)
+splits its per-instance report by unit and by kind of cell: SRAMs,
+flip-flops behind a clock gate or at every edge, clock gates, clock buffers
+(every buffer, inverter and delay cell on a clock path), repair buffers
+(the other buffers and inverters), hold delay cells and other logic. Release
+1.1 (run ``signoff-base-1.1``) and this release (run ``signoff-base-1.2``):
+
+=========================  =======  ========  =======  ========
+Kind                       Cells    1.1 (mW)  Cells    1.2 (mW)
+=========================  =======  ========  =======  ========
+SRAMs                      8        31.24     8        31.22
+Flip-flops, gated          3,615    8.07      4,605    10.12
+Flip-flops, every edge     1,250    9.24      260      1.75
+Clock gates                55       0.30      118      0.54
+Clock buffers              993      6.07      1,087    4.71
+Repair buffers             9,946    2.39      9,127    1.42
+Hold cells                 1,304    0.53      1,513    0.62
+Other logic                20,795   0.91      20,186   0.96
+Decap, fill, tie, spares   110,212  0.04      108,900  0.04
+Block                               58.79              51.39
+=========================  =======  ========  =======  ========
+
+The SRAMs set the floor. Every word is written once and every chip's SRAM
+is read once a bunch, and after each core reset the clear writes all 256
+addresses of every macro. In the workload the macros are enabled in 61% of
+the cycles and write in 36% of them (the clear is 10.5% of the cycles), and
+nothing in this release changes that. Note that sign-off's 31.2 mW is what
+the Liberty's conditional energies give when the states of ``A_MEN``,
+``A_WEN`` and ``A_REN`` are taken as independent of each other, about
+27.6 pJ a cycle a macro at the clock pin. In the design ``A_REN`` is the
+inverse of ``A_WEN``, and ``A_WEN`` is high only with ``A_MEN``, so the same
+duties count 35.3 pJ a cycle (63.4 pJ a write, 49.6 pJ a read, 0.31 pJ an
+idle cycle), 38.9 mW for the eight macros. The block's power on this
+workload is therefore likely near 8 mW above the signed-off figure. We keep
+the macro pins as they are: tying ``A_REN`` low in idle cycles would save
+about 0.13 mW by the same count, but would move the sign-off estimate by
+several milliwatts, which is no saving.
+
+The rest of the power goes into registers and the clock. Each change of
+this release, with the saving that we expected from release 1.1's
+per-instance power and the one measured by sign-off's power check (partial
+runs with ``--only power,slack``, some with ``clocks`` or ``electrical``
+too, each on a
+layout rebuilt from synthesis, so that placement noise of about 0.15 mW in
+the clock buffers comes with each step):
+
+============================================  ========  ==========  ==================
+Change                                        Expected  Measured    Run
+============================================  ========  ==========  ==================
+Enable registers behind their own gates,      4.2 mW    4.17 mW     ``power-gating``
+pin registers held through idle cycles
+Frame output register and clear counter       0.23 mW   0.27 mW     ``power-frame``
+behind gates
+Power recovery on the routed layout           0.3 mW    0.01 mW     ``power-recovery``
+Pin registers load on valid alone             0.3 mW    -0.10 mW    ``pin-valid``
+Clock tree plan: taps sized down, delay-cell  0.7 mW    0.98 mW     ``clock-plan``
+pads, gates at their registers, leaves sized
+Gated branches matched after their gates      \-        -0.06 mW    ``gate-matching``
+(skew 0.62 to 0.43 ns)
+Pin registers split by half word, low-half    1.35 mW   2.20 mW     ``pin-halves``
+register removed
+Repair design rules after the recovery        \-        -0.01 mW    ``recover-rules``
+Layout to the ECO's port budgets, repair      \-        -0.06 mW    ``eco-budgets``
+past the 0.35 ns floor
+============================================  ========  ==========  ==================
+
+The enable registers (the alignment counts, each port's address and written
+count, the configuration counters) drew 5 to 8 uW a flip-flop at every edge
+in release 1.1 and now draw 0.3 to 2 uW behind gates that open in 0.4 to 61%
+of the cycles. The pin registers changed at every beat (0.93 of their bits a
+beat), and their long wires from the stream region to the receivers took
+7.3 uW a flip-flop. Each half now loads once a word, about half its bits
+change, and the low-half register behind them is gone. The recovery found
+almost nothing: the cells off the critical paths are at minimum size
+already, and most of a repair buffer's power is its wire's
+(``runs/power_recovery.rst``). Rejected trials are in ``runs/release_1_2.rst``.
+
+The recorded run ``signoff-base-1.2`` measures 51.39 mW, 7.40 mW (12.6%)
+below release 1.1 and 1.51 mW under the goal of 52.9 mW; the ECO revision
+(run ``signoff-eco-1.2``) measures 51.42 mW. Of what is left beside the
+SRAMs, the gated flip-flops take 10.1 mW, most of it in the SRAM ports'
+write and read registers (3.0 mW) and the receivers' pin and word registers
+(3.3 mW), which load data that is used, and the clock network 5.3 mW for
+4,977 sinks behind 118 gates.
 
 Decoupling
 ~~~~~~~~~~
@@ -392,37 +509,66 @@ and buffers that the routed repair adds (``sg13g2_dlygate4sd3_1`` is 4.32 um
 wide). The decap cells are locked, because the routed repair removes every
 unlocked spacer cell before it places new cells.
 
-On the routed layout of run ``signoff-base-1.1``, against release 1.0 (run
-``signoff-base``):
+On the routed layouts of runs ``signoff-base-1.2``, ``signoff-base-1.1``
+and release 1.0's ``signoff-base``:
 
-==========================  ===========  ===========  ===========
-Capacitance (pF)            Release 1.0  Release 1.1  Target
-==========================  ===========  ===========  ===========
-Cells' own                  not counted  353.9        \-
-SRAMs' own (lower bound)    not counted  260.7        \-
-Decap at the clock leaves   709.8        683.4        1,246.7
-Decap in the channels       176.8        169.6        3,160.0
-Decap in the whitespace     \-           833.5        \-
-Block                       886.5        2,301.2      4,400.0
-==========================  ===========  ===========  ===========
+==========================  ===========  ===========  ===========  ===========
+Capacitance (pF)            Release 1.0  Release 1.1  Release 1.2  Target
+==========================  ===========  ===========  ===========  ===========
+Cells' own                  not counted  353.9        357.7        \-
+SRAMs' own (lower bound)    not counted  260.7        260.7        \-
+Decap at the clock leaves   709.8        683.4        771.2        1,246.7
+Decap in the channels       176.8        169.6        161.5        3,160.0
+Decap in the whitespace     \-           833.5        774.5        \-
+Block                       886.5        2,301.2      2,325.7      4,400.0
+==========================  ===========  ===========  ===========  ===========
 
-The 49,565 decap cells (45,421 of ``sg13g2_decap_8`` and 4,144 of
-``sg13g2_decap_4``, against 26,268 before) cover 0.69 mm2, 25% of the core.
-The whitespace took 24,271 of them in 142 bins.
-The block then holds at least 2.30 nF, 52% of its target, and the
-derivation gives a droop of at most 264 pC / 2.30 nF = 115 mV (9.6% of the
-supply) at the average edge, against the 60 mV that we chose. The rest does not fit: the whitespace
+In release 1.1 the 49,565 decap cells (45,421 of ``sg13g2_decap_8`` and
+4,144 of ``sg13g2_decap_4``, against 26,268 before) covered 0.69 mm2, 25% of
+the core, and the whitespace took 24,271 of them in 142 bins. The block then
+held at least 2.30 nF, 52% of its target, and the derivation gave a droop of
+at most 264 pC / 2.30 nF = 115 mV (9.6% of the supply) at the average edge,
+against the 60 mV that we chose. The rest does not fit: the whitespace
 bins are full, and filling the bins where the logic stands would take the
-room that the routed repair and a later fix need. A droop of 115 mV at the
+room that the routed repair and a later fix need. A droop at the
 average edge comes on top of the static drop; whether it holds at the
 slow corner depends on the grid and the package, which the top analyses.
 The channels' local figures mean little on their own, because their charge
 is drawn inside the SRAMs, which carry at least 65 pF per channel, and through the
 Metal5 straps across them.
 
+Release 1.2 derives the charge again from its own powers (run
+``signoff-base-1.2``, ``make power-budget``, which prints this table):
+
+=============================================  =====================  =====================
+Drawn at the clock edge                        Targets (mW, pC)       Release 1.2 (mW, pC)
+=============================================  =====================  =====================
+Clock network (buffers, gates, clock wires)    5.92, 35.9             5.26, 31.9
+Flip-flops, clock alone                        6.42, 38.9             4.17, 25.3
+Near the clock leaves                          12.34, 74.8            9.43, 57.1
+One SRAM                                       3.90, 23.7             3.90, 23.6
+Two SRAMs facing one channel                   7.81, 47.4             7.80, 47.3
+Block (leaves and SRAMs)                       43.6, 264              40.65, 246.3
+=============================================  =====================  =====================
+
+The first column is the derivation above, which set the targets of both
+releases. The clock gates take 4,605 of the 4,865 flip-flops off
+most edges, so the charge near the leaves falls by a quarter, and the SRAMs'
+charge, which is most of the block's, stays. The decap is placed as in
+release 1.1, with the same targets: the block's would fall from 4.4 to
+4.1 nF, but the whitespace bins are full at either target, and the leaves'
+target, which would fall to 0.95 nF, is the one that the leaf areas do not
+reach now either (771 pF), so lower targets would place the same cells. The
+tree's new leaf buffers gave the leaves 88 pF more and the whitespace 59 pF
+less than in release 1.1. The 50,210 decap cells hold 1,707.3 pF, and the
+block at least 2.33 nF, so the derivation gives a droop of at most
+246 pC / 2.33 nF = 106 mV (8.8% of the supply) at the average edge, against
+release 1.1's 115 mV and the 60 mV that we chose.
+
 The decap cells leak 0.79 nW each (``sg13g2_decap_8``, typical Liberty),
-2.9 nW at the fast corner. The extra 23,297 cells add about 18 uW at typical
-and 68 uW at fast, against the block's 58.7 mW.
+2.9 nW at the fast corner. Release 1.1's extra 23,297 cells added about
+18 uW at typical and 68 uW at fast, against the block's 58.8 mW; release
+1.2's 50,210 take about 40 uW at typical, against 51.4 mW.
 
 Spare cells
 -----------
@@ -470,32 +616,35 @@ registers there. Finally, every register farther than 200 um (Manhattan)
 from a group gets one: a fix's wire then stays under about 40 fF, four gate
 loads, and costs under 0.1 ns at the slow corner. In the layout of run
 ``signoff-base-1.1`` this gave 31 groups by share, 4 at the mouths and 21
-for reach: 56 groups of 1,064 cells (784 spares and 280 tie cells that hold
-them), 15,140 um2 or 1.1% of the placed cell area. The integration notes
-give the count by cell and the groups' places, and
-``scripts/placement_report.tcl`` the reach of each unit:
+for reach; in that of run ``signoff-base-1.2``, with the gated RTL, 30 by
+share, 4 at the mouths and 22 for reach. Both hold 56 groups of 1,064 cells
+(784 spares and 280 tie cells that hold them), 15,140 um2 or 1.1% of the
+placed cell area. The integration notes give the count by cell and the
+groups' places, and ``scripts/placement_report.tcl`` the reach of each unit
+(release 1.2, on the placed layout of the same build):
 
 ==========  =========  ======  ====================
 Unit        Registers  Groups  Farthest register
 ==========  =========  ======  ====================
-receivers   1,072      2       180 to 198 um
-ports       1,272      4       178 to 195 um
-finders     609        9       91 to 124 um
-filter      374        2       180 to 206 um
-groups      336        4       86 to 97 um
-final       470        4       115 to 142 um
-pipeline    12         1       186 to 214 um
-align       428        3       157 to 179 um
-decoder     13         1       55 to 83 um
-control     279        1       178 to 222 um
+receivers   1,072      2       157 to 178 um
+ports       1,272      4       174 to 204 um
+finders     609        9       95 to 122 um
+filter      374        2       202 to 223 um
+groups      336        4       83 to 104 um
+final       470        4       117 to 140 um
+pipeline    12         1       126 to 156 um
+align       428        2       181 to 196 um
+decoder     13         1       57 to 87 um
+control     279        1       170 to 193 um
 ==========  =========  ======  ====================
 
 The farthest register is the largest distance from a register of the unit
 to the nearest spare of a kind, over the eleven kinds; it passes 200 um by up to
-22 um where the cells of a group stand beside its centre. The groups column
+23 um (the filter's, 22 um in release 1.1) where the cells of a group stand
+beside its centre. The groups column
 counts the unit's share; the mouth and reach groups serve every unit near
-them. The spares take 1.8% to 4.9% of the free row area within 100 um of
-each channel mouth (two reach groups stand at the mouth of channel 1).
+them. The spares take 1.8% to 3.6% of the free row area within 100 um of
+each channel mouth (1.8% to 4.9% in release 1.1).
 
 ECO
 ---
@@ -556,11 +705,15 @@ the moved pins cost the frame outputs 0.26 ns against the base layout timed
 with the ECO's constraints. Release 1.1, rebuilt with spare cells, gives
 3.01 and 3.41 ns in the base revision (run ``signoff-base-1.1``) and 2.01
 and 2.39 ns of setup and 0.10 and 0.20 ns of hold in the ECO revision (run
-``signoff-eco-1.1``).
+``signoff-eco-1.1``). Release 1.2, whose stream valid inputs reach clock-gate
+enables, gives 1.75 and 3.12 ns in the base revision (run
+``signoff-base-1.2``) and 0.75 and 2.22 ns of setup and 0.10 and 0.18 ns of
+hold in the ECO revision (run ``signoff-eco-1.2``).
 
 Disturbance. The ECO adds the 65 buffers and moves nothing (in run
 ``signoff-eco``: 65 of 40,253 instances, 0.16%, and no repair round; in
-run ``signoff-eco-1.1``, with the spare cells in its base, 65 of 41,312). The count
+run ``signoff-eco-1.1``, with the spare cells in its base, 65 of 41,312; in
+run ``signoff-eco-1.2``, 65 of 40,243). The count
 compares every instance of the two final databases by name, master, place
 and orientation: an instance counts as added, removed or moved if any of
 these differ, antenna diodes and decoupling cells included. Fill cells carry
