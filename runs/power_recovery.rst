@@ -110,10 +110,31 @@ revision was rebuilt from this layout (``make eco-layout``) and kept its
 disturbance and clock tree checks; its port slack at slow stayed at 2.23 ns
 (streams) and 2.21 ns (frame).
 
+On the gated netlist of release 1.2
+------------------------------------
+
+The first record rebuild of the gated RTL (run ``record-1``) failed
+sign-off's ``electrical`` check on one read register,
+``g_chip[5].u_port.read_word[9]``, whose net read 308 fF at the slow corner
+against the 300 fF of ``sg13g2_sdfrbpq_1``: the recovery had taken 79
+registers from ``sg13g2_sdfrbpq_2`` to ``_1``. The stage now holds the
+registers at their size, repairs slew and capacitance after the downsizing
+on the extraction with sign-off's capacitance factors (the SRAMs' data
+outputs aside), and stops if it adds a violation; electrical passed on the
+same placement (run ``recover-rules``). The outcome is judged against the
+0.35 ns floor itself, since rerouting the touched nets takes back a few
+tens of ps of what the downsizing left.
+
+In the recorded build of release 1.2 (run ``signoff-base-1.2``,
+``build/conc/reports/10_recover.rpt``) the stage resized 502 cells and added
+95 in its repairs; our setup at the slow corner went from 0.457 to
+0.395 ns, and ``make recovery-power`` on that run's activity read 47.082
+against 47.079 mW, a saving of 3 uW. Sign-off reads +0.425 ns.
+
 What was not checked
 --------------------
 
-No full sign-off ran on these layouts: DRC, LVS, antennas, the power grid,
+No full sign-off ran on the release 1.1 layouts above: DRC, LVS, antennas, the power grid,
 IR drop, equivalence, the gate-level simulations and the ECO revision's
 sign-off are open. The activity is that of release 1.1's layout, whose
 rebuffer and hold cell names match these layouts except for the 59 new

@@ -51,3 +51,20 @@ signoff-eco-1.1,later RTL (4865 flip-flops),ECO sign-off,0.70,0.00,0.09,,0,13929
 gap-at-tree,later RTL (4865 flip-flops),routed repair (own timing),1.01,0.00,0.07,,,1389065,power_recovery.rst
 recover-nominal,later RTL (4865 flip-flops),sign-off partial (slack power electrical),0.19,0.00,0.09,,,1391565,power_recovery.rst
 recover-corner-rc,later RTL (4865 flip-flops),sign-off partial (slack power electrical),0.48,0.00,0.09,,,1392111,power_recovery.rst
+power-gating,gated RTL 116 gates (4865 flip-flops),sign-off partial (power slack),0.29,0.00,0.10,,,,release_1_2.rst
+power-frame,gated RTL 118 gates (4865 flip-flops),sign-off partial (power slack),0.80,0.00,0.09,,,,release_1_2.rst
+power-recovery,gated RTL 118 gates (4865 flip-flops),sign-off partial (power slack),0.80,0.00,0.09,,,,release_1_2.rst
+and-isolation,trial: stream data masked with valid,sign-off partial (power slack),0.94,0.00,0.09,,,,release_1_2.rst
+pin-valid,gated RTL 118 gates (4865 flip-flops),sign-off partial (power slack),0.73,0.00,0.10,,,,release_1_2.rst
+clock-plan,gated RTL 118 gates (4865 flip-flops),sign-off partial (power slack clocks),0.92,0.00,0.09,,,,release_1_2.rst
+gate-matching,gated RTL 118 gates (4865 flip-flops),sign-off partial (power slack clocks),0.72,0.00,0.09,,,,release_1_2.rst
+leaves-buf1,trial: clock leaves down to sg13g2_buf_1,sign-off partial (power slack clocks),0.71,0.00,0.09,,,,release_1_2.rst
+receivers-in-stream,trial: whole receivers in the stream region,routing (extraction stopped on 1785 shorts),,,,20248,1785,,release_1_2.rst
+pin-halves,split pin registers (4865 flip-flops),sign-off partial (power slack clocks),0.65,0.00,0.09,,,,release_1_2.rst
+record-1,split pin registers (4865 flip-flops),sign-off (electrical fail),0.65,0.00,0.09,2853,0,1384424,release_1_2.rst
+recover-rules,split pin registers (4865 flip-flops),sign-off partial (electrical slack power),0.65,0.00,0.09,2853,,,release_1_2.rst
+rebuild-1.1,later RTL (4865 flip-flops),sign-off partial (power clocks),,,,,,,release_1_2.rst
+eco-budgets,split pin registers (4865 flip-flops),sign-off partial (power slack clocks electrical),0.43,0.00,0.08,3030,,,release_1_2.rst
+record-2,split pin registers (4865 flip-flops),sign-off (base passed; ECO run stopped: its base inputs were overwritten),0.43,0.00,0.08,3030,0,1386756,release_1_2.rst
+signoff-base-1.2,split pin registers (4865 flip-flops),sign-off,0.43,0.00,0.08,3030,0,1386756,release_1_2.rst
+signoff-eco-1.2,split pin registers (4865 flip-flops),ECO sign-off,0.43,0.00,0.08,,0,1387346,release_1_2.rst

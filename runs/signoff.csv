@@ -1,33 +1,33 @@
 name,figure,value
 conc,bench_workload_bunches,582
 conc,bench_workload_cycles,1746
-conc,cell_area_um2,646962
+conc,cell_area_um2,641312
 conc,core_area_um2,2.73355e+06
 conc,cycles_per_bunch,3
 conc,die_area_um2,2.80477e+06
-conc,excepted_endpoints,38
+conc,excepted_endpoints,36
 conc,exceptions,14
-conc,hold_slack_ns,0.088938
+conc,hold_slack_ns,0.083298
 conc,max_delays_ns,6
 conc,period_ns,7.2727
-conc,power_mw,58.7866
-conc,setup_slack_ns,0.698492
-conc,synth_cells,31342
-conc,timed_endpoints,21786
-conc,wire_length_um,3.36289e+06
+conc,power_mw,51.3873
+conc,setup_slack_ns,0.425008
+conc,synth_cells,30311
+conc,timed_endpoints,21911
+conc,wire_length_um,3.82054e+06
 conc_eco,bench_workload_bunches,582
 conc_eco,bench_workload_cycles,1746
-conc_eco,cell_area_um2,647552
+conc_eco,cell_area_um2,641902
 conc_eco,core_area_um2,2.73355e+06
 conc_eco,cycles_per_bunch,3
 conc_eco,die_area_um2,2.80477e+06
-conc_eco,excepted_endpoints,38
+conc_eco,excepted_endpoints,36
 conc_eco,exceptions,14
-conc_eco,hold_slack_ns,0.088938
+conc_eco,hold_slack_ns,0.083359
 conc_eco,max_delays_ns,6
 conc_eco,period_ns,7.2727
-conc_eco,power_mw,58.8181
-conc_eco,setup_slack_ns,0.698492
-conc_eco,synth_cells,31342
-conc_eco,timed_endpoints,21786
-conc_eco,wire_length_um,3.37135e+06
+conc_eco,power_mw,51.4172
+conc_eco,setup_slack_ns,0.425008
+conc_eco,synth_cells,30311
+conc_eco,timed_endpoints,21911
+conc_eco,wire_length_um,3.82872e+06
