@@ -122,7 +122,7 @@ module conc_align (
 
     conc_clock_gate u_clear_gate (
         .clk       (clk),
-        .enable    (clear_write || !rst_n),
+        .enable    (clear_write),
         .scan_en   (scan_en),
         .gated_clk (clear_clk)
     );
@@ -285,15 +285,15 @@ module conc_align (
 
     // Count registers
     // Each chip's first count and its placed and next counts sit behind gates
-    // of their own. The gates are also open during reset, so that the reset
-    // values load on a clock edge too, as in the configuration unit.
+    // of their own. Their reset pins set them, so the gates stay closed during
+    // reset.
     for (genvar k = 0; k < 8; k++) begin : g_count
         logic first_clk;
         logic place_clk;
 
         conc_clock_gate u_first_gate (
             .clk       (clk),
-            .enable    (from_unplaced[k] || !rst_n),
+            .enable    (from_unplaced[k]),
             .scan_en   (scan_en),
             .gated_clk (first_clk)
         );
@@ -310,7 +310,7 @@ module conc_align (
 
         conc_clock_gate u_place_gate (
             .clk       (clk),
-            .enable    (place[k] || !rst_n),
+            .enable    (place[k]),
             .scan_en   (scan_en),
             .gated_clk (place_clk)
         );

@@ -130,10 +130,10 @@ module conc_config (
     assign config_write = write_done & (request_address != CONTROL_ADDRESS);
     assign clear_counters = control_write & request_data[1];
 
-    // Configuration. The gate is also open during reset, so that the reset
-    // values load on a clock edge too: a simulator that starts with the reset
-    // already low sees no falling edge, and would leave these registers unset.
-    assign config_clock_enable = config_write | ~rst_n;
+    // Configuration. Every register behind the gate has a reset pin, which
+    // acts on its level with the clock stopped, so the gate stays closed
+    // during reset.
+    assign config_clock_enable = config_write;
 
     conc_clock_gate u_config_gate (
         .clk       (clk),
@@ -182,11 +182,11 @@ module conc_config (
     // Counters, where a clear beats an increment in the same cycle
     assign overflow_sum = {1'b0, overflow_count} + {3'd0, overflow_amount};
 
-    // Each counter sits behind a gate that opens on a clear or an increment,
-    // and during reset, as the configuration gate does.
+    // Each counter sits behind a gate that opens on a clear or an increment.
+    // Reset acts on the registers' reset pins, with the gate closed.
     conc_clock_gate u_overflow_gate (
         .clk       (clk),
-        .enable    (clear_counters || overflow_valid || !rst_n),
+        .enable    (clear_counters || overflow_valid),
         .scan_en   (scan_en),
         .gated_clk (overflow_clk)
     );
@@ -203,7 +203,7 @@ module conc_config (
 
     conc_clock_gate u_packet_gate (
         .clk       (clk),
-        .enable    (clear_counters || request_cut || !rst_n),
+        .enable    (clear_counters || request_cut),
         .scan_en   (scan_en),
         .gated_clk (packet_clk)
     );
@@ -224,7 +224,7 @@ module conc_config (
 
         conc_clock_gate u_error_gate (
             .clk       (clk),
-            .enable    (clear_counters || error_inc[k] || !rst_n),
+            .enable    (clear_counters || error_inc[k]),
             .scan_en   (scan_en),
             .gated_clk (error_clk)
         );
@@ -241,7 +241,7 @@ module conc_config (
 
         conc_clock_gate u_late_gate (
             .clk       (clk),
-            .enable    (clear_counters || late_inc[k] || !rst_n),
+            .enable    (clear_counters || late_inc[k]),
             .scan_en   (scan_en),
             .gated_clk (late_clk)
         );
@@ -262,7 +262,7 @@ module conc_config (
 
     conc_clock_gate u_reply_gate (
         .clk       (clk),
-        .enable    (request_read || request_write || request_cut || reply_taken || !rst_n),
+        .enable    (request_read || request_write || request_cut || reply_taken),
         .scan_en   (scan_en),
         .gated_clk (reply_clk)
     );

@@ -2,7 +2,6 @@
 module conc_frame_output (
     input  logic             clk,
     input  logic             rst_n,
-    input  logic             scan_en,
     input  logic             stub_valid,
     input  logic             marker,
     input  logic [2:0]       stub_count,
@@ -14,26 +13,15 @@ module conc_frame_output (
     output logic [63:0]      frame_data
 );
 
-    logic output_load;
-    logic output_clk;
-
     // Reply waits while a stub frame is due
     assign reply_taken = reply_valid & ~stub_valid;
 
     // Output register
-    // It loads zero in the cycle after each frame, so its gate stays open
-    // while a frame is due or still on the outputs. Once both are zero it
-    // only holds. The gate is also open during reset.
-    assign output_load = stub_valid || reply_valid || frame_valid || !rst_n;
-
-    conc_clock_gate u_output_gate (
-        .clk       (clk),
-        .enable    (output_load),
-        .scan_en   (scan_en),
-        .gated_clk (output_clk)
-    );
-
-    always_ff @(posedge output_clk or negedge rst_n) begin
+    // The valid flag and the 64 data flip-flops are never gated: they load a
+    // stub frame, a reply or zero at every edge of the free clock, so that
+    // their clock arrives with the tree's mean and the outputs change only
+    // on a clock edge (design review, R5).
+    always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             frame_valid <= 1'b0;
             frame_data <= 64'd0;

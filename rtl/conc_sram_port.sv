@@ -100,7 +100,7 @@ module conc_sram_port (
 
     // The address loads only for a cycle in which the macro is enabled, so
     // the gate opens with the next value of port_enable.
-    assign address_load = clear_write || (read_turn ? read_request : (store || pending)) || !rst_n;
+    assign address_load = clear_write || (read_turn ? read_request : (store || pending));
 
     conc_clock_gate u_address_gate (
         .clk       (clk),
@@ -134,7 +134,7 @@ module conc_sram_port (
     // Clear writes carry no count, so they leave it at its reset value.
     conc_clock_gate u_written_gate (
         .clk       (clk),
-        .enable    ((port_write && !clearing) || !rst_n),
+        .enable    (port_write && !clearing),
         .scan_en   (scan_en),
         .gated_clk (written_clk)
     );

@@ -232,7 +232,6 @@ module conc_stub_pipe #(
     conc_frame_output u_output (
         .clk         (clk),
         .rst_n       (rst_n),
-        .scan_en     (scan_en),
         .stub_valid  (final_valid),
         .marker      (final_marker),
         .stub_count  (stub_count),

@@ -17,8 +17,9 @@ module conc_tb;
 
   bit clk = 0;
   bit bx_clk = 0;
-  logic rst_n = 1'b0;
-  logic bx_rst_n = 1'b0;
+  // High from power-up until power-on drives them low
+  logic rst_n = 1'b1;
+  logic bx_rst_n = 1'b1;
 
   logic        stream_valid [CHIPS];
   logic [31:0] stream_data [CHIPS];
@@ -240,13 +241,27 @@ module conc_tb;
     traffic.align(first, phase, early_chip);
   endtask
 
-  task automatic power_on();
+  // Power-up: both reset ports high until both synchronizers have released,
+  // after two bunch clock edges, and then low. Every reset pin thus sees a
+  // falling edge, in a two-state simulator too, whose registers start at
+  // random values: the reset pins act on their level, and a register behind
+  // a closed clock gate takes its reset value only from that edge. The
+  // scoreboard starts after it, so that it sees the reset low from its
+  // first edge.
+  task automatic power_up();
     for (int k = 0; k < CHIPS; k++) begin
       stream_valid[k] = 1'b0;
       stream_data[k] = 32'd0;
       stream_bunch[k] = -1;
       stream_tag_ok[k] = 0;
     end
+    repeat (2) @(posedge bx_clk);
+    #1;
+    rst_n = 1'b0;
+    bx_rst_n = 1'b0;
+  endtask
+
+  task automatic power_on();
     rst_n = 1'b0;
     bx_rst_n = 1'b0;
     wait_cycles(6);
@@ -1206,6 +1221,7 @@ module conc_tb;
     for (int i = 0; i < test_name.len(); i++)
       mixed = mixed * 64'd31 + 64'(test_name[i]);
     traffic = new(mixed);
+    power_up();
     board = new(traffic, BOUNDARY_STUBS, period_ns);
     power_on();
     case (test_name)
