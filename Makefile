@@ -13,7 +13,7 @@ UNIT_LIBERTY := $(PLATFORM_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib \
     $(PLATFORM_LIBS)/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
 
 STAGE_SCRIPTS := flow/floorplan.tcl flow/pdn.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/detail_place.tcl \
-    flow/clock_tree.tcl flow/route.tcl flow/eco_fix.tcl flow/power_recovery.tcl
+    flow/clock_tree.tcl flow/route.tcl flow/eco_fix.tcl
 FLOW_SETTINGS := $(filter-out $(STAGE_SCRIPTS),$(wildcard flow/*.tcl)) $(wildcard flow/*.csv)
 STAMP := scripts/stamp.sh
 LOGS := $(BUILD_DIR)/logs
@@ -24,7 +24,7 @@ BENCH_CHECKS := lock,design,bench,coverage,mutants
 EQUIV_NETLIST := $(BUILD_DIR)/4_global_place.v
 EARLY_DEF := $(BUILD_DIR)/4_global_place.def
 
-.PHONY: all ci synth floorplan pdn global_place scan place cts route eco recover recovery-power gds views clock-report equiv equiv-synth early check-floorplan bench sim signoff signoff-base port-slack view-arcs power-budget power-budget-bad-inputs clean FORCE
+.PHONY: all ci synth floorplan pdn global_place scan place cts route eco gds views clock-report equiv equiv-synth early check-floorplan bench sim signoff signoff-base port-slack view-arcs power-budget power-budget-bad-inputs clean FORCE
 
 all: place
 
@@ -76,29 +76,11 @@ route: $(BUILD_DIR)/8_route.odb
 $(BUILD_DIR)/8_route.odb: $(BUILD_DIR)/7_cts.odb FORCE
 	$(call layout_stage,route)
 
+# The last stage also writes final.odb, final.def and final.v, the names that
+# signoff/conc.toml reads.
 eco: $(BUILD_DIR)/9_eco.odb
 $(BUILD_DIR)/9_eco.odb: $(BUILD_DIR)/8_route.odb FORCE
 	$(call layout_stage,eco_fix)
-
-# The last stage also writes final.odb, final.def and final.v, the names that
-# signoff/conc.toml reads.
-recover: $(BUILD_DIR)/10_recover.odb
-$(BUILD_DIR)/10_recover.odb: $(BUILD_DIR)/9_eco.odb FORCE
-	$(call layout_stage,power_recovery)
-
-# Power before and after the recovery, at the typical corner on the workload
-# activity of the last sign-off run, e.g. make recovery-power POWER_ACTIVITY=FILE
-POWER_ACTIVITY := $(BUILD_DIR)/../signoff/conc/activity/activity.tcl
-
-recovery-power: $(BUILD_DIR)/10_recover.odb
-	@test -f $(POWER_ACTIVITY) || { echo "no workload activity: $(POWER_ACTIVITY)"; exit 1; }
-	@mkdir -p $(REPORTS)
-	@rm -f $(REPORTS)/10_recover_power.rpt
-	for stage in 9_eco 10_recover; do \
-	    POWER_STAGE=$$stage POWER_ACTIVITY=$(POWER_ACTIVITY) POWER_REPORT=$(REPORTS)/10_recover_power.rpt \
-	        $(LAYOUT) scripts/recovery_power.tcl >$(LOGS)/power_$$stage.log 2>&1 || { tail -5 $(LOGS)/power_$$stage.log; exit 1; }; \
-	done
-	@cat $(REPORTS)/10_recover_power.rpt
 
 # GDS
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -108,7 +90,7 @@ KIT_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/$(SRAM_MAS
 KIT_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/$(SRAM_MASTER).lef
 
 gds: $(BUILD_DIR)/final.gds
-$(BUILD_DIR)/final.gds: $(BUILD_DIR)/10_recover.odb FORCE
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/9_eco.odb FORCE
 	STAMP_VERSION="$$(klayout -v)" $(STAMP) $@ $(LOGS)/final_gds.log \
 	    $(BUILD_DIR)/final.def scripts/merge_gds.py $(KIT_GDS) $(KIT_LEF) -- \
 	    $(PYTHON_EXE) scripts/merge_gds.py $(BUILD_DIR)/final.def $@ $(PLATFORM_DIR)/sg13g2.map $(KIT_LEF) -- $(KIT_GDS)

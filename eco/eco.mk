@@ -19,7 +19,7 @@ EXPECT_FAIL := scripts/expect_fail.sh
     eco-disturbance eco-clock-tree eco-port-budgets eco-check-floorplan eco-clock-report eco-scan-sim eco-xcheck eco-port-slack eco-view-arcs
 
 # The base revision's last stage writes its final database
-$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def: $(BUILD_DIR)/10_recover.odb ;
+$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def: $(BUILD_DIR)/9_eco.odb ;
 
 # Layout
 # Redone when the base database, the script, the constraints it reads or the

@@ -53,6 +53,9 @@ set antenna_violations [check_antennas -report_file $BUILD_DIR/reports/9_antenna
 write_db $BUILD_DIR/9_eco.odb
 write_def $BUILD_DIR/9_eco.def
 write_verilog -remove_cells $FILL_CELLS $BUILD_DIR/9_eco.v
+foreach suffix {odb def v} {
+    file copy -force $BUILD_DIR/9_eco.$suffix $BUILD_DIR/final.$suffix
+}
 
 # Repaired timing
 routed_timing $BUILD_DIR/9_eco.spef

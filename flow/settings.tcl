@@ -305,16 +305,3 @@ set decap_keepout_margin 20.0
 set ECO_ROUNDS 2
 set ECO_SETUP_SLACK_MARGIN [expr {$SIGNOFF_SETUP_FLOOR + $SIGNOFF_SETUP_GAP}]
 set ECO_HOLD_SLACK_MARGIN 0.05
-
-# Power recovery
-# Runs on the routed layout, timed with sign-off's capacitance factor at each
-# corner. Sign-off must keep at least the floor (ns) of setup slack at the
-# slow corner, and the margin (ns) covers what remains between the two
-# timers. With these factors our slow corner read below sign-off on each
-# layout tried (0.650 against 0.698 ns on release 1.1's, 0.427 against 0.484
-# after this stage), and the hand-off views agree with sign-off within
-# 0.017 ns. The percentage is the share of paths with slack to spare that may
-# give it up.
-set RECOVERY_SETUP_SLACK $SIGNOFF_SETUP_FLOOR
-set RECOVERY_SETUP_MARGIN 0.05
-set RECOVERY_PERCENT 100
