@@ -24,7 +24,7 @@ BENCH_CHECKS := lock,design,bench,coverage,mutants
 EQUIV_NETLIST := $(BUILD_DIR)/4_global_place.v
 EARLY_DEF := $(BUILD_DIR)/4_global_place.def
 
-.PHONY: all ci synth floorplan pdn global_place scan place cts route eco gds views clock-report equiv equiv-synth early check-floorplan bench sim signoff signoff-base port-slack view-arcs power-budget power-budget-bad-inputs clean FORCE
+.PHONY: all ci synth floorplan pdn global_place scan place cts route eco gds views clock-report equiv equiv-synth early check-floorplan bench sim signoff signoff-base port-slack view-arcs power-budget power-budget-bad-inputs reset-report reset-report-bad-inputs clean FORCE
 
 all: place
 
@@ -115,6 +115,38 @@ CLOCK_REPORT = CLOCK_DATABASE=$(BUILD_DIR)/final.odb CLOCK_SPEF_DIR=$(VIEWS) CLO
 
 clock-report: $(VIEWS)/done
 	$(CLOCK_REPORT)
+
+# Reset trees: levels, cells, insertion delay, slew, and the recovery slack
+# at the slow corner or the removal slack at the fast, one corner a session,
+# on the hand-off views' parasitics; and the same script failing on a view
+# SPEF that lacks one net of the core reset's tree, and on a recovery
+# minimum that the layout does not reach.
+# e.g. make reset-report RESET_MIN_RECOVERY=2.5
+RESET_MIN_RECOVERY := 2.25
+RESET_BAD := $(BUILD_DIR)/bad_inputs/reset
+# database, views, SDC, reports, logs, extra settings
+reset_report = for corner in slow fast; do \
+	RESET_DATABASE=$(1)/final.odb RESET_SPEF=$(2)/conc_$$corner.spef RESET_CORNER=$$corner RESET_SDC=$(3) \
+	    RESET_MIN_RECOVERY=$(RESET_MIN_RECOVERY) RESET_REPORT=$(4)/reset_report_$$corner.txt $(6) \
+	    $(LAYOUT) scripts/reset_report.tcl >$(5)/reset_report_$$corner.log 2>&1 \
+	    || { tail -n 12 $(5)/reset_report_$$corner.log; exit 1; }; \
+	cat $(4)/reset_report_$$corner.txt; \
+    done
+
+reset-report: $(VIEWS)/done
+	@mkdir -p $(REPORTS)
+	$(call reset_report,$(BUILD_DIR),$(VIEWS),constraints/conc_func.sdc,$(REPORTS),$(LOGS))
+
+reset-report-bad-inputs: $(VIEWS)/done
+	@rm -rf $(RESET_BAD)
+	@mkdir -p $(RESET_BAD)
+	python3 scripts/spef_drop_net.py $(VIEWS)/conc_slow.spef $(RESET_BAD)/conc_slow.spef reset_core_l2_0_net
+	$(EXPECT_FAIL) $(RESET_BAD)/dropped_net.log "net reset_core_l2_0_net has no parasitics" -- \
+	    env RESET_DATABASE=$(BUILD_DIR)/final.odb RESET_SPEF=$(RESET_BAD)/conc_slow.spef RESET_CORNER=slow \
+	    RESET_REPORT=$(RESET_BAD)/dropped_net.txt $(LAYOUT) scripts/reset_report.tcl
+	$(EXPECT_FAIL) $(RESET_BAD)/recovery.log "core: recovery slack" -- \
+	    env RESET_DATABASE=$(BUILD_DIR)/final.odb RESET_SPEF=$(VIEWS)/conc_slow.spef RESET_CORNER=slow \
+	    RESET_MIN_RECOVERY=7.0 RESET_REPORT=$(RESET_BAD)/recovery.txt $(LAYOUT) scripts/reset_report.tcl
 
 # Netlist of a layout database
 $(BUILD_DIR)/%.v: $(BUILD_DIR)/%.odb FORCE
@@ -272,6 +304,7 @@ signoff-base:
 	$(MAKE) view-arcs || status=1; \
 	$(MAKE) power-budget power-budget-bad-inputs || status=1; \
 	$(CLOCK_REPORT) || status=1; \
+	$(MAKE) reset-report reset-report-bad-inputs || status=1; \
 	CHECK_DEF=$(BUILD_DIR)/final.def CHECK_ROUTED=1 $(LAYOUT) scripts/check_floorplan.tcl || status=1; \
 	$(MAKE) -k scan-sim xcheck latency || status=1; \
 	exit $$status

@@ -16,7 +16,7 @@ ECO_BAD = $(ECO_BUILD_DIR)/bad_inputs
 EXPECT_FAIL := scripts/expect_fail.sh
 
 .PHONY: eco-layout eco-gds eco-views eco-checks eco-bad-inputs signoff-eco \
-    eco-disturbance eco-clock-tree eco-port-budgets eco-check-floorplan eco-clock-report eco-scan-sim eco-xcheck eco-port-slack eco-view-arcs
+    eco-disturbance eco-clock-tree eco-port-budgets eco-check-floorplan eco-clock-report eco-reset-report eco-scan-sim eco-xcheck eco-port-slack eco-view-arcs
 
 # The base revision's last stage writes its final database
 $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def: $(BUILD_DIR)/9_eco.odb ;
@@ -86,6 +86,11 @@ eco-clock-report: $(ECO_VIEWS)/done
 	    CLOCK_REPORT=$(ECO_REPORTS)/clock_report.txt CLOCK_MAX_INSERTION=$(CLOCK_MAX_INSERTION) \
 	    CLOCK_MAX_SKEW=$(CLOCK_MAX_SKEW) $(LAYOUT) scripts/clock_report.tcl
 
+# Reset trees of the ECO revision, on its views and constraints
+eco-reset-report: $(ECO_VIEWS)/done
+	@mkdir -p $(ECO_REPORTS) $(ECO_LOGS)
+	$(call reset_report,$(ECO_BUILD_DIR),$(ECO_VIEWS),eco/conc_func.sdc,$(ECO_REPORTS),$(ECO_LOGS))
+
 # Scan shift and the four-state check on the ECO's netlist. The ECO moves no
 # flip-flop and rewires no chain, so the base revision's chain list holds. The
 # scan outputs carry functional data there and are left out of the check.
@@ -96,7 +101,7 @@ eco-xcheck: $(ECO_BUILD_DIR)/final.v
 	$(EXPECT_PASS) $(ECO_VERIFICATION)/xcheck/xcheck.log "XCHECK PASS" -- \
 	    $(call simulate_netlist,xcheck_tb,1,$(CELL_MODELS),$(SRAM_MODELS) $< tests/xcheck/xcheck_tb.sv +skip_scan_out)
 
-ECO_CHECKS := eco-disturbance eco-clock-tree eco-port-budgets eco-check-floorplan eco-clock-report eco-scan-sim eco-xcheck eco-bad-inputs
+ECO_CHECKS := eco-disturbance eco-clock-tree eco-port-budgets eco-check-floorplan eco-clock-report eco-reset-report eco-scan-sim eco-xcheck eco-bad-inputs
 
 # Every check runs, also after a failure.
 eco-checks:

@@ -13,8 +13,13 @@ set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
 repair_tie_fanout sg13g2_tiehi/L_HI
 repair_tie_fanout sg13g2_tielo/L_LO
 
+# Reset trees, before design-rule repair, which then leaves them alone
+source [file join [file dirname [info script]] reset_tree.tcl]
+file mkdir $BUILD_DIR/reports
+build_reset_trees $BUILD_DIR/reports/6_reset_trees.rpt
+
 # Slew, capacitance and fanout
-# The chains add a load to every Q, and scan_en and the resets need trees.
+# The chains add a load to every Q, and scan_en needs a tree.
 # Sign-off takes the extracted capacitance 12% up at the slow corner, so the
 # repair keeps a margin under the library's limits.
 # The test controls are constants in both modes, and a constant net gets no
@@ -27,7 +32,6 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Spare cells
 source [file join [file dirname [info script]] spares.tcl]
-file mkdir $BUILD_DIR/reports
 place_spares $BUILD_DIR/reports/6_spares.rpt
 
 # Legal placement

@@ -210,6 +210,17 @@ set spare_units {
     control   1 {u_control.* u_core_reset.*}
 }
 
+# Reset trees
+# Each synchronizer (instance path, then a short name) gets a tree of buffers
+# with at most RESET_TREE_FANOUT loads each, the kit's fanout limit. Leaves
+# take sg13g2_buf_4 and the levels above, whose loads lie further apart,
+# sg13g2_buf_8. A buffer keeps RESET_TREE_MACRO_HALO (um) from an SRAM.
+set RESET_SYNCHRONIZERS {u_core_reset core u_control.u_bunch_reset_sync bunch}
+set RESET_TREE_FANOUT 8
+set RESET_TREE_LEAF_BUFFER sg13g2_buf_4
+set RESET_TREE_BUFFER sg13g2_buf_8
+set RESET_TREE_MACRO_HALO 5.0
+
 # Clock tree
 # IHP's fanout limit of 8 holds on clock nets too, so a leaf cluster takes
 # at most 8 sinks. The skew bound is the plan's aim, inside the specification's
