@@ -70,7 +70,8 @@
       "+test=inflight",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=random +seed=3",
+      "+test=cut_restart"
     ],
     "timescale": "1ns/1ps"
   },

@@ -249,6 +249,8 @@ module conc_tb;
   // scoreboard starts after it, so that it sees the reset low from its
   // first edge.
   task automatic power_up();
+    // The design's assertions judge unknown state until the reset falls
+    $assertoff(0, dut);
     for (int k = 0; k < CHIPS; k++) begin
       stream_valid[k] = 1'b0;
       stream_data[k] = 32'd0;
@@ -259,6 +261,8 @@ module conc_tb;
     #1;
     rst_n = 1'b0;
     bx_rst_n = 1'b0;
+    #1;
+    $asserton(0, dut);
   endtask
 
   task automatic power_on();
@@ -1188,6 +1192,96 @@ module conc_tb;
     end
   endtask
 
+  // Write packets cut by read markers while a stub frame leaves every third
+  // cycle. The bytes drift against the frames, so some cuts find the output
+  // register taken by a frame, and their read must wait for the cut's reply.
+  task automatic cut_reads_among_frames();
+    int read_address [8] = '{REG_IDENTITY, REG_CHIP_ENABLE, REG_READ_DEPTH, REG_WINDOW, REG_BEND_THRESHOLD,
+                             REG_OFFSET + 3, REG_PACKET_ERRORS, REG_CONTROL};
+    int cuts = 0;
+    int cuts_after_frame = 0;
+    bit sent = 0;
+    bit frame_before = 0;
+    traffic.tracks_high = 4;
+    traffic.set_lags(2, lag, phase);
+    traffic.start_chips(9001, lag, phase, 1);
+    run_slots(30);
+    fork
+      run_slots(120);
+      begin
+        for (int i = 0; i < 32; i++) begin
+          traffic.byte_queue.push_back({2'b11, 6'(i % 2 == 0 ? REG_WINDOW : REG_OFFSET + i % 7)});
+          if (i % 3 == 2)
+            traffic.byte_queue.push_back({4'b0100, 4'(i)});
+          traffic.send_read(read_address[i % 8]);
+        end
+        wait_downlink();
+        sent = 1;
+      end
+
+      // Cut replies after a frame
+      while (!sent) begin
+        @(negedge clk);
+        if (frame_valid === 1'b1 && frame_data[63:58] === {4'hF, 2'd3}) begin
+          cuts++;
+          cuts_after_frame += frame_before;
+        end
+        frame_before = frame_valid === 1'b1 && frame_data[63:60] !== 4'hF;
+      end
+    join
+    $display("BENCH NOTE cut replies: %0d, %0d of them straight after a stub frame", cuts, cuts_after_frame);
+    if (cuts_after_frame == 0)
+      board.fail("bench: no cut reply followed a stub frame");
+    read_counters();
+  endtask
+
+  // Core reset in traffic, then a restart at count 0 with chip 5 behind.
+  // Chip 5 was placed before the reset, and after it its first word is of
+  // the bunch before the read pointer (tag 15, count 4095). It then has no
+  // written count, so the read of count 0 must wait for its next word, and
+  // a count written before the reset must not stand in for one.
+  task automatic restart_at_zero();
+    fork
+      run_slots(150);
+      begin
+        wait_cycles(30);
+        assert_core_reset(0.4);
+        wait_cycles(4);
+        release_core_reset(0.6);
+        for (int k = 0; k < CHIPS; k++) begin
+          first[k] = k == 5 ? 9599 : 9600;
+          phase[k] = k % 3;
+        end
+        align_at_e259(first, phase, -1);
+
+        // Chip 5 late and paused
+        traffic.hold_slots[5] = 3;
+        while (traffic.next_bunch[5] != 9600)
+          @(negedge clk);
+        traffic.hold_slots[5] = 3;
+      end
+    join
+    traffic.send_read(REG_LOST_FLAGS);
+    traffic.send_read(REG_LATE_COUNT + 5);
+    wait_downlink();
+
+    // Loss at read_depth 4
+    stop_chips();
+    configure(REG_READ_DEPTH, 8'd4);
+    resume_chips();
+    run_slots(30);
+    traffic.send_read(REG_LOST_FLAGS);
+    traffic.send_read(REG_LATE_COUNT + 5);
+    wait_downlink();
+    stop_chips();
+    read_counters();
+  endtask
+
+  task automatic test_cut_restart();
+    cut_reads_among_frames();
+    restart_at_zero();
+  endtask
+
   // ------------------------------------------------------------------
   // Run
 
@@ -1235,6 +1329,7 @@ module conc_tb;
       "inflight":    test_inflight();
       "pulse_clear": test_pulse_clear();
       "random":      test_random();
+      "cut_restart": test_cut_restart();
       default:       board.fail($sformatf("no test named %s", test_name));
     endcase
     finish_run();
