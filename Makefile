@@ -24,7 +24,7 @@ BENCH_CHECKS := lock,design,bench,coverage,mutants
 EQUIV_NETLIST := $(BUILD_DIR)/4_global_place.v
 EARLY_DEF := $(BUILD_DIR)/4_global_place.def
 
-.PHONY: all ci synth floorplan pdn global_place scan place cts route eco gds views clock-report equiv equiv-synth early check-floorplan bench sim signoff signoff-base port-slack view-arcs power-budget power-budget-bad-inputs reset-report reset-report-bad-inputs clean FORCE
+.PHONY: all ci synth floorplan pdn global_place scan place cts route eco gds views clock-report equiv equiv-synth early check-floorplan bench sim signoff signoff-base port-slack view-arcs power-budget power-budget-bad-inputs reset-report reset-report-bad-inputs congestion-picture clean FORCE
 
 all: place
 
@@ -94,6 +94,14 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/9_eco.odb FORCE
 	STAMP_VERSION="$$(klayout -v)" $(STAMP) $@ $(LOGS)/final_gds.log \
 	    $(BUILD_DIR)/final.def scripts/merge_gds.py $(KIT_GDS) $(KIT_LEF) -- \
 	    $(PYTHON_EXE) scripts/merge_gds.py $(BUILD_DIR)/final.def $@ $(PLATFORM_DIR)/sg13g2.map $(KIT_LEF) -- $(KIT_GDS)
+
+# Picture of the global router's overflow after its last pass
+# e.g. make congestion-picture CONGESTION_PNG=runs/congestion_1_3.png
+CONGESTION_PNG := $(REPORTS)/congestion.png
+
+congestion-picture:
+	python3 scripts/congestion_picture.py $(BUILD_DIR)/final.def $(PLATFORM_DIR)/lef/$(SRAM_MASTER).lef \
+	    $(REPORTS)/8_congestion_repaired.rpt $(CONGESTION_PNG)
 
 # Hand-off views
 # Each corner's Liberty and SPEF come from a session with that corner alone.

@@ -213,21 +213,18 @@ foreach inst [$block getInsts] {
 }
 
 # Stream register region
-# The registers that take the streams at the pins keep to the stream gap under
-# the column and to a strip along the notch's east edge. The rest of each
-# receiver has a region at its channel's mouth: moving whole receivers to the
-# notch doubled the wires up the column's flank.
+# The registers that take the streams at the pins keep to a strip along the
+# notch's east edge, for all eight chips. The rest of each receiver has a
+# region at its channel's mouth: moving whole receivers to the notch doubled
+# the wires up the column's flank.
 #
-# Under the column the region takes only the lowest rows of the gap. No other
-# cell may enter a region, and the clock leaves of these registers, left
-# without room, stood in channel 3 and reached them round the SRAM's end.
+# The stream gap under the column carries only the 132 stream wires of chips
+# 0 to 3 east to the strip. With their pin registers in the gap, each wire
+# became two, one for each half of the word, and the 264 pin register
+# outputs overflowed the gap's east end by 5 to 9 tracks in every row.
 set gap_top [expr {[lindex [dict get $channels 3] 0] - $sram_height}]
-set gap_region_top [expr {$notch_core_y + $stream_gap_region_rows * $row_height}]
 set region [odb::dbRegion_create $block stream_registers]
 $region setRegionType INCLUSIVE
-odb::dbBox_create $region \
-    [expr {round($column_x * $dbu)}] [expr {round($notch_core_y * $dbu)}] \
-    [expr {round($column_east * $dbu)}] [expr {round($gap_region_top * $dbu)}]
 odb::dbBox_create $region \
     [expr {round(($notch_width + $core_margin_x) * $dbu)}] [expr {round($core_margin_y * $dbu)}] \
     [expr {round(($notch_width + $core_margin_x + $stream_region_width) * $dbu)}] [expr {round($gap_top * $dbu)}]

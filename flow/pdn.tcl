@@ -35,6 +35,63 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen
 
+# Channels
+# The core's Metal5 straps stop at the column's east edge where they cross a
+# channel. There they took 2 to 3 of its Metal5 tracks in 17 for the write
+# and read data that cross each mouth. The channel's rails keep their stacked
+# vias to the TopMetal1 straps.
+set block [ord::get_db_block]
+set srams {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend srams [list [[$inst getBBox] yMin] $inst]
+    }
+}
+set srams [lsort -integer -index 0 $srams]
+set channel_boxes {}
+foreach lower [lrange $srams 0 end-1] upper [lrange $srams 1 end] {
+    if {[[lindex $lower 1] getOrient] eq "MX" && [[lindex $upper 1] getOrient] eq "R0"} {
+        set lower_box [[lindex $lower 1] getBBox]
+        lappend channel_boxes [list [$lower_box xMax] [$lower_box yMax] [[[lindex $upper 1] getBBox] yMin]]
+    }
+}
+set strap_width [expr {round($m5_strap_width * [$block getDbUnitsPerMicron])}]
+set cut 0
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            if {[$box isVia]} {
+                set via [$box getBlockVia]
+                set strap_via [expr {$via ne "NULL" && [string match via5_6_*_${strap_width}_* [$via getName]]}]
+            } else {
+                set layer [$box getTechLayer]
+                set strap_via 0
+                if {[$layer getName] ne "Metal5"} {
+                    continue
+                }
+            }
+            foreach channel $channel_boxes {
+                lassign $channel column_east bottom top
+                if {$y <= $bottom || $y >= $top || [$box xMin] >= $column_east} {
+                    continue
+                }
+                if {$strap_via} {
+                    odb::dbSBox_destroy $box
+                } elseif {![$box isVia] && [$box yMax] - [$box yMin] == $strap_width} {
+                    set x_max [$box xMax]
+                    set y_min [$box yMin]
+                    set y_max [$box yMax]
+                    odb::dbSBox_destroy $box
+                    odb::dbSBox_create $swire $layer $column_east $y_min $x_max $y_max STRIPE
+                    incr cut
+                }
+            }
+        }
+    }
+}
+puts "channel straps cut back: $cut"
+
 # Every supply pin on the grid
 set block [ord::get_db_block]
 set open_pins 0

@@ -100,11 +100,10 @@ set receiver_region_width 150.0
 set receiver_region_overhang 30.0
 
 # Stream register region
-# Of the 15 rows in the stream gap under the column the region takes 11, and
-# the 4 above stay open for the clock leaves and hold cells of its registers.
+# 200 um wide, the strip holds the 520 pin registers of the eight chips,
+# their gates and hold cells at about half its area.
 set stream_register_pattern {g_chip*.u_receiver.*pin_*}
-set stream_region_width 150.0
-set stream_gap_region_rows 11
+set stream_region_width 200.0
 
 # Pipeline regions
 # Sizes in um. Each region holds its unit at about a third of its area.
