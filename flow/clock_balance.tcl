@@ -165,7 +165,8 @@ dict for {net arrival} $arrivals {
 }
 set targets [dict create]
 foreach net $tap_nets {
-    if {![string match *_srams [[[$net getFirstOutput] getInst] getName]]} {
+    if {![string match *_srams [[[$net getFirstOutput] getInst] getName]] &&
+        ![string match *_frame [[[$net getFirstOutput] getInst] getName]]} {
         dict set targets $net $latest
     }
 }
@@ -276,6 +277,35 @@ proc match_gates {} {
     puts [format "clock gate pads: %d, register arrivals %.3f to %.3f ns" $added $earliest $latest]
 }
 match_gates
+
+# Frame tap
+# The frame outputs' budgets count from the registers' mean clock arrival,
+# with a minimum of zero. The frame registers therefore aim at that mean:
+# any later lengthens the clock-to-output arc that the top sees, and much
+# earlier their hold needs delay cells at the pins. Routed, the tap's long
+# branch to the north-east corner ends about 0.1 ns earlier than estimated
+# here, while the mean moves little, which leaves the registers about 0.1 ns
+# ahead of it.
+set registers {}
+dict for {net sinks} $tap_sinks {
+    if {![string match *_srams [[[$net getFirstOutput] getInst] getName]]} {
+        lappend registers {*}$sinks
+    }
+}
+estimate_parasitics -placement
+set sum 0.0
+foreach pin $registers {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+}
+set frame_target [expr {$sum / [llength $registers]}]
+set targets [dict create]
+foreach net $tap_nets {
+    if {[string match *_frame [[[$net getFirstOutput] getInst] getName]]} {
+        dict set targets $net $frame_target
+    }
+}
+puts [format "frame tap target: %.3f ns, the mean register arrival" $frame_target]
+match_taps $targets
 
 # SRAM taps aim at the earliest register or gate instead. A macro clocked no
 # later than the registers that write it needs fewer hold cells at its

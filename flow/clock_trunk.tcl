@@ -85,8 +85,12 @@ foreach branch $branches {
 # Taps
 # A sink in the column joins the branch whose rows it lies in, else the
 # nearest. East of the lane the logic region is cut into one band per branch,
-# split halfway between branch heights. Each side of a branch has up to three
-# taps, for its SRAM clock pins, its clock gates and its registers. The tree
+# split halfway between branch heights. Each side of a branch has up to four
+# taps, for its SRAM clock pins, its clock gates, its registers and the frame
+# output registers. The frame registers' tap is matched like the others, so
+# that their clock arrives with the registers' latest taps rather than
+# wherever their leaves fall in a shared tap's tree: early, their outputs
+# change before the frame's hold budget and need hold delay cells. The tree
 # builder ends gated branches up to 0.27 ns after free ones below the same
 # tap, and taps can be matched afterwards, branches within a tap cannot.
 set taps [dict create]
@@ -113,6 +117,9 @@ foreach sink $sinks {
     set kind registers
     if {[[$inst getMaster] isBlock]} {
         set kind srams
+    }
+    if {[string match $CTS_FRAME_REGISTERS [$inst getName]]} {
+        set kind frame
     }
     foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [sta::is_clock [get_pins [$inst getName]/[[$output getMTerm] getName]]]} {

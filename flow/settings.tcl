@@ -248,6 +248,8 @@ set CTS_PAD_BUFFERS {sg13g2_dlygate4sd1_1 sg13g2_buf_1}
 # placement estimate. Routing added about 0.07 ns to the skew.
 set CTS_GATE_SPREAD 0.35
 set CTS_TRUNK_SPACING 700.0
+# The frame output registers, which take a tap of their own
+set CTS_FRAME_REGISTERS {u_stub_pipe.u_output.*}
 set CTS_ROOT_INSET 10.0
 
 # Setup margin against sign-off
