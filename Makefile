@@ -24,7 +24,7 @@ BENCH_CHECKS := lock,design,bench,coverage,mutants
 EQUIV_NETLIST := $(BUILD_DIR)/4_global_place.v
 EARLY_DEF := $(BUILD_DIR)/4_global_place.def
 
-.PHONY: all ci synth floorplan pdn global_place scan place cts route eco gds views clock-report equiv equiv-synth early check-floorplan bench sim signoff signoff-base port-slack view-arcs power-budget power-budget-bad-inputs reset-report reset-report-bad-inputs congestion-picture clean FORCE
+.PHONY: all ci synth floorplan pdn global_place scan place cts route eco gds views clock-report equiv equiv-synth early check-floorplan bench sim signoff signoff-base port-slack view-arcs power-budget power-budget-bad-inputs reset-report reset-report-bad-inputs congestion-picture port-cells port-cells-bad-input clean FORCE
 
 all: place
 
@@ -155,6 +155,25 @@ reset-report-bad-inputs: $(VIEWS)/done
 	$(EXPECT_FAIL) $(RESET_BAD)/recovery.log "core: recovery slack" -- \
 	    env RESET_DATABASE=$(BUILD_DIR)/final.odb RESET_SPEF=$(VIEWS)/conc_slow.spef RESET_CORNER=slow \
 	    RESET_MIN_RECOVERY=7.0 RESET_REPORT=$(RESET_BAD)/recovery.txt $(LAYOUT) scripts/reset_report.tcl
+
+# Cells at the stream and frame ports at the fast corner, failing on a delay
+# cell at a frame pin, and the same script failing on a copy of the DEF with
+# one frame pin buffer made a delay cell
+PORT_BAD := $(BUILD_DIR)/bad_inputs/port_cells
+
+port-cells: $(VIEWS)/done
+	@mkdir -p $(REPORTS)
+	PORT_DATABASE=$(BUILD_DIR)/final.odb PORT_SPEF=$(VIEWS)/conc_fast.spef PORT_REPORT=$(REPORTS)/port_cells.txt \
+	    $(LAYOUT) scripts/port_cells.tcl >$(LOGS)/port_cells.log 2>&1 || { tail -n 8 $(LOGS)/port_cells.log; exit 1; }
+	@cat $(REPORTS)/port_cells.txt
+
+port-cells-bad-input: $(VIEWS)/done
+	@rm -rf $(PORT_BAD)
+	@mkdir -p $(PORT_BAD)
+	python3 scripts/def_swap_master.py $(BUILD_DIR)/final.def $(PORT_BAD)/final.def "frame_data[0]" sg13g2_dlygate4sd2_1
+	$(EXPECT_FAIL) $(PORT_BAD)/port_cells.log "drives frame_data[0]" -- \
+	    env PORT_DEF=$(PORT_BAD)/final.def PORT_SPEF=$(VIEWS)/conc_fast.spef PORT_REPORT=$(PORT_BAD)/port_cells.txt \
+	    $(LAYOUT) scripts/port_cells.tcl
 
 # Netlist of a layout database
 $(BUILD_DIR)/%.v: $(BUILD_DIR)/%.odb FORCE
@@ -313,6 +332,7 @@ signoff-base:
 	$(MAKE) power-budget power-budget-bad-inputs || status=1; \
 	$(CLOCK_REPORT) || status=1; \
 	$(MAKE) reset-report reset-report-bad-inputs || status=1; \
+	$(MAKE) port-cells port-cells-bad-input || status=1; \
 	CHECK_DEF=$(BUILD_DIR)/final.def CHECK_ROUTED=1 $(LAYOUT) scripts/check_floorplan.tcl || status=1; \
 	$(MAKE) -k scan-sim xcheck latency || status=1; \
 	exit $$status

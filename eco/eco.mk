@@ -16,7 +16,7 @@ ECO_BAD = $(ECO_BUILD_DIR)/bad_inputs
 EXPECT_FAIL := scripts/expect_fail.sh
 
 .PHONY: eco-layout eco-gds eco-views eco-checks eco-bad-inputs signoff-eco \
-    eco-disturbance eco-clock-tree eco-port-budgets eco-check-floorplan eco-clock-report eco-reset-report eco-scan-sim eco-xcheck eco-port-slack eco-view-arcs
+    eco-disturbance eco-clock-tree eco-port-budgets eco-check-floorplan eco-clock-report eco-reset-report eco-port-cells eco-scan-sim eco-xcheck eco-port-slack eco-view-arcs
 
 # The base revision's last stage writes its final database
 $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def: $(BUILD_DIR)/9_eco.odb ;
@@ -91,6 +91,14 @@ eco-reset-report: $(ECO_VIEWS)/done
 	@mkdir -p $(ECO_REPORTS) $(ECO_LOGS)
 	$(call reset_report,$(ECO_BUILD_DIR),$(ECO_VIEWS),eco/conc_func.sdc,$(ECO_REPORTS),$(ECO_LOGS))
 
+# Cells at the ECO revision's stream and frame ports
+eco-port-cells: $(ECO_VIEWS)/done
+	@mkdir -p $(ECO_REPORTS) $(ECO_LOGS)
+	PORT_DATABASE=$(ECO_BUILD_DIR)/final.odb PORT_SPEF=$(ECO_VIEWS)/conc_fast.spef PORT_SDC=eco/conc_func.sdc \
+	    PORT_REPORT=$(ECO_REPORTS)/port_cells.txt $(LAYOUT) scripts/port_cells.tcl >$(ECO_LOGS)/port_cells.log 2>&1 \
+	    || { tail -n 8 $(ECO_LOGS)/port_cells.log; exit 1; }
+	@cat $(ECO_REPORTS)/port_cells.txt
+
 # Scan shift and the four-state check on the ECO's netlist. The ECO moves no
 # flip-flop and rewires no chain, so the base revision's chain list holds. The
 # scan outputs carry functional data there and are left out of the check.
@@ -101,7 +109,7 @@ eco-xcheck: $(ECO_BUILD_DIR)/final.v
 	$(EXPECT_PASS) $(ECO_VERIFICATION)/xcheck/xcheck.log "XCHECK PASS" -- \
 	    $(call simulate_netlist,xcheck_tb,1,$(CELL_MODELS),$(SRAM_MODELS) $< tests/xcheck/xcheck_tb.sv +skip_scan_out)
 
-ECO_CHECKS := eco-disturbance eco-clock-tree eco-port-budgets eco-check-floorplan eco-clock-report eco-reset-report eco-scan-sim eco-xcheck eco-bad-inputs
+ECO_CHECKS := eco-disturbance eco-clock-tree eco-port-budgets eco-check-floorplan eco-clock-report eco-reset-report eco-port-cells eco-scan-sim eco-xcheck eco-bad-inputs
 
 # Every check runs, also after a failure.
 eco-checks:
