@@ -184,9 +184,12 @@ set DESIGN_RULE_MARGIN 20
 # groups in proportion to its cells times its weight; units where late fixes
 # are likeliest weigh double. One more group stands outside each channel
 # mouth, the offset (um) east of the column. A unit whose registers lie
-# farther than the reach (um) from their nearest group gets more groups.
+# farther than the reach (um) from their nearest group gets more groups. A
+# group's cells stand up to about 40 um from its centre, so a reach of 160 um
+# keeps every register within about 200 um of a spare of each kind; at
+# 200 um the filter's farthest register lay 242 um from one.
 set spare_groups 32
-set spare_reach 200.0
+set spare_reach 160.0
 set spare_mix {
     sg13g2_nand2_1 2  sg13g2_nor2_1 2  sg13g2_inv_2 2  sg13g2_buf_2 1
     sg13g2_mux2_1 1  sg13g2_a21oi_1 1  sg13g2_o21ai_1 1  sg13g2_a22oi_1 1
