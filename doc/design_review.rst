@@ -7,7 +7,9 @@ concrete failing case, and the plan was changed for each. A second reading
 of the plan added the cases C1 to C6. The table keeps the failing case, its
 severity, the fix, and the bench run (``+test=NAME``) or layout run that
 covers it. Row P1 is a change after RTL freeze whose reason is the power
-report of release 1.1, not a review finding.
+report of release 1.1, not a review finding. Rows H1 to H5 are faults of
+release 1.2's layout and reports whose cause lay in the design rather than
+in the flow's settings; release 1.3 fixes each.
 
 .. list-table::
    :header-rows: 1
@@ -62,7 +64,8 @@ report of release 1.1, not a review finding.
      - Valid flags and the 65 output flip-flops are never gated, and the
        output register loads a stub frame, a reply or zero every cycle.
      - every run checks ``frame_data`` in every cycle; ``packets`` (replies
-       between stub frames)
+       between stub frames); ``make port-cells`` and ``make eco-port-cells``
+       (no delay cell drives a frame pin)
    * - R6
      - With stubs labelled by centre chip, group {2,3} can receive 15
        inputs at ``BOUNDARY_STUBS`` = 3 against a stage sized for 14.
@@ -179,17 +182,93 @@ report of release 1.1, not a review finding.
      - Registers that load on an enable sit behind ``conc_clock_gate``
        cells, one for each enable (align counts per chip, read position and
        results, each port's address and written count, the configuration
-       counters and reply register, the frame output register, the clear
-       counter), open during reset where the register has a reset value.
-       Each receiver's pin register is split into a low and a high half,
-       each loaded by its own beat, and the low-half register behind them
-       goes.
+       counters and reply register, the clear counter), 117 gates in all.
+       The gates stay closed during reset, where the registers' reset pins
+       act (H1). The frame output register stays on the free clock (R5,
+       H3). Each receiver's pin register is split into a low and a high
+       half, each loaded by its own beat, and the low-half register behind
+       them goes.
        Port behaviour, latency and throughput stay. (Specification, Power.)
      - equivalence of the netlist to the RTL (sign-off ``equiv``), every
-       sign-off bench run on the RTL and on both netlists, mutants (three
+       sign-off bench run on the RTL and on both netlists, mutants (two
        survivors listed in ``tb/pending``), the receiver's assertion that a
        word's two halves are the pins two edges and one edge before it
-       loads, sign-off ``power`` (51.39 mW, run ``signoff-base-1.2``)
+       loads, sign-off ``power`` (51.45 mW, run ``signoff-base-1.3``)
+   * - H1
+     - Release 1.2 opened the gates of the alignment, configuration, frame
+       output and SRAM port units during reset (``|| !rst_n`` in their
+       enables), because its bench held the reset low from time zero and the
+       simulator saw no falling edge. Sign-off's worst setup path at slow,
+       in both revisions, ran from ``u_core_reset.stage2`` through a
+       multiplexer and 27 buffers (5.2 ns) into the enable of
+       ``g_chip[0].u_port.u_address_gate``, at +0.425 ns, and the reset pins
+       at the end of that chain kept +0.563 ns of recovery, against
+       +2.25 ns in release 1.1. Mutant 5 (a written count's reset pin
+       removed) survived, because the open gate loaded the reset value too.
+     - medium
+     - Every gate loses its reset term: each register behind a gate has a
+       reset pin, which acts on its level with the clock stopped. The
+       bench's power-up holds both reset ports high until the synchronizers
+       have released and then lowers them, so that every reset pin sees a
+       falling edge in the simulator too, a two-state one included; with
+       the old power-on, 10 of the 11 bench runs fail on this RTL.
+     - every sign-off bench run on the RTL and on both netlists
+       (``bench``, ``gatesim``), ``make xcheck`` (no control output unknown
+       after reset, with the gates closed), sign-off ``equiv``, mutants
+       (5 and the new survivor 98 killed by ``+test=cut_restart``), sign-off
+       ``slack`` (no reset path among the worst setup paths of ``clk``)
+   * - H2
+     - Each reset net was whatever design-rule and timing repair built. For
+       the core reset's 944 loads that was a chain (H1), and nothing bounded
+       its depth, its slew or its recovery slack.
+     - medium
+     - The layout builds a tree from each synchronizer's output, a buffer
+       at the centroid of every 8 loads, ceil(log8 N) levels (4 for the
+       core reset, 1 for the bunch reset), held out of timing repair
+       (specification, Clocks, resets and modes).
+     - ``make reset-report`` and ``make eco-reset-report`` (levels, buffers,
+       insertion, slew, recovery at slow of at least 2.25 ns, removal at
+       fast), and the report's failures on damaged inputs (``make
+       reset-report-bad-inputs``); sign-off ``slack`` and ``electrical``
+   * - H3
+     - Release 1.2 put the frame output register and ``frame_valid``
+       behind ``u_output_gate``, so row R5 no longer described the design.
+       Its gated branch was the tree's earliest (2.007 ns against a mean of
+       2.245 ns at slow), hold repair made 47 of the 65 frame pin drivers
+       delay cells, the clock-to-output arc grew by 0.7 ns, and through the
+       views, counted from the clock port, the ECO revision's frame outputs
+       missed 3.6 ns by 0.055 ns.
+     - medium
+     - The 65 output flip-flops are on the free clock again (R5), on a tap
+       of their own that aims at the registers' mean clock arrival, since
+       the frame budgets count from that mean.
+     - ``make port-cells`` and ``make eco-port-cells`` (fail on a delay cell
+       at a frame pin, and on a damaged copy), ``make view-arcs`` and
+       ``make eco-view-arcs``
+   * - H4
+     - The split pin registers (P1) doubled the global router's overflow,
+       from 1,511 tracks at the last iteration and 1,328 after the final
+       pass in release 1.1 to 3,030 and 2,885. The worst edges lay at
+       x = 763 um in the stream gap under the column and listed the
+       ``pin_low`` and ``pin_high`` nets. Detailed routing closed, but the
+       router's model had no room left where a metal-only fix would run.
+     - medium
+     - The pin registers of all chips stand in the strip along the notch's
+       east edge, so the gap carries the 132 stream wires alone, and the
+       core's Metal5 straps stop at the column where they would cross a
+       channel. The overflow left lies inside the four channel mouths, where
+       about 280 data, address and control wires must cross (open in the
+       README).
+     - route log (overflow of the last iteration and of the final pass),
+       ``make congestion-picture``; release record (three attempts)
+   * - H5
+     - The power recovery stage of release 1.2 saved 3 uW by our timer,
+       gave up 0.062 ns of setup and added 95 cells.
+     - low
+     - The stage is taken out of the flow; the routed repair writes the
+       final database.
+     - sign-off ``power`` and ``slack`` of runs ``signoff-base-1.3`` and
+       ``signoff-eco-1.3``
 
 ECO plan
 --------

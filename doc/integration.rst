@@ -28,9 +28,11 @@ view with flat timing of the sign-off run (see Timing budgets).
 
 Both come from one ``make signoff``. This note gives what the top needs to
 place, feed, clock and time either revision. Figures name the run they come
-from; ``signoff-base-1.2`` and ``signoff-eco-1.2`` are the recorded sign-off
-runs of release 1.2 (``runs/release_1_2.rst``), and ``signoff-base-1.1`` and
-``signoff-eco-1.1`` those of release 1.1 (``runs/release_1_1.rst``).
+from; ``signoff-base-1.3`` and ``signoff-eco-1.3`` are the recorded sign-off
+runs of release 1.3 (``runs/release_1_3.rst``), ``signoff-base-1.2`` and
+``signoff-eco-1.2`` those of release 1.2 (``runs/release_1_2.rst``), and
+``signoff-base-1.1`` and ``signoff-eco-1.1`` those of release 1.1
+(``runs/release_1_1.rst``).
 
 Outline and pins
 ----------------
@@ -110,19 +112,19 @@ Supply
 The supply pins are the block's TopMetal1 straps, 16 for VDD and 17 for VSS,
 4 um wide at a pitch of 100.8 um. The top connects them from its own
 TopMetal2 grid, which the block leaves free. The block's static IR drop,
-with every TopMetal1 strap taken as an ideal source, is 0.10% on VDD
-(1.18 mV) and 0.05% on VSS (0.54 mV) on the sustained workload (run
-``signoff-base-1.2``; the SRAMs' power rests on their typical Liberty, so
+with every TopMetal1 strap taken as an ideal source, is 0.17% on VDD
+(2.06 mV) and 0.08% on VSS (0.95 mV) on the sustained workload (run
+``signoff-base-1.3``; the SRAMs' power rests on their typical Liberty, so
 these are estimates), against the specification's 2.5% per rail. The top's
 own drop down to the straps must therefore stay within the rest of that
-share. The block holds 1,707 pF of decoupling cells at its clock leaves, in
+share. The block holds 1,683 pF of decoupling cells at its clock leaves, in
 the SRAM channels and in its whitespace, and with the cells' and SRAMs' own
-supply capacitance at least 2.33 nF, 53% of the 4.4 nF that the
+supply capacitance at least 2.30 nF, 52% of the 4.4 nF that the
 specification's Decoupling section derives; the derivation from this
-release's powers then gives a droop of up to 106 mV at the average edge,
+release's powers then gives a droop of up to 108 mV at the average edge,
 which the top's grid and package analysis should take in. The block draws
-about 51.4 mW at 1.2 V on the workload (sign-off's estimate), 48 uW of it
-leakage at the typical corner. Sign-off prices the SRAMs at 31.2 mW; counted
+about 51.5 mW at 1.2 V on the workload (sign-off's estimate), 47 uW of it
+leakage at the typical corner. Sign-off prices the SRAMs at 31.3 mW; counted
 from the design's access pattern, their Liberty gives about 38.9 mW, so the
 top should allow for about 59 mW (specification, Power).
 
@@ -138,17 +140,22 @@ registers in ns, the SRAM clock pins included for ``clk``:
 ============  ==========  ======  =======  ======
 Revision      Clock       Slow    Typical  Fast
 ============  ==========  ======  =======  ======
-Base, ECO     ``clk``     2.25    1.40     0.92
-Base, ECO     ``bx_clk``  0.61    0.39     0.26
+Base, ECO     ``clk``     2.21    1.38     0.91
+Base, ECO     ``bx_clk``  0.82    0.51     0.33
 ============  ==========  ======  =======  ======
 
 The ECO changes no clock cell, and its arrivals equal the base's
-(runs ``signoff-base-1.2`` and ``signoff-eco-1.2``). The latest ``clk``
-register arrives at 2.46 ns and the skew is 0.45 ns at the slow corner
+(runs ``signoff-base-1.3`` and ``signoff-eco-1.3``). The latest ``clk``
+register arrives at 2.42 ns and the skew is 0.39 ns at the slow corner
 (``make clock-report`` on the slow view's SPEF, within the specification's
-2.7 and 0.6 ns; sign-off's own skew figure, with derates, is 0.45 ns).
+2.7 and 0.6 ns; sign-off's own skew figure, with derates, is 0.37 ns).
 Release 1.1's arrivals were 1.85, 1.17 and 0.78 ns for ``clk``: most
-registers now sit behind a clock gate with a tree of its own below it. Both resets may be asserted at any time and need no
+registers now sit behind a clock gate with a tree of its own below it.
+Inside the block each reset reaches its registers through a buffer tree
+from its synchronizer: the core reset's 944 loads through 4 levels (1.64 ns
+of insertion at slow, +4.21 ns of recovery at slow and +0.46 ns of removal
+at fast), the bunch reset's 4 through one buffer (``make reset-report``, run
+``signoff-base-1.3``). Both resets may be asserted at any time and need no
 relation to either clock. After ``rst_n`` rises the block clears its SRAMs
 and takes no stream beat for 259 cycles (see Resets in the interface
 specification).
@@ -170,56 +177,57 @@ Ports                Clock          Base          ECO
 
 Worst slack of each port group on the routed layout of each revision, slow
 and fast corners, with its own constraints (``make port-slack`` on run
-``signoff-base-1.2`` and ``make eco-port-slack`` on run ``signoff-eco-1.2``,
+``signoff-base-1.3`` and ``make eco-port-slack`` on run ``signoff-eco-1.3``,
 both on the sign-off runs' layouts and parasitics):
 
 ===================  ==================  ==================  ==================  ==================
 Ports                Base setup, slow    Base hold, fast     ECO setup, slow     ECO hold, fast
 ===================  ==================  ==================  ==================  ==================
-Stream inputs        1.746 ns            0.103 ns            0.746 ns            0.103 ns
-Frame outputs        3.115 ns            0.140 ns            2.224 ns            0.178 ns
-Downlink inputs      13.160 ns           0.131 ns            13.160 ns           0.131 ns
+Stream inputs        1.616 ns            0.071 ns            0.616 ns            0.071 ns
+Frame outputs        3.291 ns            0.156 ns            2.267 ns            0.209 ns
+Downlink inputs      13.169 ns           0.125 ns            13.169 ns           0.125 ns
 ===================  ==================  ==================  ==================  ==================
 
 Stream inputs and frame outputs are registered next to their pins in the
-base revision. Every output leaves through a buffer or a hold delay cell
-after its register (a delay cell at 47 of the 65 frame outputs, since the
-frame registers are the tree's earliest sinks), and in the ECO revision
-through a second buffer under its new pin. Each stream input reaches its
-register through the hold delay cells that serve as its buffer; each
+base revision. Every frame output leaves through a buffer after its
+register, with no hold delay cell (``make port-cells``), and in the ECO
+revision through a second buffer under its new pin. The frame registers
+clock near the block's mean arrival. Each stream input reaches its register
+through the hold delay cell that serves as its buffer (233 of the 264), or
+a buffer; each
 ``stream*_valid`` also reaches its receiver's two pin-register clock gates
-through an inverter and a NOR, which sets the stream group's setup
-slack. In functional mode ``scan_en`` and ``test_mode`` must be tied low.
+through an inverter and a NOR. In functional mode ``scan_en`` and ``test_mode`` must be tied low.
 
 The Liberty views carry these arcs at each corner's RC. Worst setup slack
 through the view against flat timing of the same sign-off run, both with the
 views' model SDC, in which every budget counts from the clock port (``make
-view-arcs`` on run ``signoff-base-1.2``, ``make eco-view-arcs`` on run
-``signoff-eco-1.2``):
+view-arcs`` on run ``signoff-base-1.3``, ``make eco-view-arcs`` on run
+``signoff-eco-1.3``):
 
 =================  ==============  ========  ========  ===========
 Revision, corner   Port group      View      Flat      View - flat
 =================  ==============  ========  ========  ===========
-Base, slow         stream inputs   4.084     4.075     +0.009
-Base, slow         frame outputs   0.842     0.852     -0.010
-Base, fast         stream inputs   4.433     4.426     +0.007
-Base, fast         frame outputs   2.790     2.795     -0.004
-ECO, slow          stream inputs   3.084     3.075     +0.009
-ECO, slow          frame outputs   -0.055    -0.040    -0.015
-ECO, fast          stream inputs   3.433     3.426     +0.007
-ECO, fast          frame outputs   2.019     2.024     -0.005
+Base, slow         stream inputs   3.934     3.926     +0.008
+Base, slow         frame outputs   1.050     1.062     -0.012
+Base, fast         stream inputs   4.378     4.373     +0.005
+Base, fast         frame outputs   2.886     2.890     -0.004
+ECO, slow          stream inputs   2.934     2.926     +0.008
+ECO, slow          frame outputs   0.030     0.039     -0.009
+ECO, fast          stream inputs   3.378     3.373     +0.005
+ECO, fast          frame outputs   2.078     2.082     -0.003
 =================  ==============  ========  ========  ===========
 
 Counted from the clock port, with no allowance for the block's own clock
-latency, the ECO revision's frame outputs miss 3.6 ns by 0.055 ns at the
-slow corner: their clock-to-output arc in the slow view is about 3.5 ns,
-about 0.6 ns longer than release 1.1's ECO revision (0.7 ns in the base
-revision), from the clock gate in front of the frame register and the hold
-delay cells at the outputs. Counted as the budgets are, from the mean clock arrival at
-the block's registers (2.25 ns at slow), the same outputs keep 2.224 ns
-(table above). A top that balances its tree to the views' mean insertion
-delay sees the latter; one that times the block's clock pin as ideal sees
-the former.
+latency, the ECO revision's frame outputs keep only 0.030 ns of 3.6 ns at
+the slow corner: their clock-to-output arc in the slow view is about
+3.42 ns, about 0.49 ns longer than release 1.1's ECO revision (the same in
+the base revision), because the block's mean clock arrival, near which the
+frame registers must clock for their hold, is about 0.36 ns later than in
+release 1.1. Counted as the budgets are, from the mean clock arrival at the
+block's registers (2.21 ns at slow), the same outputs keep 2.267 ns (table
+above). A top that balances its tree to the views' mean insertion delay
+sees the latter; one that times the block's clock pin as ideal sees the
+former.
 
 The views of release 1.0 held the nominal extraction at every corner and
 were optimistic by up to 0.15 ns at the slow corner's frame outputs
@@ -228,25 +236,25 @@ were optimistic by up to 0.15 ns at the slow corner's frame outputs
 Spare cells and metal-only fixes
 --------------------------------
 
-The base revision holds 56 groups of spare cells for logic fixes in the
+The base revision holds 70 groups of spare cells for logic fixes in the
 metal layers alone (specification, Spare cells), and the ECO revision the
-same groups unchanged. Count by cell in run ``signoff-base-1.1``:
+same groups unchanged. Count by cell in run ``signoff-base-1.3``:
 
 ======================  =========  =====
 Cell                    Per group  Block
 ======================  =========  =====
-``sg13g2_nand2_1``      2          112
-``sg13g2_nor2_1``       2          112
-``sg13g2_inv_2``        2          112
-``sg13g2_buf_2``        1          56
-``sg13g2_mux2_1``       1          56
-``sg13g2_a21oi_1``      1          56
-``sg13g2_o21ai_1``      1          56
-``sg13g2_a22oi_1``      1          56
-``sg13g2_sdfrbpq_1``    2          112
-``sg13g2_tiehi``        1          56
-``sg13g2_tielo``        5          280
-All                     19         1,064
+``sg13g2_nand2_1``      2          140
+``sg13g2_nor2_1``       2          140
+``sg13g2_inv_2``        2          140
+``sg13g2_buf_2``        1          70
+``sg13g2_mux2_1``       1          70
+``sg13g2_a21oi_1``      1          70
+``sg13g2_o21ai_1``      1          70
+``sg13g2_a22oi_1``      1          70
+``sg13g2_sdfrbpq_1``    2          140
+``sg13g2_tiehi``        1          70
+``sg13g2_tielo``        5          350
+All                     19         1,330
 ======================  =========  =====
 
 Every spare input is tied low by a tie cell of its group and every output is
@@ -259,32 +267,38 @@ of the same run (the table is generated from it by
 ==========  ==========  ========  ========  ==========  ==========  ========  ========  ==========  ==========  ========  ========
 Group       Serves      x (um)    y (um)    Group       Serves      x (um)    y (um)    Group       Serves      x (um)    y (um)
 ==========  ==========  ========  ========  ==========  ==========  ========  ========  ==========  ==========  ========  ========
-spare_00    receivers   860.4     1172.9    spare_19    groups      1108.4    755.5     spare_38    reach       1563.4    711.0
-spare_01    receivers   730.8     282.2     spare_20    groups      1105.7    1100.8    spare_39    reach       492.3     843.0
-spare_02    ports       826.2     1039.2    spare_21    final       1424.1    1497.3    spare_40    reach       433.9     460.1
-spare_03    ports       278.9     686.9     spare_22    final       1560.0    1620.6    spare_41    reach       134.7     825.0
-spare_04    ports       424.9     1377.5    spare_23    final       1420.5    1623.6    spare_42    reach       534.9     1181.6
-spare_05    ports       682.1     603.2     spare_24    final       1546.3    1483.7    spare_43    reach       147.3     503.5
-spare_06    finders     1001.5    1529.8    spare_25    pipeline    1364.4    1204.9    spare_44    reach       1387.6    605.6
-spare_07    finders     992.6     470.6     spare_26    align       1029.1    947.4     spare_45    reach       567.5     1529.6
-spare_08    finders     1000.8    987.2     spare_27    align       1366.7    893.7     spare_46    reach       1090.0    1676.9
-spare_09    finders     1001.8    1186.9    spare_28    decoder     1534.0    1107.2    spare_47    reach       468.9     288.9
-spare_10    finders     1002.9    659.9     spare_29    control     1515.8    950.2     spare_48    reach       1245.8    1006.9
-spare_11    finders     1001.7    838.3     spare_30    mouth 0     834.6     499.0     spare_49    reach       936.3     289.1
-spare_12    finders     1000.2    1357.2    spare_31    mouth 1     834.6     842.9     spare_50    reach       1166.0    1256.0
-spare_13    finders     1001.7    1038.8    spare_32    mouth 2     834.6     1186.9    spare_51    reach       346.8     1201.7
-spare_14    finders     1005.8    522.5     spare_33    mouth 3     834.6     1530.9    spare_52    reach       1494.5    1286.6
-spare_15    filter      936.0     1408.6    spare_34    reach       163.6     1175.0    spare_53    reach       304.7     873.8
-spare_16    filter      892.5     518.3     spare_35    reach       175.6     303.0     spare_54    reach       1269.4    705.6
-spare_17    groups      1105.8    1445.4    spare_36    reach       222.4     1530.9    spare_55    reach       661.5     825.4
-spare_18    groups      1105.9    496.8     spare_37    reach       878.5     115.2
+spare_00    receivers   866.9     1170.6    spare_24    final       1564.4    1620.5    spare_48    reach       536.1     530.1
+spare_01    receivers   899.1     243.6     spare_25    pipeline    1390.6    1118.4    spare_49    reach       1445.7    1268.2
+spare_02    ports       735.5     935.3     spare_26    align       1083.8    916.8     spare_50    reach       1608.3    823.9
+spare_03    ports       317.7     627.7     spare_27    align       1378.1    868.5     spare_51    reach       1293.7    766.2
+spare_04    ports       421.2     1377.4    spare_28    decoder     1535.2    1114.0    spare_52    reach       370.3     1535.5
+spare_05    ports       1056.4    753.9     spare_29    control     1527.4    948.8     spare_53    reach       298.3     482.2
+spare_06    finders     1001.2    1529.7    spare_30    mouth 0     834.6     499.0     spare_54    reach       658.6     825.2
+spare_07    finders     997.6     469.3     spare_31    mouth 1     834.6     842.9     spare_55    reach       662.2     466.3
+spare_08    finders     1001.2    1014.4    spare_32    mouth 2     834.6     1186.9    spare_56    reach       931.3     1633.2
+spare_09    finders     1002.2    1212.3    spare_33    mouth 3     834.6     1530.9    spare_57    reach       683.8     1189.6
+spare_10    finders     1002.2    662.9     spare_34    reach       130.1     1169.2    spare_58    reach       824.2     90.3
+spare_11    finders     1001.7    1355.9    spare_35    reach       106.3     817.3     spare_59    reach       690.8     1513.7
+spare_12    finders     1001.4    838.6     spare_36    reach       101.9     480.1     spare_60    reach       837.5     674.0
+spare_13    finders     1002.2    521.4     spare_37    reach       473.6     405.5     spare_61    reach       78.7      1492.0
+spare_14    finders     999.6     1160.1    spare_38    reach       210.8     1529.6    spare_62    reach       1427.6    715.9
+spare_15    filter      896.0     1372.2    spare_39    reach       1557.2    673.9     spare_63    reach       849.6     995.4
+spare_16    filter      788.7     521.9     spare_40    reach       499.8     834.3     spare_64    reach       1207.8    860.8
+spare_17    groups      1105.5    1445.0    spare_41    reach       537.9     1176.4    spare_65    reach       1603.6    1385.0
+spare_18    groups      1107.6    498.7     spare_42    reach       941.5     71.1      spare_66    reach       998.8     178.4
+spare_19    groups      1106.1    1099.9    spare_43    reach       545.8     1533.2    spare_67    reach       561.0     323.6
+spare_20    groups      1108.6    759.4     spare_44    reach       720.1     328.6     spare_68    reach       1359.2    1343.0
+spare_21    final       1424.6    1619.5    spare_45    reach       329.4     1189.9    spare_69    reach       955.4     351.3
+spare_22    final       1540.2    1486.2    spare_46    reach       293.5     844.4
+spare_23    final       1415.1    1491.4    spare_47    reach       1251.8    986.6
 ==========  ==========  ========  ========  ==========  ==========  ========  ========  ==========  ==========  ========  ========
 
 The groups stand over the logic regions
 in proportion to each unit's cells, denser at the receivers, the final
 selector and frame registers and the downlink decoder, one outside each
-channel mouth, and no register is farther than about 220 um from a full group
-(``scripts/placement_report.tcl`` on the placed layout).
+channel mouth, and no register is farther than 181 um from a spare of each
+kind (``scripts/placement_report.tcl`` on the placed layout of the same
+build).
 
 A metal-only fix may change Metal1 to Metal5 and Via1 to Via4, and nothing
 below them: the cells, their places and every layer up to the contacts stay

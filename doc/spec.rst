@@ -162,14 +162,26 @@ incoming valid flag as the enable, and the read registers. Every register
 that loads on a condition sits behind a gate of its own that opens on that
 condition: the alignment unit's counts (two gates a chip), read position,
 read results and clear counter, each port's address and written count, and
-the configuration counters and reply register. A gate in front of a register
-with a reset value is also open during reset, so that the reset value loads
-on a clock edge as well. Each receiver keeps a word's two halves in two
-pin registers (``pin_low`` and ``pin_high``), each loaded only by its own
-beat, so that each changes once a word and no low-half register is needed
-behind them. The frame output register loads zero after each frame, so its
-gate is open while a frame is due or still on the outputs. Valid flags and
-control state see every edge. There are 118 gates in all (Power).
+the configuration counters and reply register. The gates stay closed during
+reset. Every register behind a gate has a reset pin, which acts on its level
+with the clock stopped, so no reset path reaches a gate enable. (A simulator
+sees a reset pin act only on its falling edge, so the testbench's power-up
+holds both reset ports high until the synchronizers have released and then
+lowers them.) Each receiver keeps a word's two halves in two pin registers
+(``pin_low`` and ``pin_high``), each loaded only by its own beat, so that
+each changes once a word and no low-half register is needed behind them.
+Valid flags, control state and the 65 frame output flip-flops see every edge
+(design review, R5). There are 117 gates in all (Power).
+
+The two reset synchronizers drive their loads through buffer trees that the
+layout builds from the synchronizer's output (``flow/reset_tree.tcl``). Each
+buffer stands at the centroid of the loads that it drives, and drives at
+most 8 of them, the kit's fanout limit, so a reset of N loads takes
+ceil(log8 N) levels: 4 levels for the core reset's 944 loads (8^3 = 512 is
+too few) and 1 for the bunch reset's 4. The trees stay out of timing repair.
+``make reset-report`` gives each tree's levels, buffers, insertion delay and
+slew, with the recovery slack at the slow corner and the removal slack at the
+fast one.
 
 Full scan uses eight chains in ``clk`` and one in ``bx_clk``. No chain
 crosses a domain and none ends on a synchronizer's first stage. In test mode
@@ -199,8 +211,10 @@ the 128 read registers and the write path, and opens to the east.
 
 Stream pins sit on the notch's two inner edges (chips 0 to 3 on the north
 inner edge, 4 to 7 on the east inner edge), and the registers that take the
-streams stay beside them in a region over the stream gap under the column
-and along the notch's east edge. The receivers stand in regions at their
+streams stand in a 200 um strip along the notch's east edge. The stream gap
+under the column carries only the 132 stream wires of chips 0 to 3 east to
+that strip: with those chips' two pin registers a bit in the gap, twice as
+many wires ran east out of it and overflowed its east end. The receivers stand in regions at their
 pair's channel mouth rather than at the notch's inner corner: at the corner,
 eight receivers' write paths crossed the column's east flank and the first
 placement's global-route overflow rose from 2,240 to 20,365 (see the
@@ -226,7 +240,10 @@ under that pin row stay free for the ECO's pin buffers.
 
 The power grid has Metal5 horizontal straps, also across the SRAMs, where they
 meet the macros' Metal4 supply pins, and TopMetal1 vertical straps, which are
-the block's supply pins. TopMetal2 belongs to the top. Signals route on
+the block's supply pins. The core's Metal5 straps stop at the column's east
+edge where they would cross a channel, whose Metal5 tracks carry the write
+and read data out of its mouth, and the channel's rails reach TopMetal1
+through their own stacked vias. TopMetal2 belongs to the top. Signals route on
 Metal1 to Metal5. Decoupling cells stand around the clock leaves and in the
 channels (Budgets, Decoupling).
 
@@ -237,18 +254,23 @@ column's east flank and segment drivers in the lane, each driving up to eight
 taps at the heights of the four channels and the stream gap. Each branch has
 taps for its SRAM clock pins, its clock gates and its registers, on the
 column side and on the logic side, where the logic region is cut into one
-band per branch. The tree builder builds the leaf levels below the taps, and
-small buffers ahead of the early taps match their arrivals; the SRAM taps
-aim at the earliest register. The aim is an insertion delay under 2.2 ns and
+band per branch. The frame output registers have a tap of their own. The
+tree builder builds the leaf levels below the taps, and small buffers ahead
+of the early taps match their arrivals; the SRAM taps aim at the earliest
+register, and the frame tap at the registers' mean arrival, because the
+frame budgets count from that mean with a minimum of zero: an earlier frame
+register needs hold delay cells at the pins, and a later one lengthens the
+clock-to-output arc that the top sees. The aim is an insertion delay under 2.2 ns and
 a skew under 0.4 ns at the slow corner, inside the specification's 2.7 and
 0.6 ns. Since release 1.2 the tree is also planned for power: each tap is
 sized down to the smallest buffer that keeps its slew and its target, the
 early taps are padded with delay cells first, every clock gate stands at the
 centroid of its registers, the leaves are sized down to 0.17 ns of slew at
 their loads, and a gated branch that arrives early is padded after its gate.
-With most registers behind a gate, the routed tree of release 1.2 reaches
-2.46 ns of insertion and 0.45 ns of skew (our clock report, run
-``signoff-base-1.2``), past that aim and inside the specification's limits.
+With most registers behind a gate, the routed tree reaches 2.42 ns of
+insertion and 0.39 ns of skew (our clock report, run ``signoff-base-1.3``;
+release 1.2: 2.46 and 0.45 ns), past that aim and inside the specification's
+limits.
 The measured figures are in the integration notes.
 
 Budgets
@@ -284,18 +306,13 @@ larger gap (``SIGNOFF_SETUP_FLOOR`` and ``SIGNOFF_SETUP_GAP`` in
 ``flow/settings.tcl``). The repair after
 the tree aims at zero, since its placement estimate already reads about
 0.5 ns under the routed figure. The gap grows on a path whose driver is small
-for its wire, so the power recovery does not rely on it. It times each corner
-with sign-off's capacitance factor (1.12 at slow, 0.88 at fast) and keeps
-0.40 ns of setup at slow, the 0.35 ns that sign-off must keep plus 0.05 ns
-for the rest of the difference between the two timers, or the worst slack
-it finds if that is higher (``runs/power_recovery.rst``). On the first
-layout of the gated RTL (run ``power-gating``) our routed figure read
+for its wire. On the first layout of the gated RTL (run ``power-gating``) our routed figure read
 0.57 ns against sign-off's 0.286 ns, a gap of 0.28 ns on a finder path whose
 ``sg13g2_nand3_1`` drives 84 fF, so the fixed margin is no bound there.
 
 Layout constraints. The stream valid inputs now reach clock-gate enables
 through logic, where before they only met registers at their pins. The
-layout stages (placement, the tree, the repairs and the recovery) therefore
+layout stages (placement, the tree and the repairs) therefore
 read the ECO's functional constraints, whose 3.6 ns stream and frame budgets
 hold the base's 2.6 and 2.9 ns, so that the paths from the moved pins close
 in the base layout that the ECO starts from. With the base constraints the
@@ -309,8 +326,9 @@ so at one bunch per three cycles the eight SRAMs take about 41 mW. With clock
 and logic the block takes about 70 mW at 1.2 V, about 60 mA. There is one
 level, so the whole static IR-drop limit of 2.5% per rail (30 mV) belongs to
 it, and the Metal5 straps over the column are sized for the SRAMs' share.
-The sign-off run ``signoff-base-1.2`` measured 51.4 mW on the sustained
-workload and a static drop of 0.10% on VDD and 0.05% on VSS (release 1.1,
+The sign-off run ``signoff-base-1.3`` measured 51.5 mW on the sustained
+workload and a static drop of 0.17% on VDD and 0.08% on VSS (release 1.2,
+run ``signoff-base-1.2``: 51.4 mW, 0.10% and 0.05%; release 1.1,
 run ``signoff-base-1.1``: 58.8 mW, 0.12% and 0.13%; release 1.0, run
 ``signoff-base``: 58.7 mW, 0.25% and 0.13%), all estimates on the SRAM's
 typical Liberty (see Power below).
@@ -326,22 +344,27 @@ splits its per-instance report by unit and by kind of cell: SRAMs,
 flip-flops behind a clock gate or at every edge, clock gates, clock buffers
 (every buffer, inverter and delay cell on a clock path), repair buffers
 (the other buffers and inverters), hold delay cells and other logic. Release
-1.1 (run ``signoff-base-1.1``) and this release (run ``signoff-base-1.2``):
+1.1 (run ``signoff-base-1.1``), release 1.2 (run ``signoff-base-1.2``) and
+this release (run ``signoff-base-1.3``):
 
-=========================  =======  ========  =======  ========
-Kind                       Cells    1.1 (mW)  Cells    1.2 (mW)
-=========================  =======  ========  =======  ========
-SRAMs                      8        31.24     8        31.22
-Flip-flops, gated          3,615    8.07      4,605    10.12
-Flip-flops, every edge     1,250    9.24      260      1.75
-Clock gates                55       0.30      118      0.54
-Clock buffers              993      6.07      1,087    4.71
-Repair buffers             9,946    2.39      9,127    1.42
-Hold cells                 1,304    0.53      1,513    0.62
-Other logic                20,795   0.91      20,186   0.96
-Decap, fill, tie, spares   110,212  0.04      108,900  0.04
-Block                               58.79              51.39
-=========================  =======  ========  =======  ========
+=========================  =======  ========  =======  ========  =======  ========
+Kind                       Cells    1.1 (mW)  Cells    1.2 (mW)  Cells    1.3 (mW)
+=========================  =======  ========  =======  ========  =======  ========
+SRAMs                      8        31.24     8        31.22     8        31.32
+Flip-flops, gated          3,615    8.07      4,605    10.12     4,540    9.85
+Flip-flops, every edge     1,250    9.24      260      1.75      325      2.17
+Clock gates                55       0.30      118      0.54      117      0.54
+Clock buffers              993      6.07      1,087    4.71      1,079    4.75
+Repair buffers             9,946    2.39      9,127    1.42      9,002    1.25
+Hold cells                 1,304    0.53      1,513    0.62      1,447    0.57
+Other logic                20,795   0.91      20,186   0.96      20,215   0.97
+Decap, fill, tie, spares   110,212  0.04      108,900  0.04      108,815  0.04
+Block                               58.79              51.39              51.45
+=========================  =======  ========  =======  ========  =======  ========
+
+Release 1.3 puts the 65 frame flip-flops back on the free clock (design
+review, R5 and H3), which costs about 0.4 mW, and takes the reset out of the
+gates' enables and the power recovery stage out of the flow.
 
 The SRAMs set the floor. Every word is written once and every chip's SRAM
 is read once a bunch, and after each core reset the clear writes all 256
@@ -396,15 +419,17 @@ beat), and their long wires from the stream region to the receivers took
 change, and the low-half register behind them is gone. The recovery found
 almost nothing: the cells off the critical paths are at minimum size
 already, and most of a repair buffer's power is its wire's
-(``runs/power_recovery.rst``). Rejected trials are in ``runs/release_1_2.rst``.
+(``runs/power_recovery.rst``); release 1.3 dropped it. Rejected trials are
+in ``runs/release_1_2.rst``.
 
-The recorded run ``signoff-base-1.2`` measures 51.39 mW, 7.40 mW (12.6%)
-below release 1.1 and 1.51 mW under the goal of 52.9 mW; the ECO revision
-(run ``signoff-eco-1.2``) measures 51.42 mW. Of what is left beside the
-SRAMs, the gated flip-flops take 10.1 mW, most of it in the SRAM ports'
-write and read registers (3.0 mW) and the receivers' pin and word registers
-(3.3 mW), which load data that is used, and the clock network 5.3 mW for
-4,977 sinks behind 118 gates.
+The recorded run ``signoff-base-1.2`` measured 51.39 mW, 7.40 mW (12.6%)
+below release 1.1, and run ``signoff-base-1.3`` measures 51.45 mW, 1.45 mW
+under the goal of 52.9 mW; the ECO revision (run ``signoff-eco-1.3``)
+measures 51.49 mW. Of what is left beside the SRAMs, the gated
+flip-flops take 9.8 mW, most of it in the SRAM ports' write and read
+registers (3.0 mW) and the receivers' pin and word registers (3.3 mW), which
+load data that is used, and the clock network 5.3 mW for its sinks behind
+117 gates.
 
 Decoupling
 ~~~~~~~~~~
@@ -509,19 +534,19 @@ and buffers that the routed repair adds (``sg13g2_dlygate4sd3_1`` is 4.32 um
 wide). The decap cells are locked, because the routed repair removes every
 unlocked spacer cell before it places new cells.
 
-On the routed layouts of runs ``signoff-base-1.2``, ``signoff-base-1.1``
-and release 1.0's ``signoff-base``:
+On the routed layouts of runs ``signoff-base-1.3``, ``signoff-base-1.2``,
+``signoff-base-1.1`` and release 1.0's ``signoff-base``:
 
-==========================  ===========  ===========  ===========  ===========
-Capacitance (pF)            Release 1.0  Release 1.1  Release 1.2  Target
-==========================  ===========  ===========  ===========  ===========
-Cells' own                  not counted  353.9        357.7        \-
-SRAMs' own (lower bound)    not counted  260.7        260.7        \-
-Decap at the clock leaves   709.8        683.4        771.2        1,246.7
-Decap in the channels       176.8        169.6        161.5        3,160.0
-Decap in the whitespace     \-           833.5        774.5        \-
-Block                       886.5        2,301.2      2,325.7      4,400.0
-==========================  ===========  ===========  ===========  ===========
+==========================  ===========  ===========  ===========  ===========  ===========
+Capacitance (pF)            Release 1.0  Release 1.1  Release 1.2  Release 1.3  Target
+==========================  ===========  ===========  ===========  ===========  ===========
+Cells' own                  not counted  353.9        357.7        360.8        \-
+SRAMs' own (lower bound)    not counted  260.7        260.7        260.7        \-
+Decap at the clock leaves   709.8        683.4        771.2        707.8        1,246.7
+Decap in the channels       176.8        169.6        161.5        155.8        3,160.0
+Decap in the whitespace     \-           833.5        774.5        819.2        \-
+Block                       886.5        2,301.2      2,325.7      2,304.3      4,400.0
+==========================  ===========  ===========  ===========  ===========  ===========
 
 In release 1.1 the 49,565 decap cells (45,421 of ``sg13g2_decap_8`` and
 4,144 of ``sg13g2_decap_4``, against 26,268 before) covered 0.69 mm2, 25% of
@@ -563,7 +588,10 @@ tree's new leaf buffers gave the leaves 88 pF more and the whitespace 59 pF
 less than in release 1.1. The 50,210 decap cells hold 1,707.3 pF, and the
 block at least 2.33 nF, so the derivation gives a droop of at most
 246 pC / 2.33 nF = 106 mV (8.8% of the supply) at the average edge, against
-release 1.1's 115 mV and the 60 mV that we chose.
+release 1.1's 115 mV and the 60 mV that we chose. In release 1.3 (run
+``signoff-base-1.3``) the 49,479 decap cells hold 1,682.8 pF and the block at
+least 2.30 nF, and the charge at an edge is 247.7 pC (``make power-budget``),
+so the droop is at most 108 mV.
 
 The decap cells leak 0.79 nW each (``sg13g2_decap_8``, typical Liberty),
 2.9 nW at the fast corner. Release 1.1's extra 23,297 cells added about
@@ -612,39 +640,39 @@ because late fixes in a receiver's framing, the frame format or the
 command set are the likeliest. 32 groups are shared out this way, placed at
 the centres of k-means clusters of each unit's registers. One more group
 stands 40 um east of each channel mouth, beside the receivers and read
-registers there. Finally, every register farther than 200 um (Manhattan)
-from a group gets one: a fix's wire then stays under about 40 fF, four gate
-loads, and costs under 0.1 ns at the slow corner. In the layout of run
-``signoff-base-1.1`` this gave 31 groups by share, 4 at the mouths and 21
-for reach; in that of run ``signoff-base-1.2``, with the gated RTL, 30 by
-share, 4 at the mouths and 22 for reach. Both hold 56 groups of 1,064 cells
-(784 spares and 280 tie cells that hold them), 15,140 um2 or 1.1% of the
-placed cell area. The integration notes give the count by cell and the
-groups' places, and ``scripts/placement_report.tcl`` the reach of each unit
-(release 1.2, on the placed layout of the same build):
+registers there. Finally, every register farther than 160 um (Manhattan)
+from a group's centre gets one. A group's cells stand up to about 40 um from
+its centre, so every register then lies within about 200 um of a spare of
+each kind: a fix's wire stays under about 40 fF, four gate loads, and costs
+under 0.1 ns at the slow corner. Release 1.2 added groups at 200 um from a
+centre, and with this release's placement the filter's farthest register
+then lay 242 um from a spare of one kind. In the layout of run
+``signoff-base-1.3`` this gives 30 groups by share, 4 at the mouths and 36
+for reach: 70 groups of 1,330 cells (980 spares and 350 tie cells that hold
+them). The integration notes give the count by cell and the groups' places,
+and ``scripts/placement_report.tcl`` the reach of each unit (on the placed
+layout of the same build):
 
 ==========  =========  ======  ====================
 Unit        Registers  Groups  Farthest register
 ==========  =========  ======  ====================
-receivers   1,072      2       157 to 178 um
-ports       1,272      4       174 to 204 um
-finders     609        9       95 to 122 um
-filter      374        2       202 to 223 um
-groups      336        4       83 to 104 um
-final       470        4       117 to 140 um
-pipeline    12         1       126 to 156 um
-align       428        2       181 to 196 um
-decoder     13         1       57 to 87 um
-control     279        1       170 to 193 um
+receivers   1,072      2       135 to 155 um
+ports       1,272      4       137 to 161 um
+finders     609        9       93 to 119 um
+filter      374        2       154 to 181 um
+groups      336        4       84 to 95 um
+final       470        4       125 to 151 um
+pipeline    12         1       108 to 138 um
+align       428        2       132 to 150 um
+decoder     13         1       68 to 93 um
+control     279        1       137 to 159 um
 ==========  =========  ======  ====================
 
 The farthest register is the largest distance from a register of the unit
-to the nearest spare of a kind, over the eleven kinds; it passes 200 um by up to
-23 um (the filter's, 22 um in release 1.1) where the cells of a group stand
-beside its centre. The groups column
+to the nearest spare of a kind, over the eleven kinds. The groups column
 counts the unit's share; the mouth and reach groups serve every unit near
-them. The spares take 1.8% to 3.6% of the free row area within 100 um of
-each channel mouth (1.8% to 4.9% in release 1.1).
+them. The spares take 2.5% to 4.3% of the free row area within 100 um of
+each channel mouth (1.8% to 3.6% in release 1.2).
 
 ECO
 ---
@@ -708,12 +736,16 @@ and 2.39 ns of setup and 0.10 and 0.20 ns of hold in the ECO revision (run
 ``signoff-eco-1.1``). Release 1.2, whose stream valid inputs reach clock-gate
 enables, gives 1.75 and 3.12 ns in the base revision (run
 ``signoff-base-1.2``) and 0.75 and 2.22 ns of setup and 0.10 and 0.18 ns of
-hold in the ECO revision (run ``signoff-eco-1.2``).
+hold in the ECO revision (run ``signoff-eco-1.2``). Release 1.3 gives 1.62
+and 3.29 ns in the base revision (run ``signoff-base-1.3``) and 0.62 and
+2.27 ns of setup and 0.07 and 0.21 ns of hold in the ECO revision (run
+``signoff-eco-1.3``).
 
 Disturbance. The ECO adds the 65 buffers and moves nothing (in run
 ``signoff-eco``: 65 of 40,253 instances, 0.16%, and no repair round; in
 run ``signoff-eco-1.1``, with the spare cells in its base, 65 of 41,312; in
-run ``signoff-eco-1.2``, 65 of 40,243). The count
+run ``signoff-eco-1.2``, 65 of 40,243; in run ``signoff-eco-1.3``, 65 of
+40,411). The count
 compares every instance of the two final databases by name, master, place
 and orientation: an instance counts as added, removed or moved if any of
 these differ, antenna diodes and decoupling cells included. Fill cells carry
