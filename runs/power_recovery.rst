@@ -1,6 +1,13 @@
 Repair margin and power recovery
 ================================
 
+Release 1.3 takes the recovery stage out of the flow: on release 1.2 it
+saved 3 uW by our timer, gave up 0.062 ns of setup and added 95 cells
+(``runs/release_1_3.rst``). Its scripts, ``flow/power_recovery.tcl`` and
+``scripts/recovery_power.tcl``, are in the history at commit 416fcbf, and
+the make targets named below are gone. The repair margins described here
+stay.
+
 This record covers the setup margin of the repair stages and the new power
 recovery stage (``flow/power_recovery.tcl``, ``make recover``), built on the
 netlist of release 1.1 in a build folder that held release 1.1's stages.

@@ -68,3 +68,14 @@ eco-budgets,split pin registers (4865 flip-flops),sign-off partial (power slack 
 record-2,split pin registers (4865 flip-flops),sign-off (base passed; ECO run stopped: its base inputs were overwritten),0.43,0.00,0.08,3030,0,1386756,release_1_2.rst
 signoff-base-1.2,split pin registers (4865 flip-flops),sign-off,0.43,0.00,0.08,3030,0,1386756,release_1_2.rst
 signoff-eco-1.2,split pin registers (4865 flip-flops),ECO sign-off,0.43,0.00,0.08,,0,1387346,release_1_2.rst
+bench-power-on-1.2,gates closed during reset (4865 flip-flops),sign-off partial (bench) with release 1.2's power-on,,,,,,,release_1_3.rst
+rebuild-1.2,split pin registers (4865 flip-flops),layout and views of release 1.2 rebuilt (our reports only),,,,3030,,,release_1_3.rst
+rtl-1.3,gates closed during reset (4865 flip-flops),sign-off partial (power slack clocks electrical),0.64,0.00,0.08,2563,,,release_1_3.rst
+frame-tap-latest,gates closed during reset (4865 flip-flops),sign-off partial (power slack clocks electrical),0.33,0.00,0.06,2593,,,release_1_3.rst
+gr-strip,gates closed during reset (4865 flip-flops),global route,,,,1877,,,release_1_3.rst
+gr-channel-straps,gates closed during reset (4865 flip-flops),sign-off partial (power slack clocks electrical),0.51,0.00,0.08,1484,,,release_1_3.rst
+gr-channel-middles,gates closed during reset (4865 flip-flops),global route (rejected),,,,2083,,,release_1_3.rst
+frame-tap-mean,gates closed during reset (4865 flip-flops),sign-off partial (power slack clocks electrical) on both revisions,0.60,0.00,0.05,1584,,,release_1_3.rst
+frame-tap-corner,gates closed during reset (4865 flip-flops),routed repair (rejected),,,,1135,,,release_1_3.rst
+signoff-base-1.3,gates closed during reset (4865 flip-flops),sign-off,0.50,0.00,0.04,1290,0,1390186,release_1_3.rst
+signoff-eco-1.3,gates closed during reset (4865 flip-flops),ECO sign-off,0.50,0.00,0.04,,0,1390776,release_1_3.rst
