@@ -1,13 +1,41 @@
 TOP := conc
 .DEFAULT_GOAL := all
+
+# Levels
+# conc is the 137.5 MHz base revision, whose ECO (eco/eco.mk) builds conc_eco
+# from it. conc_150 is the 150 MHz grade, laid out afresh from the same RTL
+# with the ECO revision's pins and budgets, e.g. make LEVEL=conc_150 gds.
+LEVEL := conc
+ifeq ($(LEVEL),conc)
 BUILD_DIR := build/conc
-export BUILD_DIR
+DESIGN_FILE := design.json
+FUNC_SDC := constraints/conc_func.sdc
+SHIFT_SDC := constraints/conc_shift.sdc
+# The layout stages read the ECO's functional constraints (block specification, Budgets).
+LAYOUT_SDC := eco/conc_func.sdc
+FRAME_PIN_EDGE := east
+else ifeq ($(LEVEL),conc_150)
+BUILD_DIR := build/conc_150
+DESIGN_FILE := design_150.json
+FUNC_SDC := constraints/conc_150_func.sdc
+SHIFT_SDC := constraints/conc_150_shift.sdc
+LAYOUT_SDC := constraints/conc_150_func.sdc
+FRAME_PIN_EDGE := north
+else
+$(error LEVEL is $(LEVEL): conc or conc_150)
+endif
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
+SDC_FILE := $(FUNC_SDC)
+SHIFT_SDC_FILE := $(SHIFT_SDC)
+LAYOUT_SDC_FILE := $(LAYOUT_SDC)
+export BUILD_DIR SDC_FILE SHIFT_SDC_FILE LAYOUT_SDC_FILE FRAME_PIN_EDGE
 
 include tools/tools.mk
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-SDC_FILES := constraints/conc_func.sdc constraints/conc_shift.sdc
+# The level's constraints and the files that they source
+SDC_FILES := $(sort $(FUNC_SDC) $(SHIFT_SDC) $(LAYOUT_SDC) constraints/conc_func.sdc constraints/conc_shift.sdc)
 PLATFORM_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 UNIT_LIBERTY := $(PLATFORM_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib \
     $(PLATFORM_LIBS)/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
@@ -19,12 +47,14 @@ STAMP := scripts/stamp.sh
 LOGS := $(BUILD_DIR)/logs
 REPORTS := $(BUILD_DIR)/reports
 
-CI_STEPS := tools bench synth floorplan pdn global_place equiv early check-floorplan
+CI_STEPS := tools bench synth floorplan pdn global_place equiv early check-floorplan \
+    grade-bench grade-global-place grade-early grade-check-floorplan
 BENCH_CHECKS := lock,design,bench,coverage,mutants
 EQUIV_NETLIST := $(BUILD_DIR)/4_global_place.v
 EARLY_DEF := $(BUILD_DIR)/4_global_place.def
 
-.PHONY: all ci synth floorplan pdn global_place scan place cts route eco gds views clock-report equiv equiv-synth early check-floorplan bench sim signoff signoff-base port-slack view-arcs power-budget power-budget-bad-inputs reset-report reset-report-bad-inputs congestion-picture port-cells port-cells-bad-input clean FORCE
+.PHONY: grade-bench grade-global-place grade-early grade-check-floorplan
+.PHONY: all ci synth floorplan pdn global_place scan place cts route eco gds views clock-report equiv equiv-synth early check-floorplan bench sim signoff signoff-base port-slack view-arcs power-budget power-budget-bad-inputs reset-report reset-report-bad-inputs congestion-picture port-cells port-cells-bad-input sram-margins sram-margins-bad-input clean FORCE
 
 all: place
 
@@ -33,8 +63,8 @@ synth: $(BUILD_DIR)/1_synth.v
 
 $(BUILD_DIR)/1_synth.v: FORCE
 	STAMP_VERSION="$(SYNTHESIS_VERSION)" $(STAMP) $@ $(LOGS)/1_synth.log \
-	    design.json $(RTL_FILES) constraints/conc_func.sdc tools/synth.tcl $(UNIT_LIBERTY) -- \
-	    $(SYNTHESIS) $(TOP) $@ $(BUILD_DIR)/1_synth.stages constraints/conc_func.sdc $(RTL_FILES)
+	    $(DESIGN_FILE) $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl $(UNIT_LIBERTY) -- \
+	    $(SYNTHESIS) $(TOP) $@ $(BUILD_DIR)/1_synth.stages $(FUNC_SDC) $(RTL_FILES)
 	@mkdir -p $(REPORTS)
 	python3 scripts/unit_cells.py $@ $(UNIT_LIBERTY) >$(REPORTS)/1_synth_units.txt
 	@cat $(REPORTS)/1_synth_units.txt
@@ -44,7 +74,7 @@ $(BUILD_DIR)/1_synth.v: FORCE
 # settings or the constraints read differently.
 define layout_stage
 	STAMP_VERSION="$(LAYOUT_VERSION)" $(STAMP) $@ $(LOGS)/$(notdir $(basename $@)).log \
-	    $< flow/$(1).tcl $(FLOW_SETTINGS) $(SDC_FILES) eco/conc_func.sdc $(wildcard tools/hooks/*.tcl) -- \
+	    $< flow/$(1).tcl $(FLOW_SETTINGS) $(SDC_FILES) $(wildcard tools/hooks/*.tcl) -- \
 	    $(LAYOUT) flow/$(1).tcl
 endef
 
@@ -143,7 +173,7 @@ reset_report = for corner in slow fast; do \
 
 reset-report: $(VIEWS)/done
 	@mkdir -p $(REPORTS)
-	$(call reset_report,$(BUILD_DIR),$(VIEWS),constraints/conc_func.sdc,$(REPORTS),$(LOGS))
+	$(call reset_report,$(BUILD_DIR),$(VIEWS),$(FUNC_SDC),$(REPORTS),$(LOGS))
 
 reset-report-bad-inputs: $(VIEWS)/done
 	@rm -rf $(RESET_BAD)
@@ -156,14 +186,43 @@ reset-report-bad-inputs: $(VIEWS)/done
 	    env RESET_DATABASE=$(BUILD_DIR)/final.odb RESET_SPEF=$(VIEWS)/conc_slow.spef RESET_CORNER=slow \
 	    RESET_MIN_RECOVERY=7.0 RESET_REPORT=$(RESET_BAD)/recovery.txt $(LAYOUT) scripts/reset_report.tcl
 
+# SRAM margins: clock arrival against the registers' mean, the read path at
+# the slow corner and the input slacks at the slow (setup) and fast (hold)
+# corners, one corner a session on the hand-off views' parasitics; and the
+# same script failing on a read minimum that the layout does not reach.
+# e.g. make sram-margins SRAM_MIN_READ=0.35
+SRAM_MIN_READ := 0.0
+SRAM_BAD := $(BUILD_DIR)/bad_inputs/sram
+
+sram-margins: $(VIEWS)/done
+	@mkdir -p $(REPORTS)
+	for corner in slow fast; do \
+	    SRAM_DATABASE=$(BUILD_DIR)/final.odb SRAM_SPEF=$(VIEWS)/conc_$$corner.spef SRAM_CORNER=$$corner \
+	        SRAM_SDC=$(FUNC_SDC) SRAM_MIN_READ=$(SRAM_MIN_READ) SRAM_REPORT=$(REPORTS)/sram_margins_$$corner.txt \
+	        $(LAYOUT) scripts/sram_margins.tcl >$(LOGS)/sram_margins_$$corner.log 2>&1 \
+	        || { tail -n 12 $(LOGS)/sram_margins_$$corner.log; exit 1; }; \
+	    cat $(REPORTS)/sram_margins_$$corner.txt; \
+	done
+
+sram-margins-bad-input: $(VIEWS)/done
+	@rm -rf $(SRAM_BAD)
+	@mkdir -p $(SRAM_BAD)
+	$(EXPECT_FAIL) $(SRAM_BAD)/read.log "read slack" -- \
+	    env SRAM_DATABASE=$(BUILD_DIR)/final.odb SRAM_SPEF=$(VIEWS)/conc_slow.spef SRAM_CORNER=slow \
+	    SRAM_SDC=$(FUNC_SDC) SRAM_MIN_READ=5.0 SRAM_REPORT=$(SRAM_BAD)/read.txt $(LAYOUT) scripts/sram_margins.tcl
+
 # Cells at the stream and frame ports at the fast corner, failing on a delay
-# cell at a frame pin, and the same script failing on a copy of the DEF with
-# one frame pin buffer made a delay cell
+# cell at a frame pin or on more than PORT_MAX_DELAY_PINS stream pins with a
+# delay cell, and the same script failing on a copy of the DEF with one frame
+# pin buffer made a delay cell, and on one with a stream pin's first cell made
+# a delay cell against a limit of none
 PORT_BAD := $(BUILD_DIR)/bad_inputs/port_cells
+PORT_MAX_DELAY_PINS := 26
 
 port-cells: $(VIEWS)/done
 	@mkdir -p $(REPORTS)
 	PORT_DATABASE=$(BUILD_DIR)/final.odb PORT_SPEF=$(VIEWS)/conc_fast.spef PORT_REPORT=$(REPORTS)/port_cells.txt \
+	    PORT_MAX_DELAY_PINS=$(PORT_MAX_DELAY_PINS) \
 	    $(LAYOUT) scripts/port_cells.tcl >$(LOGS)/port_cells.log 2>&1 || { tail -n 8 $(LOGS)/port_cells.log; exit 1; }
 	@cat $(REPORTS)/port_cells.txt
 
@@ -174,6 +233,10 @@ port-cells-bad-input: $(VIEWS)/done
 	$(EXPECT_FAIL) $(PORT_BAD)/port_cells.log "drives frame_data[0]" -- \
 	    env PORT_DEF=$(PORT_BAD)/final.def PORT_SPEF=$(VIEWS)/conc_fast.spef PORT_REPORT=$(PORT_BAD)/port_cells.txt \
 	    $(LAYOUT) scripts/port_cells.tcl
+	python3 scripts/def_swap_master.py $(BUILD_DIR)/final.def $(PORT_BAD)/stream.def "stream0_data[0]" sg13g2_dlygate4sd1_1 load
+	$(EXPECT_FAIL) $(PORT_BAD)/port_cells_stream.log "stream pins reach their registers through a delay cell" -- \
+	    env PORT_DEF=$(PORT_BAD)/stream.def PORT_SPEF=$(VIEWS)/conc_fast.spef PORT_REPORT=$(PORT_BAD)/port_cells_stream.txt \
+	    PORT_MAX_DELAY_PINS=0 $(LAYOUT) scripts/port_cells.tcl
 
 # Netlist of a layout database
 $(BUILD_DIR)/%.v: $(BUILD_DIR)/%.odb FORCE
@@ -196,10 +259,10 @@ $(BUILD_DIR)/equiv_synth/result: $(BUILD_DIR)/1_synth.v FORCE
 
 # Sign-off
 early: $(BUILD_DIR)/4_global_place.odb
-	signoff run signoff/conc.toml --early $(EARLY_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DEF)
 
 bench:
-	signoff run signoff/conc.toml --only $(BENCH_CHECKS)
+	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS)
 
 # Four-state simulation of one bench run, e.g. make sim TEST=packets SEED=2
 TEST := workload
@@ -213,11 +276,11 @@ sim:
 	$(call simulate,conc_tb,$(SEED),$(CELL_MODELS),$(SRAM_MODELS) $(RTL_FILES) $(BENCH_FILES) +test=$(TEST))
 
 check-floorplan: $(BUILD_DIR)/4_global_place.odb
-	$(LAYOUT) scripts/check_floorplan.tcl
+	FRAME_EDGE=$(FRAME_PIN_EDGE) $(LAYOUT) scripts/check_floorplan.tcl
 
 # Own checks
 # Each writes its log to VERIFICATION_DIR and passes only on the pass line that its testbench prints.
-VERIFICATION_DIR := build/verification
+VERIFICATION_DIR := $(if $(filter conc,$(LEVEL)),build/verification,$(BUILD_DIR)/verification)
 EXPECT_PASS := scripts/expect_pass.sh
 
 .PHONY: scan-sim xcheck latency
@@ -248,14 +311,16 @@ latency:
 
 # Worst setup and hold slack of each port group at the slow and fast corners,
 # on the layout and parasitics of the last sign-off run, with the base
-# constraints and, as a preview, with the ECO's functional constraints.
-SIGNOFF_RUN := $(BUILD_DIR)/../signoff/conc
+# constraints and, as a preview, with the ECO's functional constraints; for
+# the 150 MHz grade, with its own.
+SIGNOFF_RUN := build/signoff/$(LEVEL)
+PORT_SLACK_SDC := $(if $(filter conc,$(LEVEL)),constraints/conc_func.sdc eco/conc_func.sdc,$(FUNC_SDC))
 PORT_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 
 port-slack:
 	@mkdir -p $(REPORTS)
 	@rm -f $(REPORTS)/port_slack.txt
-	for sdc in constraints/conc_func.sdc eco/conc_func.sdc; do \
+	for sdc in $(PORT_SLACK_SDC); do \
 	    for corner in $(PORT_CORNERS); do \
 	        echo "== $$sdc" >>$(REPORTS)/port_slack.txt; \
 	        PORT_RUN=$(SIGNOFF_RUN) PORT_CORNER=$$corner PORT_SDC=$$sdc \
@@ -321,19 +386,21 @@ signoff:
 	status=0; \
 	$(MAKE) signoff-base || status=1; \
 	$(MAKE) signoff-eco || status=1; \
+	$(MAKE) LEVEL=conc_150 signoff-base || status=1; \
 	exit $$status
 
 signoff-base:
 	$(MAKE) views
 	status=0; \
-	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/conc.toml || status=1; \
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) port-slack || status=1; \
 	$(MAKE) view-arcs || status=1; \
 	$(MAKE) power-budget power-budget-bad-inputs || status=1; \
 	$(CLOCK_REPORT) || status=1; \
 	$(MAKE) reset-report reset-report-bad-inputs || status=1; \
 	$(MAKE) port-cells port-cells-bad-input || status=1; \
-	CHECK_DEF=$(BUILD_DIR)/final.def CHECK_ROUTED=1 $(LAYOUT) scripts/check_floorplan.tcl || status=1; \
+	$(MAKE) sram-margins sram-margins-bad-input || status=1; \
+	CHECK_DEF=$(BUILD_DIR)/final.def CHECK_ROUTED=1 FRAME_EDGE=$(FRAME_PIN_EDGE) $(LAYOUT) scripts/check_floorplan.tcl || status=1; \
 	$(MAKE) -k scan-sim xcheck latency || status=1; \
 	exit $$status
 
@@ -354,7 +421,17 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# The 150 MHz grade in CI: its bench at its own period, and its flow to global
+# placement with the floorplan check and the early sign-off
+GRADE_BENCH_CHECKS := lock,design,bench
+
+grade-bench:
+	$(MAKE) LEVEL=conc_150 bench BENCH_CHECKS=$(GRADE_BENCH_CHECKS)
+
+grade-global-place grade-early grade-check-floorplan: grade-%:
+	$(MAKE) LEVEL=conc_150 $(subst global-place,global_place,$*)
+
 clean:
-	rm -rf $(BUILD_DIR) $(ECO_BUILD_DIR)
+	rm -rf build/conc build/conc_150 $(ECO_BUILD_DIR)
 
 include eco/eco.mk

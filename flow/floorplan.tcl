@@ -119,13 +119,26 @@ set span [expr {([llength $stream_east] - 1) * $horizontal_step}]
 set start_y [snap [expr {($notch_height + $span) / 2.0}] $track_pitch_y]
 place_pin_row $stream_east $IO_PLACER_H [expr {$notch_width + $half_depth}] $start_y 0 -$horizontal_step
 
-# Frame, bit order from the north end of the east edge
+# Frame, bit order from the north end of the east edge, or on the north edge
+# from its east end westward, at the ECO revision's positions: frame_valid
+# nearest the north-east corner, then frame_data[63] down to [0].
 set frame {frame_valid}
 for {set bit 63} {$bit >= 0} {incr bit -1} {
     lappend frame "frame_data\[$bit\]"
 }
-set start_y [snap [expr {$die_height - $pin_corner_keepout}] $track_pitch_y]
-place_pin_row $frame $IO_PLACER_H [expr {$die_width - $half_depth}] $start_y 0 [expr {-$frame_pin_pitch * $track_pitch_y}]
+if {$FRAME_PIN_EDGE eq "east"} {
+    set start_y [snap [expr {$die_height - $pin_corner_keepout}] $track_pitch_y]
+    place_pin_row $frame $IO_PLACER_H [expr {$die_width - $half_depth}] $start_y 0 [expr {-$frame_pin_pitch * $track_pitch_y}]
+} elseif {$FRAME_PIN_EDGE eq "north"} {
+    set start_x [snap [expr {$die_width - $pin_corner_keepout}] $track_pitch_x]
+    set frame_step [expr {$frame_pin_pitch * $track_pitch_x}]
+    if {$start_x - ([llength $frame] - 1) * $frame_step <= $die_width / 2.0} {
+        error "frame pins reach past the middle of the north edge"
+    }
+    place_pin_row $frame $IO_PLACER_V $start_x [expr {$die_height - $half_depth}] -$frame_step 0
+} else {
+    error "FRAME_PIN_EDGE is $FRAME_PIN_EDGE, not east or north"
+}
 
 # Downlink, north edge at the east end of its west half, just east of the column
 # The north edge's east half is kept free for the frame pins of the ECO.

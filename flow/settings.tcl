@@ -5,12 +5,15 @@ set DESIGN_NAME conc
 set BUILD_DIR [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/conc"}]
 set THREADS [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 set SDC_FILE [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "constraints/conc_func.sdc"}]
-set SHIFT_SDC_FILE constraints/conc_shift.sdc
+set SHIFT_SDC_FILE [expr {[info exists ::env(SHIFT_SDC_FILE)] ? $::env(SHIFT_SDC_FILE) : "constraints/conc_shift.sdc"}]
 # The layout stages place and repair to the ECO's final port budgets (3.6 ns
 # for the streams and the frame), which hold the base revision's 2.6 and
 # 2.9 ns, so that a stream pin's path to its clock gate closes in both
 # revisions. Sign-off and the hand-off views keep each revision's own.
 set LAYOUT_SDC_FILE [expr {[info exists ::env(LAYOUT_SDC_FILE)] ? $::env(LAYOUT_SDC_FILE) : "eco/conc_func.sdc"}]
+# Frame pins: on the east edge (the base revision, moved north by its ECO), or
+# on the north edge's east half where the ECO put them (the 150 MHz grade).
+set FRAME_PIN_EDGE [expr {[info exists ::env(FRAME_PIN_EDGE)] ? $::env(FRAME_PIN_EDGE) : "east"}]
 set SYNTH_NETLIST [expr {[info exists ::env(SYNTH_NETLIST)] ? $::env(SYNTH_NETLIST) : "$BUILD_DIR/1_synth.v"}]
 
 # Kit

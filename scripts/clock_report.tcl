@@ -74,6 +74,8 @@ foreach corner $timing_corners {
     set earliest 1e9
     set macro_latest -1e9
     set macro_earliest 1e9
+    set register_sum 0.0
+    set register_count 0
     foreach pin $sinks {
         with_output_to_variable text {report_arrival -scene $corner -digits 4 $pin}
         set at [string first $head $text]
@@ -92,11 +94,16 @@ foreach corner $timing_corners {
         if {[get_property [$pin instance] ref_name] eq $sram_master} {
             set macro_latest [expr {max($macro_latest, $arrival)}]
             set macro_earliest [expr {min($macro_earliest, $arrival)}]
+        } else {
+            set register_sum [expr {$register_sum + $arrival}]
+            incr register_count
         }
     }
     set skew [expr {$latest - $earliest}]
     puts $output [format "%-6s %10.3f %10.3f %8.3f  %s / %s" $corner $latest $earliest $skew $latest_pin $earliest_pin]
     puts $output [format "%-6s SRAM clock pins %.3f to %.3f ns" $corner $macro_earliest $macro_latest]
+    puts $output [format "%-6s mean arrival at the %d register clock pins %.3f ns" $corner $register_count \
+        [expr {$register_sum / $register_count}]]
     if {$latest > $max_insertion} {
         lappend failures [format "%s: insertion delay %.3f ns over %.3f ns" $corner $latest $max_insertion]
     }
@@ -104,6 +111,26 @@ foreach corner $timing_corners {
         lappend failures [format "%s: skew %.3f ns over %.3f ns" $corner $skew $max_skew]
     }
 }
+
+# Cells of the clock network: every cell with an output that carries the
+# clock, buffers, gates and delay cells, by master
+set network [dict create]
+set delay_cells 0
+foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"
+            && [sta::is_clock [get_pins [$inst getName]/[[$iterm getMTerm] getName]]]} {
+            set master [[$inst getMaster] getName]
+            dict incr network $master
+            if {[string match sg13g2_dlygate* $master]} {
+                incr delay_cells
+            }
+            break
+        }
+    }
+}
+puts $output "clock network cells: [lsort -stride 2 -index 0 $network]"
+puts $output "clock network delay cells: $delay_cells"
 close $output
 
 set text [read [set file [open $report_file]]]

@@ -1,8 +1,9 @@
 # Cells between the stream and frame ports and their registers, with the
 # hold that the stream inputs' delay cells buy, at the fast corner. It fails
-# when a delay cell drives a frame pin.
+# when a delay cell drives a frame pin, or when more than PORT_MAX_DELAY_PINS
+# stream pins reach their registers through a delay cell.
 #   PORT_DATABASE=build/conc/final.odb (or PORT_DEF=FILE) PORT_SPEF=build/conc/views/conc_fast.spef
-#   [PORT_SDC=constraints/conc_func.sdc] [PORT_REPORT=FILE], run by make port-cells
+#   [PORT_SDC=constraints/conc_func.sdc] [PORT_REPORT=FILE] [PORT_MAX_DELAY_PINS=26], run by make port-cells
 
 proc setting {name default} {
     if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -22,6 +23,7 @@ set database [expr {$def_file ne "" ? $def_file : [setting PORT_DATABASE ""]}]
 set spef_file [setting PORT_SPEF ""]
 set sdc_file [setting PORT_SDC $SDC_FILE]
 set report_file [setting PORT_REPORT $BUILD_DIR/reports/port_cells.txt]
+set max_delay_pins [setting PORT_MAX_DELAY_PINS 26]
 foreach file [list $database $spef_file $sdc_file] {
     if {![file exists $file]} {
         error "port cells: no file $file"
@@ -130,6 +132,24 @@ puts $output "stream inputs: $stream_ports pins, $delay_ports with delay cells (
 puts $output [format "stream inputs: worst hold %.3f ns, %.3f ns without the largest delay cell of each pin" \
     $worst_hold $worst_bare]
 puts $output [format "stream registers: latest clock arrival %.3f ns" $latest_register]
+
+# Hold from the pin registers into the receivers, whose clock paths part at
+# the root when the pin registers have a tap of their own, so that the
+# derates act on almost all of both
+set pin_registers [get_cells -quiet $stream_register_pattern]
+if {[llength $pin_registers] == 0} {
+    error "port cells: no cell matches $stream_register_pattern"
+}
+set paths [find_timing_paths -from $pin_registers -path_delay min -group_path_count 1]
+if {[llength $paths] == 0} {
+    error "port cells: no hold path from the stream pin registers"
+}
+set path [lindex $paths 0]
+puts $output [format "stream pin registers: worst hold %.3f ns, to [get_full_name [get_property $path endpoint]]" \
+    [get_property $path slack]]
+if {$delay_ports > $max_delay_pins} {
+    lappend failures "$delay_ports stream pins reach their registers through a delay cell, more than $max_delay_pins"
+}
 foreach failure $failures {
     puts $output "FAIL $failure"
 }
