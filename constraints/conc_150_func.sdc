@@ -86,3 +86,12 @@ set_false_path -hold -from [get_cells {u_control.u_fifo.entries*}] -to [get_cell
 set_max_delay -ignore_clock_latency 6.0 -from [get_cells {u_control.u_bunch_reset_sync.stage2*}] -to [get_cells {u_control.u_bunch_reset_core_sync.stage1*}]
 set_false_path -hold -from [get_cells {u_control.u_bunch_reset_sync.stage2*}] -to [get_cells {u_control.u_bunch_reset_core_sync.stage1*}]
 
+# Layout only: hold repair margin at the ports
+# The layout's hold repairs keep their margin on internal paths and a smaller
+# one on the stream and frame ports (flow/settings.tcl, PORT_HOLD_MARGIN), by
+# raising the minimum port delays by the difference while they run. Sign-off
+# and the hand-off views never set ::port_hold_credit and keep 0 ns.
+if {[info exists ::port_hold_credit]} {
+    set_input_delay {*}$core_outside -min $::port_hold_credit $stream_ports
+    set_output_delay {*}$core_outside -min $::port_hold_credit $frame_ports
+}

@@ -103,8 +103,11 @@ proc size_taps {targets} {
 # target. Pads are tried slowest first, so a long shortfall takes few cells
 # and a short one still finds a pad that fits. Targets stay fixed, or every
 # tap would chase the last overshoot.
-proc match_taps {targets} {
+proc match_taps {targets {pad_buffers ""}} {
     global tap_sinks block CTS_PAD_BUFFERS pads
+    if {$pad_buffers eq ""} {
+        set pad_buffers $CTS_PAD_BUFFERS
+    }
     size_taps $targets
     set settled {}
     set arrivals [tap_arrivals $tap_sinks]
@@ -127,7 +130,7 @@ proc match_taps {targets} {
         set feed [$tap_input getNet]
         lassign [$tap getLocation] x y
         set kept 0
-        foreach master $CTS_PAD_BUFFERS {
+        foreach master $pad_buffers {
             incr pads
             set pad_net [add_buffer clock_pad_$pads $master $feed [microns $x] [microns $y]]
             $tap_input disconnect
@@ -155,18 +158,21 @@ proc match_taps {targets} {
 # each other: a tap of two SRAM clock pins ends a nanosecond before one with
 # gated branches. The register and gate taps aim at the latest of them as
 # built.
+proc tap_kind {net} {
+    return [lindex [split [[[$net getFirstOutput] getInst] getName] _] end]
+}
+
 set pads 0
 set arrivals [tap_arrivals $tap_sinks]
 set latest 0.0
 dict for {net arrival} $arrivals {
-    if {![string match *_srams [[[$net getFirstOutput] getInst] getName]]} {
+    if {[tap_kind $net] ni {srams pins}} {
         set latest [expr {max($latest, $arrival)}]
     }
 }
 set targets [dict create]
 foreach net $tap_nets {
-    if {![string match *_srams [[[$net getFirstOutput] getInst] getName]] &&
-        ![string match *_frame [[[$net getFirstOutput] getInst] getName]]} {
+    if {[tap_kind $net] in {gates registers}} {
         dict set targets $net $latest
     }
 }
@@ -228,24 +234,27 @@ proc arrival_range {pins} {
     return [list $earliest $latest]
 }
 
-proc match_gates {} {
-    global block tap_sinks CTS_GATE_SPREAD CTS_PAD_BUFFERS CTS_CLOCK_SLEW
+proc match_gates {pins spread pad_buffers} {
+    global block tap_sinks CTS_CLOCK_SLEW CTS_PIN_REGISTERS
+    # The stream pin gates and their registers are matched among themselves,
+    # the rest among the other taps' registers.
     set registers {}
     dict for {net sinks} $tap_sinks {
-        if {![string match *_srams [[[$net getFirstOutput] getInst] getName]]} {
+        set kind [tap_kind $net]
+        if {$pins ? $kind eq "pins" : $kind ni {srams pins}} {
             lappend registers {*}$sinks
         }
     }
     set gates {}
     foreach inst [$block getInsts] {
         set output [$inst findITerm GCLK]
-        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        if {$output ne "NULL" && [$output getNet] ne "NULL" && [string match $CTS_PIN_REGISTERS [$inst getName]] == $pins} {
             lappend gates [list $inst [clock_sinks [$output getNet]]]
         }
     }
     estimate_parasitics -placement
     set latest [lindex [arrival_range $registers] 1]
-    set floor [expr {$latest - $CTS_GATE_SPREAD}]
+    set floor [expr {$latest - $spread}]
     set added 0
     foreach entry $gates {
         lassign $entry gate sinks
@@ -255,7 +264,7 @@ proc match_gates {} {
                 break
             }
             set kept 0
-            foreach master $CTS_PAD_BUFFERS {
+            foreach master $pad_buffers {
                 set pad [add_gate_pad $gate $master]
                 estimate_parasitics -placement
                 lassign [arrival_range $sinks] padded_earliest padded_latest
@@ -274,9 +283,10 @@ proc match_gates {} {
     }
     estimate_parasitics -placement
     lassign [arrival_range $registers] earliest latest
-    puts [format "clock gate pads: %d, register arrivals %.3f to %.3f ns" $added $earliest $latest]
+    puts [format "clock gate pads%s: %d, register arrivals %.3f to %.3f ns" [expr {$pins ? " of the stream pin gates" : ""}] \
+        $added $earliest $latest]
 }
-match_gates
+match_gates 0 $CTS_GATE_SPREAD $CTS_PAD_BUFFERS
 
 # Frame tap
 # The frame outputs' budgets count from the registers' mean clock arrival,
@@ -285,7 +295,14 @@ match_gates
 # earlier their hold needs delay cells at the pins. Routed, the tap's long
 # branch to the north-east corner ends about 0.1 ns earlier than estimated
 # here, while the mean moves little, which leaves the registers about 0.1 ns
-# ahead of it.
+# ahead of it. Its pads are buffers, as for the stream pins below, which
+# follow the mean from corner to corner. The hold check of an output counts
+# from the reference register's late arrival, which at the fast corner stood
+# 0.1 to 0.16 ns after the frame registers' early one, the 5% derates acting
+# on branches that part at the trunk. With only clock to output and a buffer
+# (about 0.2 ns) in the path, the 150 MHz grade's frame registers at the mean
+# took a delay cell at 38 of the 65 pins, so they aim CTS_FRAME_DELAY after
+# it.
 set registers {}
 dict for {net sinks} $tap_sinks {
     if {![string match *_srams [[[$net getFirstOutput] getInst] getName]]} {
@@ -297,29 +314,57 @@ set sum 0.0
 foreach pin $registers {
     set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
 }
-set frame_target [expr {$sum / [llength $registers]}]
+set mean_arrival [expr {$sum / [llength $registers]}]
+set frame_target [expr {$mean_arrival + $CTS_FRAME_DELAY}]
 set targets [dict create]
 foreach net $tap_nets {
-    if {[string match *_frame [[[$net getFirstOutput] getInst] getName]]} {
+    if {[tap_kind $net] eq "frame"} {
         dict set targets $net $frame_target
     }
 }
-puts [format "frame tap target: %.3f ns, the mean register arrival" $frame_target]
-match_taps $targets
+puts [format "frame tap target: %.3f ns, %.3f ns after the mean register arrival" $frame_target $CTS_FRAME_DELAY]
+match_taps $targets $CTS_PORT_PAD_BUFFERS
 
-# SRAM taps aim at the earliest register or gate instead. A macro clocked no
-# later than the registers that write it needs fewer hold cells at its
-# inputs, and its read path gains the same time.
-set earliest 1e9
-dict for {net target} $targets {
-    foreach pin [dict get $tap_sinks $net] {
-        set earliest [expr {min($earliest, [get_property $pin arrival_max_rise])}]
-    }
-}
+# Stream pin tap
+# The stream budgets count from the same mean. The pin registers aim
+# CTS_PIN_ADVANCE ahead of it, so that the wire from each pin holds them
+# without a delay cell; their gates' enables from the valid ports lose the
+# same time. The pin gates are first matched among themselves to within
+# CTS_PIN_SPREAD, so that no pin register falls more than 0.3 ns before the
+# mean, which sign-off allows registers on port paths. The tap, fed from the
+# root, arrives early and takes buffers as pads, which follow the trees' buffers from corner to corner more closely
+# than delay cells do, since the hold that the pads buy is needed at the fast
+# corner.
+set pin_target [expr {$mean_arrival - $CTS_PIN_ADVANCE}]
 set targets [dict create]
 foreach net $tap_nets {
-    if {[string match *_srams [[[$net getFirstOutput] getInst] getName]]} {
-        dict set targets $net $earliest
+    if {[tap_kind $net] eq "pins"} {
+        dict set targets $net $pin_target
+    }
+}
+puts [format "stream pin tap target: %.3f ns" $pin_target]
+match_gates 1 $CTS_PIN_SPREAD $CTS_PORT_PAD_BUFFERS
+match_taps $targets $CTS_PORT_PAD_BUFFERS
+
+# SRAM taps aim CTS_SRAM_SPREAD ahead of the latest register, so that the
+# SRAM clock pins stay inside the skew limit with the registers. A macro
+# clocked before the registers that write it needs fewer hold cells at its
+# inputs, and its read path gains the same time.
+estimate_parasitics -placement
+set latest -1e9
+dict for {net sinks} $tap_sinks {
+    if {[tap_kind $net] ne "srams"} {
+        foreach pin $sinks {
+            set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+        }
+    }
+}
+set sram_target [expr {$latest - $CTS_SRAM_SPREAD}]
+puts [format "SRAM tap target: %.3f ns, %.3f ns ahead of the latest register at %.3f ns" $sram_target $CTS_SRAM_SPREAD $latest]
+set targets [dict create]
+foreach net $tap_nets {
+    if {[tap_kind $net] eq "srams"} {
+        dict set targets $net $sram_target
     }
 }
 match_taps $targets

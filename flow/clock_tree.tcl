@@ -50,7 +50,9 @@ report_worst_slack -min
 # trees are held during the repair.
 hold_test_trees 1
 repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN -skip_pin_swap
+port_hold_credit [expr {$HOLD_SLACK_MARGIN - $PORT_HOLD_MARGIN}]
 repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN
+port_hold_credit 0
 hold_test_trees 0
 
 # Input buffers
@@ -77,6 +79,28 @@ foreach port [all_inputs -no_clocks] {
         insert_buffer -net [get_nets -of_objects $port] -buffer_cell $port_buffer_cell \
             -buffer_name input_buffer -net_name input_net
         incr buffered
+        # A stream pin's buffer stands among its registers in the strip, so
+        # that one wire per pin crosses from the pins to the strip. Left by
+        # its pin, it drove the low and high half registers by two wires each
+        # through the mouth of the stream gap, 140% of its tracks.
+        if {[string match stream* $name]} {
+            set buffer [[lindex [[$bterm getNet] getITerms] 0] getInst]
+            set sum_x 0.0
+            set sum_y 0.0
+            set loads 0
+            foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
+                if {[$iterm getInst] ne $buffer} {
+                    lassign [[$iterm getInst] getLocation] x y
+                    set sum_x [expr {$sum_x + $x}]
+                    set sum_y [expr {$sum_y + $y}]
+                    incr loads
+                }
+            }
+            if {$loads > 0} {
+                $buffer setLocation [expr {round($sum_x / $loads)}] [expr {round($sum_y / $loads)}]
+                $buffer setPlacementStatus PLACED
+            }
+        }
     }
 }
 puts "input buffers: $buffered"

@@ -85,9 +85,9 @@ foreach branch $branches {
 # Taps
 # A sink in the column joins the branch whose rows it lies in, else the
 # nearest. East of the lane the logic region is cut into one band per branch,
-# split halfway between branch heights. Each side of a branch has up to four
-# taps, for its SRAM clock pins, its clock gates, its registers and the frame
-# output registers. The frame registers' tap is matched like the others, so
+# split halfway between branch heights. Each side of a branch has up to five
+# taps, for its SRAM clock pins, its clock gates, its registers, the frame
+# output registers and the stream pin registers with their gates. The frame registers' tap is matched like the others, so
 # that their clock arrives with the registers' latest taps rather than
 # wherever their leaves fall in a shared tap's tree: early, their outputs
 # change before the frame's hold budget and need hold delay cells. The tree
@@ -125,6 +125,13 @@ foreach sink $sinks {
         if {[$output isOutputSignal] && [sta::is_clock [get_pins [$inst getName]/[[$output getMTerm] getName]]]} {
             set kind gates
         }
+    }
+    # The pin registers' gates join the stream pin tap. The free pin_idle
+    # registers stay with the other registers: the tree builder balances a
+    # tap to its gates' clock pins, and they would clock a gate's delay and
+    # subtree ahead of the gated pin registers, outside the skew limit.
+    if {$kind eq "gates" && [string match $CTS_PIN_REGISTERS [$inst getName]]} {
+        set kind pins
     }
     set name clock_tap_${side}_[lindex $branches $nearest 0]_$kind
     dict lappend taps $name $iterm
@@ -203,7 +210,12 @@ lappend trunk_nets [add_buffer clock_trunk $CTS_TRUNK_BUFFER [lindex $trunk_nets
 # that needs, each with a driver at its middle, so that both its ends see
 # the same wire.
 set tap_order {}
+set pin_taps {}
 dict for {name iterms} $taps {
+    if {[string match *_pins $name]} {
+        lappend pin_taps $name
+        continue
+    }
     lappend tap_order [list [dict get $tap_heights $name] $name]
 }
 set tap_order [lsort -real -index 0 $tap_order]
@@ -227,6 +239,30 @@ for {set segment 0} {$segment < $segments} {incr segment} {
         puts [format "clock tap %-34s %4d sinks at y = %.0f" $name [llength [dict get $taps $name]] $height]
     }
 }
+# Stream pin taps
+# The pin registers' strip lies beside the root, at the south end of the
+# feed. Their tap is fed from the root and stands at the middle of its sinks,
+# so that it arrives before the taps on the trunk and takes pads up to its
+# target, rather than arriving with the trunk's taps, after its target.
+foreach name $pin_taps {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm [dict get $taps $name] {
+        set box [$iterm getBBox]
+        set sum_x [expr {$sum_x + [microns [expr {([$box xMin] + [$box xMax]) / 2}]]}]
+        set sum_y [expr {$sum_y + [microns [expr {([$box yMin] + [$box yMax]) / 2}]]}]
+    }
+    set count [llength [dict get $taps $name]]
+    set x [expr {$sum_x / $count}]
+    set y [expr {$sum_y / $count}]
+    set tap_net [add_buffer $name $CTS_TAP_BUFFER [lindex $trunk_nets 0] $x $y]
+    foreach iterm [dict get $taps $name] {
+        $iterm connect $tap_net
+    }
+    lappend tap_nets $tap_net
+    puts [format "clock tap %-34s %4d sinks at (%.0f, %.0f), fed from the root" $name $count $x $y]
+}
+
 global_connect
 puts "clock trunk: [expr {[llength $trunk_nets] + [llength $tap_nets]}] buffers, [llength $tap_nets] taps, [llength $sinks] sinks"
 

@@ -32,7 +32,9 @@ for {set round 1} {$round <= $ECO_ROUNDS} {incr round} {
     remove_fillers
     global_route -start_incremental -allow_congestion
     hold_test_trees 1
+    port_hold_credit [expr {$ECO_HOLD_SLACK_MARGIN - $PORT_HOLD_MARGIN}]
     repair_timing -hold -hold_margin $ECO_HOLD_SLACK_MARGIN
+    port_hold_credit 0
     repair_timing -setup -setup_margin $ECO_SETUP_SLACK_MARGIN -skip_pin_swap
     hold_test_trees 0
     join_regions

@@ -8,3 +8,17 @@ read_sdc -mode func $LAYOUT_SDC_FILE
 read_sdc -mode shift $SHIFT_SDC_FILE
 define_scene shift_slow -mode shift -liberty $SLOW_LIB_FILES
 define_scene shift_fast -mode shift -liberty $FAST_LIB_FILES
+
+# Hold margin at the ports
+# The layout's functional constraints raise the minimum stream and frame
+# port delays by ::port_hold_credit where it is set, so that a hold repair
+# with margin M keeps only M less the credit at the ports. Zero reads the
+# constraints as sign-off does.
+proc port_hold_credit {credit} {
+    if {$credit > 0} {
+        set ::port_hold_credit $credit
+    } else {
+        unset -nocomplain ::port_hold_credit
+    }
+    read_sdc -mode func $::LAYOUT_SDC_FILE
+}

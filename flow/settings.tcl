@@ -254,8 +254,30 @@ set CTS_PAD_BUFFERS {sg13g2_dlygate4sd1_1 sg13g2_buf_1}
 # placement estimate. Routing added about 0.07 ns to the skew.
 set CTS_GATE_SPREAD 0.35
 set CTS_TRUNK_SPACING 700.0
-# The frame output registers, which take a tap of their own
+# The frame output registers, which take a tap of their own, aimed this far
+# (ns, slow corner) after the registers' mean arrival
 set CTS_FRAME_REGISTERS {u_stub_pipe.u_output.*}
+set CTS_FRAME_DELAY 0.1
+# The gates of the stream pin registers take a tap of their own too, aimed
+# this far (ns, slow corner, placement estimate) ahead of the registers' mean
+# arrival, which the stream budgets count from. Behind the pads of the gated
+# taps they clocked 0.17 ns after the mean in release 1.3, and 233 of the 264
+# stream pins needed a hold delay cell (block specification, The 150 MHz grade).
+set CTS_PIN_REGISTERS $stream_register_pattern
+# Sign-off holds registers on port paths within 0.3 ns of the mean at every
+# corner.
+set CTS_PIN_ADVANCE 0.125
+set CTS_PIN_SPREAD 0.1
+# Pads of the port register taps (stream pins and frame), which must track
+# the mean at every corner: buffers, like the trees that set the mean.
+set CTS_PORT_PAD_BUFFERS {sg13g2_buf_2 sg13g2_buf_1}
+# The SRAM taps aim this far (ns) ahead of the latest register, inside the
+# specification's 0.6 ns of skew with room for the routed tree, whose SRAM
+# branches came out up to 0.08 ns earlier than estimated and its latest
+# register up to 0.05 ns later: the read into read_word gains the
+# time, and so does hold at the SRAM inputs, where the address and write paths
+# have nanoseconds of setup to spare.
+set CTS_SRAM_SPREAD 0.4
 set CTS_ROOT_INSET 10.0
 
 # Setup margin against sign-off
@@ -274,6 +296,15 @@ set SIGNOFF_SETUP_FLOOR 0.35
 # one. The repair meets it mostly with sg13g2_dlygate4sd3_1, two to a write
 # data pin, placed in the channels.
 set HOLD_SLACK_MARGIN 0.1
+# At the stream and frame ports the repairs keep this hold margin instead.
+# The paths there are a port buffer and a register or two, whose estimate
+# the extraction matches closely, and the full margin put delay cells on the
+# stream pins and on the 150 MHz grade's frame pins, which have a budget
+# minimum of zero: at 0.04 ns the grade still took delay cells at 9 frame
+# pins whose hold without them read 0.02 to 0.04 ns (preview run
+# clock-ports-150-b). The routed repair judges it on the extraction, which
+# the hand-off views' SPEF repeats with the sign-off corners' RC.
+set PORT_HOLD_MARGIN 0.02
 # The placement estimate reads setup lower than sign-off does (0.31 ns after
 # this repair in release 1.1, against 0.85 routed and 0.698 at sign-off), so
 # the repair here takes no margin. With the gap it upsized 1,478 cells for
