@@ -9,7 +9,9 @@ severity, the fix, and the bench run (``+test=NAME``) or layout run that
 covers it. Row P1 is a change after RTL freeze whose reason is the power
 report of release 1.1, not a review finding. Rows H1 to H5 are faults of
 release 1.2's layout and reports whose cause lay in the design rather than
-in the flow's settings; release 1.3 fixes each.
+in the flow's settings; release 1.3 fixes each. Rows G1 to G5 are the
+points that the 150 MHz grade's plan (specification, The 150 MHz grade) had
+to answer, each with the run or check that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -269,6 +271,54 @@ in the flow's settings; release 1.3 fixes each.
        final database.
      - sign-off ``power`` and ``slack`` of runs ``signoff-base-1.3`` and
        ``signoff-eco-1.3``
+   * - G1
+     - At 6.6667 ns the SRAM read leaves about 0.6 ns for the wire, and the
+       trial read +0.285 ns by our extraction, about +0.14 ns at sign-off,
+       under the 0.35 ns floor.
+     - high
+     - The SRAM taps aim 0.4 ns ahead of the latest register, inside the
+       skew limit, instead of at the earliest register.
+     - ``make sram-margins`` (read slack and clock lead of each macro, and
+       its failure on an unreachable read minimum); sign-off ``slack`` and
+       the five worst paths of run ``signoff-150-1.4``
+   * - G2
+     - A macro clocked earlier loses setup at its inputs; one clocked later
+       loses hold there, which was +0.037 ns at the fast corner in release
+       1.3.
+     - medium
+     - The lead is bounded by the skew limit, and the inputs' setup and
+       hold are reported by pin group at both corners.
+     - ``make sram-margins`` at the slow (setup) and fast (hold) corners, in
+       each level; sign-off ``slack``
+   * - G3
+     - A fresh layout can place the ECO revision's pins off by a track, or
+       in another order, and the top then sees another block.
+     - high
+     - The floorplan places the frame pins by the ECO script's rule, and
+       sign-off compares ports, pins, pin order and outline with the ECO
+       revision's final layout.
+     - sign-off ``frozen`` on ``signoff/conc_150.toml``; ``make LEVEL=conc_150
+       check-floorplan`` (in CI)
+   * - G4
+     - The read pointer's increment and compare, into ``placed``, ``lost``
+       and the position gate, was among the worst logic at 137.5 MHz and
+       would lose 0.606 ns at 150 MHz.
+     - medium
+     - The trial at 150 MHz read it at +0.451 ns by our extraction, inside
+       the stage budget, so its structure stays as in release 1.3 and the
+       RTL is unchanged.
+     - trial run ``trial-150``; sign-off ``slack`` of run ``signoff-150-1.4``
+   * - G5
+     - The stream pin tap, fed from the root, parts from every other tap at
+       the root, so the 5% derates act on almost its whole clock path and on
+       theirs.
+     - medium
+     - Paths between the pin registers and the receivers keep their hold
+       margin at the fast corner with the derates, and the port registers
+       stay within 0.3 ns of the mean.
+     - ``make port-cells`` (hold from the pin registers into the
+       receivers); sign-off ``clocks`` (registers on port paths) and
+       ``slack``
 
 ECO plan
 --------

@@ -760,3 +760,113 @@ insertion delay and skew are measured again on the ECO's layout, since the
 router may also move clock wires. The equivalence of the ECO's netlist with
 the frozen synthesis netlist, and the frozen placement, clock tree, pins and
 outline, are judged by the sign-off command on ``signoff/conc_eco.toml``.
+
+The 150 MHz grade
+-----------------
+
+Level ``conc_150`` is a speed grade of the same RTL at 150 MHz (6.6667 ns),
+in the ECO revision's interface: the same outline, ports and pins, with the
+frame pins on the north edge's east half, and stream and frame budgets of
+3.6 ns in functional mode. It is laid out afresh from its own synthesis
+(``make LEVEL=conc_150``), not by ECO, and keeps the 8-cycle latency and the
+pipeline above. Its constraints are ``constraints/conc_150_func.sdc`` and
+``constraints/conc_150_shift.sdc``, its design file ``design_150.json`` (the
+RTL of ``design.json`` with the core clock at 6.6667 ns, so that the bench
+runs at that period) and its sign-off configuration ``signoff/conc_150.toml``,
+whose ``[frozen]`` table holds the ports, pins, pin order and outline to the
+ECO revision's final layout.
+
+Trial. Release 1.3's RTL and flow were laid out at 6.6667 ns to the routed
+repair (run ``trial-150``, pins as in the base revision). Our extraction then
+read these setup endpoints under 0.95 ns at the slow corner, by class:
+
+=====================================  =========  ======  ==========================================
+Class                                  Endpoints  Worst   Cause
+=====================================  =========  ======  ==========================================
+SRAM read into ``read_word``           488        +0.285  5.2 ns clock to ``A_DOUT`` in the slow
+                                                          Liberty, 5% derate; the macro clocked with
+                                                          the earliest register, not before it
+``u_align`` (read pointer, leader,     52         +0.451  read pointer increment and compare into
+``lost``)                                                 ``placed``, ``lost`` and the position gate
+Finder stage 2 (``side_hit``,          92         +0.470  window search from ``read_word`` and the
+``stub_bend``)                                            stage-1 registers
+Configuration into the finders         38         +0.568  ``window`` and ``offsets`` registers in the
+                                                          control unit, wired to seven finders
+Stream valid into ``u_pin_high_gate``  9          +0.637  port to the gate's enable at 3.6 ns, the
+                                                          gate clocked ahead of its registers
+Final selection (``u_final``)          23         +0.711  four of 16 in the north-east corner
+=====================================  =========  ======  ==========================================
+
+Every class met at 150 MHz on the first trial. Sign-off reads about 0.15 ns
+under our figure (Repair margins above), which leaves the SRAM read at about
++0.14 ns and the logic classes at about +0.3 to +0.55 ns.
+
+Budget at 6.6667 ns, slow corner, 5% derate. A stage loses the 0.22 ns
+uncertainty, about 1.05 ns of derated clock to output and setup, the 0.4 ns
+skew aim and about 0.19 ns of derate on the unshared clock path: about
+4.8 ns of nominal logic and wire remain (5.4 ns at 137.5 MHz). The trial's
+logic classes use at most about 4.3 ns of it, so no stage moves and no
+logic is restructured: the finder, the read pointer and the configuration
+fan-out keep their stages, and the RTL of release 1.3 serves all three
+levels unchanged. No path inside ``clk`` is multicycle.
+
+* SRAM read. Clock to ``A_DOUT`` is 5.15 to 5.39 ns, 5.41 to 5.66 ns with
+  the derate, so 6.6667 ns less 0.22 ns of uncertainty and the read
+  register's setup leaves about 0.6 ns for the wire, plus the time by which
+  the macro's clock leads the read registers'. The SRAM taps now aim 0.4 ns
+  ahead of the latest register (``CTS_SRAM_SPREAD``), inside the 0.6 ns
+  skew limit, where release 1.3 aimed them at the earliest register. The
+  read gains about 0.2 to 0.3 ns, and so does hold at the macro's inputs;
+  setup there keeps several nanoseconds (``make sram-margins``).
+* Stream valid into the pin gates. 6.6667 ns less the 3.6 ns budget and
+  the uncertainty leaves 2.85 ns from the registers' mean arrival to the
+  gate's clock pin, less its setup. The pin registers now clock about
+  0.125 ns before the mean (below), and the gate leads its registers by its
+  own delay and subtree, about 0.3 ns, so about 2.3 ns remain for the pin,
+  its buffer and the enable logic.
+* Frame outputs. 6.6667 ns less 3.6 ns and the uncertainty leaves 2.85 ns
+  from the mean for the derated clock to output, the port buffer and the
+  wire; the trial's frame registers had more than 2 ns to spare.
+* Mean arrival. Release 1.3 signed off with a mean of 2.214 ns at the slow
+  corner. The plan below moves only the port registers' and the SRAMs'
+  taps and adds no level to the gated branches that set the mean.
+
+Clock tree, in all three levels. Release 1.3's stream pin registers clocked
+0.17 ns after the mean, behind the pads that match the gated branches, and
+233 of the 264 stream pins needed a hold delay cell, since their budget has
+a minimum of zero. Now:
+
+* The gates of the stream pin registers have a tap of their own, fed from
+  the root beside their strip and placed at their middle
+  (``flow/clock_trunk.tcl``), so that it arrives before the trunk's taps. It
+  is matched with buffers, not delay cells, to ``CTS_PIN_ADVANCE``
+  (0.125 ns) before the mean, its gates first matched among themselves to
+  within ``CTS_PIN_SPREAD`` (0.1 ns): sign-off holds registers on port
+  paths within 0.3 ns of the mean at every corner, and the earliest pin
+  register sets the grade's skew. The free ``pin_idle``
+  registers stay on the registers' taps.
+* Each stream pin's buffer stands among its registers in the strip. Left
+  by its pin, it drove the low and high half registers with two wires
+  through the mouth of the stream gap.
+* The frame registers' tap aims ``CTS_FRAME_DELAY`` (0.1 ns) after the
+  mean, with buffer pads. An output's hold counts from the reference
+  register's late arrival, which at the fast corner stood 0.1 to 0.16 ns
+  after the frame registers' early one. With only clock to output and one
+  buffer in the path, the grade's frame registers at the mean took a delay
+  cell at 38 of the 65 pins (preview run ``clock-ports-150``), and 0.1 ns
+  after it 9 to 25, as the pin tap's settings moved (runs
+  ``clock-ports-150-b`` and ``clock-ports-150-d``). A later frame tap
+  would lengthen the ECO revision's frame arc, which keeps the base
+  revision's tree and only about 0.03 ns through the slow view; 0.17 ns
+  for the grade alone, a setting that would follow the pin edge and not the
+  period, still left 4 (``clock-ports-150-c``) and was not kept. This stays
+  open.
+* The layout's hold repairs keep 0.02 ns at the stream and frame ports
+  (``PORT_HOLD_MARGIN``) and their full margins elsewhere.
+* The register and gate taps on the trunk still take delay-cell pads up to
+  the latest tap. A tap on a later trunk point, or a longer tap wire, would
+  replace some of them; that was not tried in this release.
+
+Settings of the grade's own: none in the layout. The grade differs from the
+base revision only in its constraints (period and budgets) and the frame
+pins' edge (``FRAME_PIN_EDGE``).
