@@ -23,13 +23,15 @@ sdc = ["constraints/conc_150_shift.sdc"]
 
 # Port budgets of the other mode
 # As in the 137.5 MHz revisions: the functional ports keep the scan ports'
-# 10 ns in shift mode, and the scan ports take this grade's stream and frame
-# budgets in functional mode, so that every port is timed in both.
+# 10 ns in shift mode, and the scan ports take the base revision's stream and
+# frame budgets in functional mode (the bunch chain's ports keep them in the
+# constraints; the core chains' have this grade's 3.6 ns, which hold them),
+# so that every port is timed in both.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 3.6]
-output_ns = [0.0, 3.6]
+input_ns = [0.0, 2.6]
+output_ns = [0.0, 2.9]
 
 [[timing.port]]
 name = "stream*"
