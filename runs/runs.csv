@@ -79,3 +79,20 @@ frame-tap-mean,gates closed during reset (4865 flip-flops),sign-off partial (pow
 frame-tap-corner,gates closed during reset (4865 flip-flops),routed repair (rejected),,,,1135,,,release_1_3.rst
 signoff-base-1.3,gates closed during reset (4865 flip-flops),sign-off,0.50,0.00,0.04,1290,0,1390186,release_1_3.rst
 signoff-eco-1.3,gates closed during reset (4865 flip-flops),ECO sign-off,0.50,0.00,0.04,,0,1390776,release_1_3.rst
+trial-150,release 1.3 RTL (4865 flip-flops) at 6.6667 ns,routed repair (trial: release 1.3 flow and pins),0.29,0.00,0.05,1613,,1393080,release_1_4.rst
+sram-lead-base,release 1.3 RTL (4865 flip-flops),routed repair (rejected: SRAMs 0.75 ns ahead of the mean; skew with them 1.02 ns),0.78,0.00,0.05,1440,,,release_1_4.rst
+sram-lead-150,release 1.3 RTL (4865 flip-flops) at 6.6667 ns,routed repair (rejected: skew with the SRAMs 1.08 ns),0.56,0.00,0.02,1521,,,release_1_4.rst
+pin-tap-root-150,release 1.3 RTL (4865 flip-flops) at 6.6667 ns,routed repair (rejected: stream gap mouth at 140%; pin_idle on the pin tap; skew 0.73 ns),0.36,0.00,0.05,2121,,,release_1_4.rst
+pin-buffer-strip-base,release 1.3 RTL (4865 flip-flops),routed repair,0.83,0.00,0.06,1354,,,release_1_4.rst
+pin-buffer-strip-150,release 1.3 RTL (4865 flip-flops) at 6.6667 ns,routed repair (rejected: 33 frame pins with a delay cell),0.40,0.00,0.06,1533,,,release_1_4.rst
+clock-ports-150,release 1.3 RTL (4865 flip-flops) at 6.6667 ns,routed repair (rejected: frame tap with buffer pads at the mean; 38 frame pins with a delay cell),0.38,0.00,0.07,1605,,,release_1_4.rst
+clock-ports-150-b,release 1.3 RTL (4865 flip-flops) at 6.6667 ns,routed repair (rejected: frame tap 0.1 ns after the mean and 0.04 ns port hold margin; 9 frame pins with a delay cell; skew 0.615 ns),0.44,0.00,0.05,1565,,,release_1_4.rst
+clock-ports-base-c,release 1.3 RTL (4865 flip-flops),routed repair (rejected: pin tap 0.1 ns ahead; 23 stream pins with a delay cell),0.59,0.00,0.06,1034,,,release_1_4.rst
+clock-ports-150-c,release 1.3 RTL (4865 flip-flops) at 6.6667 ns,routed repair (rejected: pin tap 0.1 ns ahead and frame tap 0.17 ns after; 41 stream and 4 frame pins with a delay cell),0.43,0.00,0.05,1582,,,release_1_4.rst
+clock-ports-base-d,release 1.3 RTL (4865 flip-flops),routed repair and ECO (preview of commit c469d63),0.84,0.00,0.06,1360,,1385606,release_1_4.rst
+clock-ports-150-d,release 1.3 RTL (4865 flip-flops) at 6.6667 ns,routed repair (preview of commit c469d63; 25 frame pins with a delay cell),0.41,0.00,0.05,1172,,1391128,release_1_4.rst
+rebuild-1.3,gates closed during reset (4865 flip-flops),layout and views of release 1.3 rebuilt at 8139ffe (our clock and SRAM reports only),,,,,,,release_1_4.rst
+signoff-base-1.4,gates closed during reset (4865 flip-flops),sign-off (recorded at 513af89),0.49,0.00,0.04,1360,0,1385606,release_1_4.rst
+signoff-eco-1.4,gates closed during reset (4865 flip-flops),ECO sign-off (recorded at 513af89),0.49,0.00,0.04,,0,1386196,release_1_4.rst
+signoff-150-first,gates closed during reset (4865 flip-flops) at 6.6667 ns,sign-off in make signoff at 513af89 (failed electrical: one net 25 ps over the slew limit; stopped),,,,1172,,,release_1_4.rst
+signoff-150-1.4,gates closed during reset (4865 flip-flops) at 6.6667 ns,sign-off (recorded at 4d9ce66),0.17,0.00,0.08,1172,0,1391142,release_1_4.rst
