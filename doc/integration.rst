@@ -1,19 +1,23 @@
 Integration notes
 =================
 
-``conc`` is delivered as a hardened block in two revisions. The base revision
-has the frame pins on the east edge and the base port budgets. The ECO
-revision moves the frame pins to the north edge's east half and takes the
-top's final budgets, with everything else frozen. Each comes with its GDS, an
-abstract LEF, Liberty at the slow, typical and fast corners (each written in
-a session of its own), the final netlist, SPEF at each corner and the SDC of
-each mode:
+``conc`` is delivered as a hardened block in two revisions at 137.5 MHz and a
+150 MHz grade. The base revision has the frame pins on the east edge and the
+base port budgets. The ECO revision moves the frame pins to the north edge's
+east half and takes the top's final budgets, with everything else frozen.
+The 150 MHz grade (level ``conc_150``) has the ECO revision's outline,
+ports, pins and budgets, laid out afresh from the same RTL with the core
+clock at 6.6667 ns; the top takes it in the ECO revision's place. Each comes
+with its GDS, an abstract LEF, Liberty at the slow, typical and fast corners
+(each written in a session of its own), the final netlist, SPEF at each
+corner and the SDC of each mode:
 
 ==========  ==========================  =======================================
 Revision    Views                       Built by
 ==========  ==========================  =======================================
 Base        ``build/conc/views/``       ``make views`` (``make signoff-base``)
 ECO         ``build/conc_eco/views/``   ``make eco-views`` (``make signoff-eco``)
+150 MHz     ``build/conc_150/views/``   ``make LEVEL=conc_150 views``
 ==========  ==========================  =======================================
 
 Each corner's SPEF and Liberty hold that corner's RC, as the sign-off
@@ -26,13 +30,12 @@ its own corner's SPEF in a session with that corner alone. ``make
 view-arcs`` and ``make eco-view-arcs`` compare the port slack through each
 view with flat timing of the sign-off run (see Timing budgets).
 
-Both come from one ``make signoff``. This note gives what the top needs to
-place, feed, clock and time either revision. Figures name the run they come
-from; ``signoff-base-1.3`` and ``signoff-eco-1.3`` are the recorded sign-off
-runs of release 1.3 (``runs/release_1_3.rst``), ``signoff-base-1.2`` and
-``signoff-eco-1.2`` those of release 1.2 (``runs/release_1_2.rst``), and
-``signoff-base-1.1`` and ``signoff-eco-1.1`` those of release 1.1
-(``runs/release_1_1.rst``).
+All three come from one ``make signoff``. This note gives what the top
+needs to place, feed, clock and time each of them. Figures name the run
+they come from; ``signoff-base-1.4``, ``signoff-eco-1.4`` and
+``signoff-150-1.4`` are the recorded sign-off runs of release 1.4
+(``runs/release_1_4.rst``), and ``signoff-base-1.3`` and ``signoff-eco-1.3``
+those of release 1.3 (``runs/release_1_3.rst``).
 
 Outline and pins
 ----------------
@@ -49,8 +52,8 @@ Pins                                  Edge                                      
 ``stream0`` to ``stream3`` (132)      Notch's north inner edge, west to east, each    Metal2
                                       chip as ``valid`` then ``data[31]`` to ``[0]``
 ``stream4`` to ``stream7`` (132)      Notch's east inner edge, north to south         Metal3
-``frame_valid``, ``frame_data`` (65)  Base: east edge, north end. ECO: north edge,    Metal3,
-                                      east half (table below)                         Metal2
+``frame_valid``, ``frame_data`` (65)  Base: east edge, north end. ECO and 150 MHz:    Metal3,
+                                      north edge, east half (table below)             Metal2
 ``bx_clk``, ``bx_rst_n``,             North edge, at the east end of its west half    Metal2
 ``downlink_data`` (10)
 ``clk``, ``rst_n``                    South edge, x = 1225.44 um                      Metal2
@@ -74,7 +77,10 @@ edge ``frame_valid`` is nearest the corner, at x = 1621.44 um, and
 tracks). A bus that ran to the east pins then turns the corner without any
 two wires crossing, and each bit keeps its neighbours. The serializer's new
 place and bit order are the top's to give. If the top asks for another order,
-only the pin list of ``eco/eco.tcl`` changes.
+only the pin list of ``eco/eco.tcl`` changes, and the floorplan's for the
+150 MHz grade, whose pins are the ECO revision's: sign-off compares its
+ports, pins, pin order and outline with the ECO revision's final layout
+(``[frozen]`` in ``signoff/conc_150.toml``).
 
 Pin centres in um (base: x = 1641.10 on the east edge; ECO: y = 1708.06 on
 the north edge):
@@ -131,103 +137,131 @@ top should allow for about 59 mW (specification, Power).
 Clocks and resets
 -----------------
 
-``clk`` (137.5 MHz) and ``bx_clk`` (40 MHz) are asynchronous. The top should
-balance its tree to the block's mean insertion delays, which the Liberty
-views carry. The core clock runs as a trunk from the south pin up the SRAM
-column's flank. Measured on the routed layout, as mean arrivals at the
-registers in ns, the SRAM clock pins included for ``clk``:
+``clk`` (137.5 MHz; 150 MHz in the grade) and ``bx_clk`` (40 MHz) are
+asynchronous. The top should balance its tree to the block's mean
+insertion delays, which the Liberty views carry. The core clock runs as a
+trunk from the south pin up the SRAM column's flank. Mean arrivals at the
+registers in ns, as sign-off's ``clocks`` check measures them:
 
 ============  ==========  ======  =======  ======
-Revision      Clock       Slow    Typical  Fast
+Level         Clock       Slow    Typical  Fast
 ============  ==========  ======  =======  ======
-Base, ECO     ``clk``     2.21    1.38     0.91
+Base, ECO     ``clk``     2.06    1.29     0.85
 Base, ECO     ``bx_clk``  0.82    0.51     0.33
+150 MHz       ``clk``     2.25    1.41     0.93
+150 MHz       ``bx_clk``  0.68    0.43     0.30
 ============  ==========  ======  =======  ======
 
-The ECO changes no clock cell, and its arrivals equal the base's
-(runs ``signoff-base-1.3`` and ``signoff-eco-1.3``). The latest ``clk``
-register arrives at 2.42 ns and the skew is 0.39 ns at the slow corner
-(``make clock-report`` on the slow view's SPEF, within the specification's
-2.7 and 0.6 ns; sign-off's own skew figure, with derates, is 0.37 ns).
-Release 1.1's arrivals were 1.85, 1.17 and 0.78 ns for ``clk``: most
-registers now sit behind a clock gate with a tree of its own below it.
+The ECO changes no clock cell, and its arrivals equal the base's (runs
+``signoff-base-1.4`` and ``signoff-eco-1.4``; release 1.3: 2.21 ns at slow).
+At the slow corner the latest ``clk`` register arrives at 2.33 ns in the
+137.5 MHz revisions and at 2.55 ns in the grade, and the skew over every
+clock sink, SRAM clock pins included, is 0.52 and 0.57 ns (``make
+clock-report`` on the slow view's SPEF, within the specification's 2.7 and
+0.6 ns; sign-off's own skew figure, with derates, is 0.48 and 0.57 ns).
+The SRAM clock pins arrive about 0.25 ns before the registers' mean, so
+that the read into the read registers gains that time, and the stream pin
+registers about 0.1 ns before it, so that no stream pin needs a hold delay
+cell (the grade: 3 of 264).
 Inside the block each reset reaches its registers through a buffer tree
-from its synchronizer: the core reset's 944 loads through 4 levels (1.64 ns
-of insertion at slow, +4.21 ns of recovery at slow and +0.46 ns of removal
-at fast), the bunch reset's 4 through one buffer (``make reset-report``, run
-``signoff-base-1.3``). Both resets may be asserted at any time and need no
-relation to either clock. After ``rst_n`` rises the block clears its SRAMs
-and takes no stream beat for 259 cycles (see Resets in the interface
-specification).
+from its synchronizer: the core reset's 944 loads through 4 levels (1.66 ns
+of insertion at slow, +4.27 ns of recovery at slow and +0.44 ns of removal
+at fast in the 137.5 MHz revisions; the same tree with +3.63 ns and +0.49 ns in the grade), the bunch
+reset's 4 through one buffer (``make reset-report``). Both resets may be
+asserted at any time and need no relation to either clock. After ``rst_n``
+rises the block clears its SRAMs and takes no stream beat for 259 cycles
+(see Resets in the interface specification).
 
 Timing budgets
 --------------
 
 Budgets count from the mean clock arrival at the block's port registers.
-The minimum delays are 0 ns in both revisions.
+The minimum delays are 0 ns in every level.
 
-===================  =============  ============  ============
-Ports                Clock          Base          ECO
-===================  =============  ============  ============
-``stream*``          ``clk``        2.6 ns        3.6 ns
-``frame_*``          ``clk``        2.9 ns        3.6 ns
-``downlink_data``    ``bx_clk``     10 ns         10 ns
-``scan_*``           shift, 40 ns   10 ns         10 ns
-===================  =============  ============  ============
+===================  =============  ============  ============  ============
+Ports                Clock          Base          ECO           150 MHz
+===================  =============  ============  ============  ============
+``stream*``          ``clk``        2.6 ns        3.6 ns        3.6 ns
+``frame_*``          ``clk``        2.9 ns        3.6 ns        3.6 ns
+``downlink_data``    ``bx_clk``     10 ns         10 ns         10 ns
+``scan_*``           shift, 40 ns   10 ns         10 ns         10 ns
+===================  =============  ============  ============  ============
 
-Worst slack of each port group on the routed layout of each revision, slow
-and fast corners, with its own constraints (``make port-slack`` on run
-``signoff-base-1.3`` and ``make eco-port-slack`` on run ``signoff-eco-1.3``,
-both on the sign-off runs' layouts and parasitics):
+Worst slack of each port group on the routed layout of each level, slow and
+fast corners, with its own constraints (``make port-slack`` on runs
+``signoff-base-1.4`` and ``signoff-150-1.4``, ``make eco-port-slack`` on
+run ``signoff-eco-1.4``, on the sign-off runs' layouts and parasitics):
 
-===================  ==================  ==================  ==================  ==================
-Ports                Base setup, slow    Base hold, fast     ECO setup, slow     ECO hold, fast
-===================  ==================  ==================  ==================  ==================
-Stream inputs        1.616 ns            0.071 ns            0.616 ns            0.071 ns
-Frame outputs        3.291 ns            0.156 ns            2.267 ns            0.209 ns
-Downlink inputs      13.169 ns           0.125 ns            13.169 ns           0.125 ns
-===================  ==================  ==================  ==================  ==================
+=================  ============  ============  ============  ============  ============  ============
+Ports              Base setup    Base hold     ECO setup     ECO hold      150 setup     150 hold
+=================  ============  ============  ============  ============  ============  ============
+Stream inputs      1.937 ns      0.086 ns      0.937 ns      0.086 ns      0.350 ns      0.090 ns
+Frame outputs      3.174 ns      0.190 ns      2.160 ns      0.244 ns      1.645 ns      0.186 ns
+Downlink inputs    13.228 ns     0.126 ns      13.228 ns     0.126 ns      13.180 ns     0.082 ns
+=================  ============  ============  ============  ============  ============  ============
 
-Stream inputs and frame outputs are registered next to their pins in the
-base revision. Every frame output leaves through a buffer after its
-register, with no hold delay cell (``make port-cells``), and in the ECO
-revision through a second buffer under its new pin. The frame registers
-clock near the block's mean arrival. Each stream input reaches its register
-through the hold delay cell that serves as its buffer (233 of the 264), or
-a buffer; each
-``stream*_valid`` also reaches its receiver's two pin-register clock gates
-through an inverter and a NOR. In functional mode ``scan_en`` and ``test_mode`` must be tied low.
+Setup is at the slow corner and hold at the fast one. Stream inputs and
+frame outputs are registered next to their pins. Every frame output leaves
+through a buffer after its register, and in the ECO revision through a
+second buffer under its new pin; no frame pin of the 137.5 MHz revisions has
+a hold delay cell, 25 of the grade's have one (``make
+port-cells``). The frame registers clock 0.1 ns after the block's mean
+arrival and the stream pin registers about 0.1 ns before it. Each stream
+input reaches its registers through one buffer (the grade: 3 of
+264 through a delay cell); each ``stream*_valid`` also reaches its
+receiver's two pin-register clock gates through an inverter and a NOR. In
+functional mode ``scan_en`` and ``test_mode`` must be tied low.
 
 The Liberty views carry these arcs at each corner's RC. Worst setup slack
 through the view against flat timing of the same sign-off run, both with the
 views' model SDC, in which every budget counts from the clock port (``make
-view-arcs`` on run ``signoff-base-1.3``, ``make eco-view-arcs`` on run
-``signoff-eco-1.3``):
+view-arcs`` on runs ``signoff-base-1.4`` and ``signoff-150-1.4``, ``make
+eco-view-arcs`` on run ``signoff-eco-1.4``):
 
 =================  ==============  ========  ========  ===========
-Revision, corner   Port group      View      Flat      View - flat
+Level, corner      Port group      View      Flat      View - flat
 =================  ==============  ========  ========  ===========
-Base, slow         stream inputs   3.934     3.926     +0.008
-Base, slow         frame outputs   1.050     1.062     -0.012
-Base, fast         stream inputs   4.378     4.373     +0.005
-Base, fast         frame outputs   2.886     2.890     -0.004
-ECO, slow          stream inputs   2.934     2.926     +0.008
-ECO, slow          frame outputs   0.030     0.039     -0.009
-ECO, fast          stream inputs   3.378     3.373     +0.005
-ECO, fast          frame outputs   2.078     2.082     -0.003
+Base, slow         stream inputs   4.028     4.036     -0.008
+Base, slow         frame outputs   1.099     1.113     -0.014
+Base, fast         stream inputs   4.270     4.265     +0.004
+Base, fast         frame outputs   2.894     2.898     -0.004
+ECO, slow          stream inputs   3.028     3.036     -0.008
+ECO, slow          frame outputs   0.085     0.099     -0.014
+ECO, fast          stream inputs   3.270     3.265     +0.004
+ECO, fast          frame outputs   2.088     2.093     -0.005
+150 MHz, slow      stream inputs   2.914     2.904     +0.010
+150 MHz, slow      frame outputs   -0.640    -0.623    -0.016
+150 MHz, fast      stream inputs   2.900     2.898     +0.003
+150 MHz, fast      frame outputs   1.372     1.377     -0.004
 =================  ==============  ========  ========  ===========
 
-Counted from the clock port, with no allowance for the block's own clock
-latency, the ECO revision's frame outputs keep only 0.030 ns of 3.6 ns at
-the slow corner: their clock-to-output arc in the slow view is about
-3.42 ns, about 0.49 ns longer than release 1.1's ECO revision (the same in
-the base revision), because the block's mean clock arrival, near which the
-frame registers must clock for their hold, is about 0.36 ns later than in
-release 1.1. Counted as the budgets are, from the mean clock arrival at the
-block's registers (2.21 ns at slow), the same outputs keep 2.267 ns (table
-above). A top that balances its tree to the views' mean insertion delay
-sees the latter; one that times the block's clock pin as ideal sees the
-former.
+The arcs these slacks leave at the slow corner (the period less the budget,
+the 0.22 ns uncertainty and the slack), from the clock port and, less the
+mean arrival of sign-off's ``clocks`` check, from the mean:
+
+=============  ==============  =================  =================
+Level          Port group      From clock port    From the mean
+=============  ==============  =================  =================
+Base           stream inputs   0.425 ns           2.480 ns
+Base           frame outputs   3.054 ns           0.999 ns
+ECO            stream inputs   0.425 ns           2.480 ns
+ECO            frame outputs   3.368 ns           1.313 ns
+150 MHz        stream inputs   -0.067 ns          2.184 ns
+150 MHz        frame outputs   3.487 ns           1.236 ns
+=============  ==============  =================  =================
+
+For a stream input the arc is the setup time that the view asks of the pin
+against the clock port; from the mean it is that time plus the mean
+arrival, the time that the data must arrive ahead of the edge at the
+block's registers. Two figures are negative, both the grade's and both from
+the clock port: its stream inputs ask -0.067 ns, so that the data may
+arrive up to 0.067 ns after the clock's edge at the block's clock pin, and
+its frame outputs keep -0.640 ns of slack through the slow view, an arc of
+3.487 ns against 6.6667 ns less 3.6 and 0.22 ns. Counted as the budgets are, from the
+mean clock arrival at the block's registers, the outputs keep the slacks
+of the port table above. A top that balances its tree to the views' mean
+insertion delay sees those; one that times the block's clock pin as ideal
+sees the view's.
 
 The views of release 1.0 held the nominal extraction at every corner and
 were optimistic by up to 0.15 ns at the slow corner's frame outputs
@@ -238,7 +272,12 @@ Spare cells and metal-only fixes
 
 The base revision holds 70 groups of spare cells for logic fixes in the
 metal layers alone (specification, Spare cells), and the ECO revision the
-same groups unchanged. Count by cell in run ``signoff-base-1.3``:
+same groups unchanged; release 1.4 placed the same groups at the same
+centres as release 1.3. The 150 MHz grade holds 68 groups of the same kinds
+(1,292 cells), placed by the same rule on its own placement; their places
+are in ``build/conc_150/reports/6_spares.rpt`` of run ``signoff-150-1.4``,
+and ``scripts/spare_table.py`` prints them as below. Count by cell in runs
+``signoff-base-1.3`` and ``signoff-base-1.4``:
 
 ======================  =========  =====
 Cell                    Per group  Block
@@ -315,9 +354,12 @@ What the top provides
 ---------------------
 
 * The deserializer in the notch, and the stream wires to the notch's inner
-  edges, within 2.6 ns (base) or 3.6 ns (ECO) of the clock.
+  edges, within 2.6 ns (base) or 3.6 ns (ECO and 150 MHz grade) of the
+  clock.
 * The frame bus from the east edge (base) or the north edge's east half
-  (ECO), within 2.9 or 3.6 ns.
+  (ECO and grade), within 2.9 or 3.6 ns.
+* ``clk`` at 137.5 MHz for the base and ECO revisions and at 150 MHz for
+  the grade.
 * TopMetal2 straps over the block joined to every TopMetal1 supply strap,
   with its own drop kept within the rest of the 2.5% per rail.
 * ``clk`` and ``bx_clk`` balanced to the insertion delays above, and

@@ -815,9 +815,14 @@ levels unchanged. No path inside ``clk`` is multicycle.
   register's setup leaves about 0.6 ns for the wire, plus the time by which
   the macro's clock leads the read registers'. The SRAM taps now aim 0.4 ns
   ahead of the latest register (``CTS_SRAM_SPREAD``), inside the 0.6 ns
-  skew limit, where release 1.3 aimed them at the earliest register. The
-  read gains about 0.2 to 0.3 ns, and so does hold at the macro's inputs;
-  setup there keeps several nanoseconds (``make sram-margins``).
+  skew limit, where release 1.3 aimed them at the earliest register. By
+  our extraction the grade's worst read went from +0.285 ns in the trial to
+  +0.412 ns in its record build (run ``signoff-150-1.4``); hold at the
+  macro's inputs keeps at least 0.11 ns at the fast corner and setup there
+  more than 2.8 ns at the slow one (``make sram-margins``). An earlier
+  lead would pass the skew limit: with
+  the SRAMs 0.8 ns before the mean the read kept +1.07 ns, but the spread
+  with them was 1.08 ns (run ``sram-lead-150``).
 * Stream valid into the pin gates. 6.6667 ns less the 3.6 ns budget and
   the uncertainty leaves 2.85 ns from the registers' mean arrival to the
   gate's clock pin, less its setup. The pin registers now clock about
@@ -829,7 +834,19 @@ levels unchanged. No path inside ``clk`` is multicycle.
   wire; the trial's frame registers had more than 2 ns to spare.
 * Mean arrival. Release 1.3 signed off with a mean of 2.214 ns at the slow
   corner. The plan below moves only the port registers' and the SRAMs'
-  taps and adds no level to the gated branches that set the mean.
+  taps and adds no level to the gated branches that set the mean. The
+  record builds have 2.055 ns (137.5 MHz) and 2.251 ns (grade), by
+  sign-off's ``clocks``.
+
+Result. Sign-off's worst setup slack of the grade is +0.174 ns at the slow
+corner (run ``signoff-150-1.4``): at or above zero, and 0.176 ns under the
+0.35 ns floor. The five worst paths run from ``u_align.read_count`` and the
+configuration registers into the finders and from a receiver's word into
+``u_align.lost``, the classes that the trial read at +0.45 to +0.57 ns by
+our extraction: on their long nets two weak gates read about 0.3 ns worse
+at sign-off than in our extraction (Repair margins above). A copy of the
+read count registered beside the finders, or sizing those gates, would take
+them past the floor; neither is in this release (release record).
 
 Clock tree, in all three levels. Release 1.3's stream pin registers clocked
 0.17 ns after the mean, behind the pads that match the gated branches, and
@@ -857,7 +874,8 @@ a minimum of zero. Now:
   after it 9 to 25, as the pin tap's settings moved (runs
   ``clock-ports-150-b`` and ``clock-ports-150-d``). A later frame tap
   would lengthen the ECO revision's frame arc, which keeps the base
-  revision's tree and only about 0.03 ns through the slow view; 0.17 ns
+  revision's tree and only 0.085 ns through the slow view (run
+  ``signoff-eco-1.4``); 0.17 ns
   for the grade alone, a setting that would follow the pin edge and not the
   period, still left 4 (``clock-ports-150-c``) and was not kept. This stays
   open.
