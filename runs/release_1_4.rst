@@ -38,9 +38,11 @@ Release 1.3's RTL and flow, with the core clock at 6.6667 ns in the
 synthesis and layout constraints and the base revision's pins, were laid out
 to the routed repair in a folder of their own (run ``trial-150``, 4 threads).
 Our extraction after the routed repair read these classes of setup
-endpoints under 0.95 ns at the slow corner (a query on that layout with the
-3.6 ns budgets; the placement estimate after the tree read the same order,
-with 554 endpoints under 0.6 ns):
+endpoints under 0.95 ns at the slow corner (``scripts/path_classes.tcl`` on
+that layout and its routed SPEF, with the 3.6 ns budgets; the placement
+estimate after the tree read the same order, with 554 endpoints under
+0.6 ns). On the grade's record build the same script reads the SRAM read at
++0.412 ns, the finders at +0.487 ns and the alignment unit at +0.492 ns.
 
 =====================================  =========  ======================================  ==============
 Class                                  Endpoints  Worst path                              Worst (ns)
