@@ -397,8 +397,8 @@ signoff-base:
 	$(MAKE) view-arcs || status=1; \
 	$(MAKE) power-budget power-budget-bad-inputs || status=1; \
 	$(CLOCK_REPORT) || status=1; \
-	$(MAKE) reset-report reset-report-bad-inputs || status=1; \
-	$(MAKE) port-cells port-cells-bad-input || status=1; \
+	$(MAKE) -k reset-report reset-report-bad-inputs || status=1; \
+	$(MAKE) -k port-cells port-cells-bad-input || status=1; \
 	$(MAKE) sram-margins sram-margins-bad-input || status=1; \
 	CHECK_DEF=$(BUILD_DIR)/final.def CHECK_ROUTED=1 FRAME_EDGE=$(FRAME_PIN_EDGE) $(LAYOUT) scripts/check_floorplan.tcl || status=1; \
 	$(MAKE) -k scan-sim xcheck latency || status=1; \

@@ -31,14 +31,17 @@ proc reset_root_net {synchronizer} {
     # Through any buffer that repair put after the last stage
     set roots {}
     set nets [list [[$stage findITerm Q] getNet]]
+    set ::reset_feed {}
     while {[llength $nets] > 0} {
         set nets [lassign $nets net]
+        lappend ::reset_feed $net
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
             if {[$iterm isOutputSignal] || $inst eq $stage || [$inst findITerm CLK] ne "NULL"} {
                 continue
             }
             if {[reset_is_buffer $inst]} {
+                lappend ::reset_feed $inst
                 lappend nets [[$inst getFirstOutput] getNet]
                 continue
             }
@@ -172,6 +175,7 @@ proc reset_add_buffer {name master_name x y loads} {
 proc build_reset_tree {synchronizer tag report} {
     global reset_block RESET_TREE_FANOUT RESET_TREE_LEAF_BUFFER RESET_TREE_BUFFER reset_dbu
     set root [reset_root_net $synchronizer]
+    set feed $::reset_feed
     lassign [reset_loads $root] loads buffers
     foreach iterm $loads {
         $iterm disconnect
@@ -231,6 +235,13 @@ proc build_reset_tree {synchronizer tag report} {
         [[$inst getFirstOutput] getNet] setDoNotTouch 1
     }
     $root setDoNotTouch 1
+
+    # The feed from the synchronizer to the root is held too. Setup repair
+    # once split the bunch synchronizer's output with an inverter pair for
+    # its scan load, which gave the tree a second root.
+    foreach object $feed {
+        $object setDoNotTouch 1
+    }
     puts $report [format "reset %-6s root %s, %d loads, %d levels, %d buffers (%d placement buffers removed)" \
         $tag [$root getName] $count $levels $cells $removed]
 }
