@@ -14,6 +14,8 @@ SHIFT_SDC := constraints/conc_shift.sdc
 # The layout stages read the ECO's functional constraints (block specification, Budgets).
 LAYOUT_SDC := eco/conc_func.sdc
 FRAME_PIN_EDGE := east
+# Setup slack that the repairs aim at, as sign-off reads it (ns, slow corner)
+SETUP_AIM := 0.5
 else ifeq ($(LEVEL),conc_150)
 BUILD_DIR := build/conc_150
 DESIGN_FILE := design_150.json
@@ -21,6 +23,7 @@ FUNC_SDC := constraints/conc_150_func.sdc
 SHIFT_SDC := constraints/conc_150_shift.sdc
 LAYOUT_SDC := constraints/conc_150_func.sdc
 FRAME_PIN_EDGE := north
+SETUP_AIM := 0.35
 else
 $(error LEVEL is $(LEVEL): conc or conc_150)
 endif
@@ -28,7 +31,7 @@ SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 SDC_FILE := $(FUNC_SDC)
 SHIFT_SDC_FILE := $(SHIFT_SDC)
 LAYOUT_SDC_FILE := $(LAYOUT_SDC)
-export BUILD_DIR SDC_FILE SHIFT_SDC_FILE LAYOUT_SDC_FILE FRAME_PIN_EDGE
+export BUILD_DIR SDC_FILE SHIFT_SDC_FILE LAYOUT_SDC_FILE FRAME_PIN_EDGE SETUP_AIM
 
 include tools/tools.mk
 

@@ -21,10 +21,12 @@ foreach {layer adjustment} $ROUTING_LAYER_ADJUSTMENTS {
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+signoff_estimates
+
 proc routed_timing {spef_file} {
     extract_routed $::RCX_RULES
     write_spef $spef_file
-    read_spef $spef_file
+    read_signoff_spef $spef_file
     report_tns -max
     report_worst_slack -max
     report_worst_slack -min

@@ -10,38 +10,24 @@ foreach {layer adjustment} $ROUTING_LAYER_ADJUSTMENTS {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
+signoff_estimates
+
 proc routed_timing {spef_file} {
     extract_routed $::RCX_RULES
     write_spef $spef_file
-    read_spef $spef_file
+    read_signoff_spef $spef_file
     report_tns -max
     report_worst_slack -max
     report_worst_slack -min
 }
 
-# Slew at sign-off's slow corner
-# Sign-off times the slow corner with the extraction's capacitance times
-# 1.12, which the nominal extraction above leaves out. A copy of the SPEF
-# with that factor in its capacitance unit is read for the slow corner, as
-# the hand-off views do, and the nets whose slew then passes the Liberty
-# limit are returned. A weak gate on a long net passed at the nominal
-# extraction and failed sign-off's slew check by 25 ps in the 150 MHz grade.
-proc slow_slew_violations {spef_file} {
-    set nominal [open $spef_file]
-    set scaled [open $spef_file.slow w]
-    while {[gets $nominal line] >= 0 && ![regexp {^\*C_UNIT (\S+) (\S+)} $line -> unit_value unit]} {
-        puts $scaled $line
-    }
-    if {![info exists unit]} {
-        error "no *C_UNIT line in $spef_file"
-    }
-    puts $scaled "*C_UNIT [format %g [expr {$unit_value * $::SIGNOFF_SLOW_CAPACITANCE}]] $unit"
-    fcopy $nominal $scaled
-    close $nominal
-    close $scaled
-    read_spef -corner slow $spef_file.slow
+# Nets over a slew limit at sign-off's corners, with the design rule margin
+# of the routed layout. The limits are the Liberty's and, for data, the
+# functional constraints' transition limit. A weak gate on a long net passed
+# at the nominal extraction and failed sign-off's slew check by 25 ps in the
+# 150 MHz grade.
+proc slew_violations {} {
     with_output_to_variable text {report_check_types -max_slew -violators}
-    read_spef $spef_file
     set nets {}
     foreach line [split $text "\n"] {
         if {[regexp {^(\S+)\s+\S+\s+\S+\s+(-\S+)\s+\(VIOLATED\)} $line -> pin slack]} {
@@ -54,41 +40,27 @@ proc slow_slew_violations {spef_file} {
     return [lsort -unique $nets]
 }
 
-# A buffer right after the driver of each such net takes its wire
-proc repair_slow_slews {nets} {
-    global slew_buffers
-    foreach name $nets {
-        incr slew_buffers
-        insert_buffer -net [get_nets $name] -buffer_cell $::SLEW_BUFFER_CELL \
-            -buffer_name slew_buffer_$slew_buffers -net_name slew_net_$slew_buffers
-    }
-    puts "slew buffers: [llength $nets]"
-}
-set slew_buffers 0
-set SIGNOFF_SLOW_CAPACITANCE 1.12
-set SLEW_BUFFER_CELL sg13g2_buf_4
-
 # Repair rounds
 # A round repairs hold, then setup, places the new cells and routes the nets
 # that they touch. Rounds end once both margins are met.
 for {set round 1} {$round <= $ECO_ROUNDS} {incr round} {
     routed_timing $BUILD_DIR/9_eco_round$round.spef
-    set slew_nets [slow_slew_violations $BUILD_DIR/9_eco_round$round.spef]
+    set slew_nets [slew_violations]
     if {[worst_slack -max] >= $ECO_SETUP_SLACK_MARGIN && [worst_slack -min] >= $ECO_HOLD_SLACK_MARGIN
         && [llength $slew_nets] == 0} {
         break
     }
-    puts "repair round $round: [llength $slew_nets] nets over the slew limit at the slow corner, [join $slew_nets {, }]"
+    puts "repair round $round: [llength $slew_nets] nets over a slew limit, [join $slew_nets {, }]"
 
     remove_fillers
     global_route -start_incremental -allow_congestion
     hold_test_trees 1
+    repair_design -slew_margin $ECO_DESIGN_RULE_MARGIN -cap_margin $ECO_DESIGN_RULE_MARGIN
     port_hold_credit [expr {$ECO_HOLD_SLACK_MARGIN - $PORT_HOLD_MARGIN}]
     repair_timing -hold -hold_margin $ECO_HOLD_SLACK_MARGIN
     port_hold_credit 0
     repair_timing -setup -setup_margin $ECO_SETUP_SLACK_MARGIN -skip_pin_swap
     hold_test_trees 0
-    repair_slow_slews $slew_nets
     join_regions
     detailed_placement -max_displacement $DETAIL_PLACE_MAX_DISPLACEMENT
     check_placement -verbose

@@ -27,12 +27,72 @@ foreach corner $timing_corners {
 # Layer parasitics
 # Per-layer values of the kit's extraction correlation, for the estimates.
 # Metal1 carries no signal route, so it keeps the LEF's.
-set_layer_rc -layer Metal2 -resistance 2.53519E-03 -capacitance 1.69121E-04
-set_layer_rc -layer Metal3 -resistance 1.54329E-03 -capacitance 1.82832E-04
-set_layer_rc -layer Metal4 -resistance 6.31424E-04 -capacitance 1.66454E-04
-set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 8.57431E-05
+set layer_rc {
+    Metal2 2.53519E-03 1.69121E-04
+    Metal3 1.54329E-03 1.82832E-04
+    Metal4 6.31424E-04 1.66454E-04
+    Metal5 6.84051E-04 8.57431E-05
+}
+foreach {layer resistance capacitance} $layer_rc {
+    set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+}
 foreach via {Via1 Via2 Via3 Via4} {
     set_layer_rc -via $via -resistance 2.0E-3
+}
+
+# Sign-off's corner capacitance
+# Sign-off times the slow corner with the extraction's capacitance times
+# 1.12 and the fast one times 0.88, resistance unchanged. The repairs on
+# global routes and on the routed layout time each corner that way too, so
+# that they see the figures that sign-off will read.
+set SIGNOFF_CAPACITANCE {slow 1.12 typ 1.0 fast 0.88}
+
+proc signoff_estimates {} {
+    foreach corner $::timing_corners {
+        set factor [dict get $::SIGNOFF_CAPACITANCE $corner]
+        foreach {layer resistance capacitance} $::layer_rc {
+            set_layer_rc -corner $corner -layer $layer -resistance $resistance \
+                -capacitance [expr {$capacitance * $factor}]
+            set scaled($layer) [list $resistance [expr {$capacitance * $factor}]]
+        }
+        set_wire_rc -corner $corner -signal \
+            -h_resistance [lindex $scaled(Metal3) 0] -h_capacitance [lindex $scaled(Metal3) 1] \
+            -v_resistance [lindex $scaled(Metal2) 0] -v_capacitance [lindex $scaled(Metal2) 1]
+        set_wire_rc -corner $corner -clock \
+            -h_resistance [lindex $scaled(Metal5) 0] -h_capacitance [lindex $scaled(Metal5) 1] \
+            -v_resistance [lindex $scaled(Metal4) 0] -v_capacitance [lindex $scaled(Metal4) 1]
+    }
+}
+
+# A copy of a nominal SPEF with the corner's factor in its capacitance unit
+proc scale_spef {spef_file corner scaled_file} {
+    set factor [dict get $::SIGNOFF_CAPACITANCE $corner]
+    set nominal [open $spef_file]
+    set scaled [open $scaled_file w]
+    while {[gets $nominal line] >= 0 && ![regexp {^\*C_UNIT (\S+) (\S+)} $line -> unit_value unit]} {
+        puts $scaled $line
+    }
+    if {![info exists unit]} {
+        close $nominal
+        close $scaled
+        error "no *C_UNIT line in $spef_file"
+    }
+    puts $scaled "*C_UNIT [format %g [expr {$unit_value * $factor}]] $unit"
+    fcopy $nominal $scaled
+    close $nominal
+    close $scaled
+}
+
+# The nominal SPEF serves every scene, then each corner takes its own copy.
+# The shift scenes keep the nominal one: their period leaves tens of ns.
+proc read_signoff_spef {spef_file} {
+    read_spef $spef_file
+    foreach corner $::timing_corners {
+        if {[dict get $::SIGNOFF_CAPACITANCE $corner] != 1.0} {
+            scale_spef $spef_file $corner $spef_file.$corner
+            read_spef -corner $corner $spef_file.$corner
+        }
+    }
 }
 
 # Extraction

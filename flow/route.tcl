@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] read_kit.tcl]
 read_db $BUILD_DIR/7_cts.odb
 source [file join [file dirname [info script]] read_modes.tcl]
+signoff_estimates
 
 set_dont_use $DONT_USE_CELLS
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
@@ -78,7 +79,7 @@ write_verilog -remove_cells $FILL_CELLS $BUILD_DIR/8_route.v
 # Routed timing
 extract_routed $RCX_RULES
 write_spef $BUILD_DIR/8_route.spef
-read_spef $BUILD_DIR/8_route.spef
+read_signoff_spef $BUILD_DIR/8_route.spef
 report_tns -max
 report_worst_slack -max
 report_worst_slack -min

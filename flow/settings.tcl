@@ -280,16 +280,17 @@ set CTS_PORT_PAD_BUFFERS {sg13g2_buf_2 sg13g2_buf_1}
 set CTS_SRAM_SPREAD 0.4
 set CTS_ROOT_INSET 10.0
 
-# Setup margin against sign-off
-# Our routed worst setup slack at the slow corner read above sign-off's in
-# both releases, by 0.172 ns in 1.0 (1.000 against 0.828) and by 0.152 ns in
-# 1.1 (0.850 against 0.698), mostly because sign-off times setup there with
-# the extracted capacitance 12% up. Sign-off keeps the floor (ns) at that
-# corner in both revisions, about 5% of the period, for later fixes in the
-# metal layers, so repair on global routes and on the routed layout aims
-# past the floor plus the larger gap.
-set SIGNOFF_SETUP_GAP 0.17
-set SIGNOFF_SETUP_FLOOR 0.35
+# Setup aim and margin against sign-off
+# Sign-off keeps a floor of 0.35 ns of setup slack at the slow corner, about
+# 5% of the period, for later fixes in the metal layers. The 137.5 MHz
+# revisions hold release 1.3's +0.495 ns instead. Until release 1.4 the
+# repairs timed the nominal extraction and aimed 0.17 ns past the floor for
+# the gap to sign-off, which was up to 0.35 ns on weak gates driving long
+# wires. The repairs on global routes and on the routed layout now time each
+# corner with sign-off's capacitance, and the margin covers what is left of
+# the gap (block specification, Repair margins).
+set SIGNOFF_SETUP_AIM [expr {[info exists ::env(SETUP_AIM)] ? $::env(SETUP_AIM) : 0.5}]
+set SIGNOFF_SETUP_GAP 0.05
 
 # Timing repair after the tree
 # Hold into the SRAMs is 0.4 ns at the fast corner and about 1 ns at the slow
@@ -322,7 +323,7 @@ set DETAILED_ROUTE_END_ITERATION 64
 set FILL_CELLS {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Setup repair on global routes
-set ROUTE_SETUP_SLACK_MARGIN [expr {$SIGNOFF_SETUP_FLOOR + $SIGNOFF_SETUP_GAP}]
+set ROUTE_SETUP_SLACK_MARGIN [expr {$SIGNOFF_SETUP_AIM + $SIGNOFF_SETUP_GAP}]
 
 # Decoupling
 # Charges (pC) are per clock cycle at 1.2 V, one for the clock network with
@@ -352,5 +353,9 @@ set decap_keepout_margin 20.0
 # Routed, the scan paths between neighbouring read registers lost up to
 # 0.17 ns of hold against the placed estimate.
 set ECO_ROUNDS 2
-set ECO_SETUP_SLACK_MARGIN [expr {$SIGNOFF_SETUP_FLOOR + $SIGNOFF_SETUP_GAP}]
+set ECO_SETUP_SLACK_MARGIN [expr {$SIGNOFF_SETUP_AIM + $SIGNOFF_SETUP_GAP}]
 set ECO_HOLD_SLACK_MARGIN 0.05
+# Slew and capacitance on the routed layout, at sign-off's corner
+# capacitance: a smaller margin than at placement, where the estimate leaves
+# the wires' share open
+set ECO_DESIGN_RULE_MARGIN 5
