@@ -32,6 +32,13 @@ set_timing_derate -late 1.05 -net_delay
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
+# Data transition
+# A slow edge costs its stage far more than the setup margin allows for, in
+# the capturing register's setup and in the driver's own delay, so data
+# slews are held well under the Liberty's limits (block specification,
+# Repair margins). Clock nets stay under 0.2 ns by their own targets.
+set_max_transition 1.0 [current_design]
+
 source /opt/signoff/sdc.tcl
 
 # Streams
