@@ -57,7 +57,7 @@ EQUIV_NETLIST := $(BUILD_DIR)/4_global_place.v
 EARLY_DEF := $(BUILD_DIR)/4_global_place.def
 
 .PHONY: grade-bench grade-global-place grade-early grade-check-floorplan
-.PHONY: all ci synth floorplan pdn global_place scan place cts route eco gds views clock-report equiv equiv-synth early check-floorplan bench sim signoff signoff-base port-slack view-arcs power-budget power-budget-bad-inputs reset-report reset-report-bad-inputs congestion-picture port-cells port-cells-bad-input sram-margins sram-margins-bad-input clean FORCE
+.PHONY: all ci synth floorplan pdn global_place scan place cts route eco gds views clock-report equiv equiv-synth early check-floorplan bench sim signoff signoff-base port-slack view-arcs power-budget power-budget-bad-inputs reset-report reset-report-bad-inputs congestion-picture port-cells port-cells-bad-input sram-margins sram-margins-bad-input data-slews data-slews-bad-input clean FORCE
 
 all: place
 
@@ -213,6 +213,37 @@ sram-margins-bad-input: $(VIEWS)/done
 	$(EXPECT_FAIL) $(SRAM_BAD)/read.log "read slack" -- \
 	    env SRAM_DATABASE=$(BUILD_DIR)/final.odb SRAM_SPEF=$(VIEWS)/conc_slow.spef SRAM_CORNER=slow \
 	    SRAM_SDC=$(FUNC_SDC) SRAM_MIN_READ=5.0 SRAM_REPORT=$(SRAM_BAD)/read.txt $(LAYOUT) scripts/sram_margins.tcl
+
+# Data slews at the slow corner on the hand-off views' parasitics, clock nets
+# left out, against DATA_SLEW_LIMIT rather than the constraints' own limit; and
+# the same script failing on a limit under the layout's slews and on a view
+# SPEF that lacks one data net. The report is written also when a net is over.
+# e.g. make data-slews DATA_SLEW_LIMIT=1.2
+DATA_SLEW_LIMIT := 1.0
+DATA_SLEW_BAD := $(BUILD_DIR)/bad_inputs/data_slews
+# database, views, SDC, reports, logs
+data_slews = rm -f $(4)/data_slews.txt; \
+	DATA_SLEW_DATABASE=$(1)/final.odb DATA_SLEW_SPEF=$(2)/conc_slow.spef DATA_SLEW_SDC=$(3) \
+	    DATA_SLEW_LIMIT=$(DATA_SLEW_LIMIT) DATA_SLEW_REPORT=$(4)/data_slews.txt \
+	    $(LAYOUT) scripts/data_slews.tcl >$(5)/data_slews.log 2>&1; \
+	status=$$?; \
+	sed -n '1,/over the limit on/p; /^FAIL/p' $(4)/data_slews.txt 2>/dev/null; \
+	[ $$status -eq 0 ] || { tail -n 1 $(5)/data_slews.log; exit 1; }
+
+data-slews: $(VIEWS)/done
+	@mkdir -p $(REPORTS) $(LOGS)
+	$(call data_slews,$(BUILD_DIR),$(VIEWS),$(FUNC_SDC),$(REPORTS),$(LOGS))
+
+data-slews-bad-input: $(VIEWS)/done
+	@rm -rf $(DATA_SLEW_BAD)
+	@mkdir -p $(DATA_SLEW_BAD)
+	$(EXPECT_FAIL) $(DATA_SLEW_BAD)/limit.log "nets over the data slew limit of 0.300 ns" -- \
+	    env DATA_SLEW_DATABASE=$(BUILD_DIR)/final.odb DATA_SLEW_SPEF=$(VIEWS)/conc_slow.spef DATA_SLEW_SDC=$(FUNC_SDC) \
+	    DATA_SLEW_LIMIT=0.3 DATA_SLEW_REPORT=$(DATA_SLEW_BAD)/limit.txt $(LAYOUT) scripts/data_slews.tcl
+	python3 scripts/spef_drop_net.py $(VIEWS)/conc_slow.spef $(DATA_SLEW_BAD)/conc_slow.spef "frame_data[0]"
+	$(EXPECT_FAIL) $(DATA_SLEW_BAD)/dropped_net.log "net frame_data[0] has no parasitics" -- \
+	    env DATA_SLEW_DATABASE=$(BUILD_DIR)/final.odb DATA_SLEW_SPEF=$(DATA_SLEW_BAD)/conc_slow.spef DATA_SLEW_SDC=$(FUNC_SDC) \
+	    DATA_SLEW_LIMIT=2.5 DATA_SLEW_REPORT=$(DATA_SLEW_BAD)/dropped_net.txt $(LAYOUT) scripts/data_slews.tcl
 
 # Cells at the stream and frame ports at the fast corner, failing on a delay
 # cell at a frame pin or on more than PORT_MAX_DELAY_PINS stream pins with a

@@ -16,7 +16,7 @@ ECO_BAD = $(ECO_BUILD_DIR)/bad_inputs
 EXPECT_FAIL := scripts/expect_fail.sh
 
 .PHONY: eco-layout eco-gds eco-views eco-checks eco-bad-inputs signoff-eco \
-    eco-disturbance eco-clock-tree eco-port-budgets eco-check-floorplan eco-clock-report eco-reset-report eco-port-cells eco-scan-sim eco-xcheck eco-port-slack eco-view-arcs
+    eco-disturbance eco-clock-tree eco-port-budgets eco-check-floorplan eco-clock-report eco-reset-report eco-data-slews eco-port-cells eco-scan-sim eco-xcheck eco-port-slack eco-view-arcs
 
 # The base revision's last stage writes its final database
 $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def: $(BUILD_DIR)/9_eco.odb ;
@@ -90,6 +90,11 @@ eco-clock-report: $(ECO_VIEWS)/done
 eco-reset-report: $(ECO_VIEWS)/done
 	@mkdir -p $(ECO_REPORTS) $(ECO_LOGS)
 	$(call reset_report,$(ECO_BUILD_DIR),$(ECO_VIEWS),eco/conc_func.sdc,$(ECO_REPORTS),$(ECO_LOGS))
+
+# Data slews of the ECO revision, on its views and constraints
+eco-data-slews: $(ECO_VIEWS)/done
+	@mkdir -p $(ECO_REPORTS) $(ECO_LOGS)
+	$(call data_slews,$(ECO_BUILD_DIR),$(ECO_VIEWS),eco/conc_func.sdc,$(ECO_REPORTS),$(ECO_LOGS))
 
 # Cells at the ECO revision's stream and frame ports
 eco-port-cells: $(ECO_VIEWS)/done
