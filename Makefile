@@ -434,6 +434,7 @@ signoff-base:
 	$(MAKE) -k reset-report reset-report-bad-inputs || status=1; \
 	$(MAKE) -k port-cells port-cells-bad-input || status=1; \
 	$(MAKE) sram-margins sram-margins-bad-input || status=1; \
+	$(MAKE) -k data-slews data-slews-bad-input || status=1; \
 	CHECK_DEF=$(BUILD_DIR)/final.def CHECK_ROUTED=1 FRAME_EDGE=$(FRAME_PIN_EDGE) $(LAYOUT) scripts/check_floorplan.tcl || status=1; \
 	$(MAKE) -k scan-sim xcheck latency || status=1; \
 	exit $$status

@@ -114,7 +114,7 @@ eco-xcheck: $(ECO_BUILD_DIR)/final.v
 	$(EXPECT_PASS) $(ECO_VERIFICATION)/xcheck/xcheck.log "XCHECK PASS" -- \
 	    $(call simulate_netlist,xcheck_tb,1,$(CELL_MODELS),$(SRAM_MODELS) $< tests/xcheck/xcheck_tb.sv +skip_scan_out)
 
-ECO_CHECKS := eco-disturbance eco-clock-tree eco-port-budgets eco-check-floorplan eco-clock-report eco-reset-report eco-port-cells eco-scan-sim eco-xcheck eco-bad-inputs
+ECO_CHECKS := eco-disturbance eco-clock-tree eco-port-budgets eco-check-floorplan eco-clock-report eco-reset-report eco-data-slews eco-port-cells eco-scan-sim eco-xcheck eco-bad-inputs
 
 # Every check runs, also after a failure.
 eco-checks:
