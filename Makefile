@@ -245,6 +245,55 @@ data-slews-bad-input: $(VIEWS)/done
 	    env DATA_SLEW_DATABASE=$(BUILD_DIR)/final.odb DATA_SLEW_SPEF=$(DATA_SLEW_BAD)/conc_slow.spef DATA_SLEW_SDC=$(FUNC_SDC) \
 	    DATA_SLEW_LIMIT=2.5 DATA_SLEW_REPORT=$(DATA_SLEW_BAD)/dropped_net.txt $(LAYOUT) scripts/data_slews.tcl
 
+# Setup gap at the slow corner: sign-off's GAP_COUNT worst setup endpoints,
+# each with our routed slack on our nominal extraction, on it times 1.12 (the
+# views' slow SPEF) and on sign-off's, the setup times, the worst-slew net,
+# and the gap split into the 1.12 capacitance, setup grown with slew and the
+# rest; a table and a report in GAP_REPORT, the log beside them. It fails on a
+# missing SPEF, net or endpoint, or a sign-off column off report.json's worst
+# by over 2 ps. eco-setup-gap does the ECO revision; the bad inputs are a
+# nominal SPEF without the worst row's worst-slew net and a report.json copy
+# with its figure 10 ps off.
+# e.g. make setup-gap GAP_REPORT=/tmp/gap GAP_COUNT=20
+GAP_REPORT := $(REPORTS)
+GAP_COUNT := 50
+GAP_BAD := $(BUILD_DIR)/bad_inputs/setup_gap
+GAP_JSON_KEY := setup_slack_func_slow_1p08V_125C_ns
+# level, build folder, sign-off run, SDC, nominal SPEF
+setup_gap = mkdir -p $(GAP_REPORT) && \
+	GAP_LEVEL=$(1) GAP_DATABASE=$(2)/final.odb GAP_RUN=$(3) GAP_SDC=$(4) GAP_NOMINAL_SPEF=$(5) \
+	    GAP_SCALED_SPEF=$(2)/views/conc_slow.spef GAP_COUNT=$(GAP_COUNT) GAP_REPORT=$(GAP_REPORT) \
+	    $(LAYOUT) scripts/setup_gap.tcl >$(GAP_REPORT)/setup_gap_$(1).log 2>&1 \
+	    || { tail -n 12 $(GAP_REPORT)/setup_gap_$(1).log; exit 1; }; \
+	cat $(GAP_REPORT)/setup_gap_$(1).txt
+gap_settings = GAP_LEVEL=$(LEVEL) GAP_DATABASE=$(BUILD_DIR)/final.odb GAP_RUN=$(SIGNOFF_RUN) GAP_SDC=$(FUNC_SDC) \
+    GAP_SCALED_SPEF=$(VIEWS)/conc_slow.spef GAP_COUNT=$(GAP_COUNT)
+
+.PHONY: setup-gap eco-setup-gap setup-gap-bad-input
+
+setup-gap:
+	$(call setup_gap,$(LEVEL),$(BUILD_DIR),$(SIGNOFF_RUN),$(FUNC_SDC),$(BUILD_DIR)/9_eco.spef)
+
+# The ECO's nominal SPEF is the one that its last routed timing wrote (eco/eco.tcl).
+eco-setup-gap:
+	$(call setup_gap,conc_eco,$(ECO_BUILD_DIR),$(ECO_SIGNOFF_RUN),eco/conc_func.sdc,$(ECO_BUILD_DIR)/final.spef)
+
+setup-gap-bad-input:
+	@test -f $(GAP_REPORT)/setup_gap_$(LEVEL).tsv || $(MAKE) setup-gap
+	@rm -rf $(GAP_BAD)
+	@mkdir -p $(GAP_BAD)
+	python3 scripts/spef_drop_net.py $(BUILD_DIR)/9_eco.spef $(GAP_BAD)/nominal.spef \
+	    "$$(awk -F'\t' 'NR == 1 { for (i = 1; i <= NF; i++) if ($$i == "net") column = i } NR == 2 { print $$column }' \
+	    $(GAP_REPORT)/setup_gap_$(LEVEL).tsv)"
+	$(EXPECT_FAIL) $(GAP_BAD)/dropped_net.log "has no parasitics in $(GAP_BAD)/nominal.spef" -- \
+	    env $(gap_settings) GAP_NOMINAL_SPEF=$(GAP_BAD)/nominal.spef GAP_REPORT=$(GAP_BAD)/dropped_net \
+	    $(LAYOUT) scripts/setup_gap.tcl
+	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); report["figures"][sys.argv[3]] += 0.010; \
+	    json.dump(report, open(sys.argv[2], "w"), indent=4)' $(SIGNOFF_RUN)/report.json $(GAP_BAD)/report.json $(GAP_JSON_KEY)
+	$(EXPECT_FAIL) $(GAP_BAD)/report_json.log "differs from report.json's" -- \
+	    env $(gap_settings) GAP_NOMINAL_SPEF=$(BUILD_DIR)/9_eco.spef GAP_SIGNOFF_JSON=$(GAP_BAD)/report.json \
+	    GAP_REPORT=$(GAP_BAD)/report_json $(LAYOUT) scripts/setup_gap.tcl
+
 # Cells at the stream and frame ports at the fast corner, failing on a delay
 # cell at a frame pin or on more than PORT_MAX_DELAY_PINS stream pins with a
 # delay cell, and the same script failing on a copy of the DEF with one frame
@@ -435,6 +484,7 @@ signoff-base:
 	$(MAKE) -k port-cells port-cells-bad-input || status=1; \
 	$(MAKE) sram-margins sram-margins-bad-input || status=1; \
 	$(MAKE) -k data-slews data-slews-bad-input || status=1; \
+	$(MAKE) -k setup-gap setup-gap-bad-input || status=1; \
 	CHECK_DEF=$(BUILD_DIR)/final.def CHECK_ROUTED=1 FRAME_EDGE=$(FRAME_PIN_EDGE) $(LAYOUT) scripts/check_floorplan.tcl || status=1; \
 	$(MAKE) -k scan-sim xcheck latency || status=1; \
 	exit $$status

@@ -176,5 +176,6 @@ signoff-eco:
 	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/conc_eco.toml -D base=$(ECO_BASE_DIR) -D eco=$(ECO_BUILD_DIR) || status=1; \
 	$(MAKE) eco-port-slack || status=1; \
 	$(MAKE) eco-view-arcs || status=1; \
+	$(MAKE) eco-setup-gap || status=1; \
 	$(MAKE) eco-checks || status=1; \
 	exit $$status
