@@ -35,7 +35,7 @@ set_load 0.020 [all_outputs]
 # the capturing register's setup and in the driver's own delay, so data
 # slews are held well under the Liberty's limits (block specification,
 # Repair margins). Clock nets stay under 0.2 ns by their own targets.
-set_max_transition 1.0 [current_design]
+set_max_transition -data_path 1.0 [all_clocks]
 
 source /opt/signoff/sdc.tcl
 

@@ -115,6 +115,7 @@ foreach threshold $thresholds {
 set worst_slew -1.0
 set worst_pin ""
 set data_pins 0
+set untimed_pins 0
 set pins_over 0
 set net_slews [dict create]
 foreach pin [concat [get_pins -hierarchical *] [get_ports *]] {
@@ -128,6 +129,13 @@ foreach pin [concat [get_pins -hierarchical *] [get_ports *]] {
             lappend failures "net [get_full_name $net] has no parasitics in [file tail $spef_file]\
                 ([dict get $unannotated [string map {\\ {}} $name]] driver)"
         }
+    }
+    # Pins that no clock reaches, such as the test controls under case
+    # analysis, fall outside the limit on the clocks' data paths.
+    set arrivals [list [get_property $pin arrival_max_rise] [get_property $pin arrival_max_fall]]
+    if {[lsearch -regexp $arrivals {^-?INF$}] >= 0 && [lsearch -not -regexp $arrivals {^-?INF$}] < 0} {
+        incr untimed_pins
+        continue
     }
     set rise [get_property $pin slew_max_rise]
     set fall [get_property $pin slew_max_fall]
@@ -185,8 +193,8 @@ proc net_load {net} {
 # Report
 set output [open $report_file w]
 puts $output "Data slews at the slow corner, [file tail $database], SPEF [file tail $spef_file], SDC [file tail $sdc_file]"
-puts $output [format "limit %.3f ns from DATA_SLEW_LIMIT, %d data pins, %d clock nets left out" \
-    $limit $data_pins [llength $clock_nets]]
+puts $output [format "limit %.3f ns from DATA_SLEW_LIMIT, %d data pins, %d clock nets and %d pins that no clock reaches left out" \
+    $limit $data_pins [llength $clock_nets] $untimed_pins]
 puts $output ""
 set worst_net [pin_net $worst_pin]
 lassign [net_load $worst_net] driver cell fanout capacitance

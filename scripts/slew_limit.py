@@ -207,8 +207,8 @@ def main():
     flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
     parser.add_argument("--liberty", default=os.path.join(
         flow_home, "platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib"))
-    parser.add_argument("--share", type=float, default=10.0, help="percent of the period a stage may lose")
-    parser.add_argument("--drivers", choices=["mean", "worst"], default="worst",
+    parser.add_argument("--share", type=float, default=12.5, help="percent of the period a stage may lose")
+    parser.add_argument("--drivers", choices=["mean", "worst"], default="mean",
                         help="how the drivers' extra delay is taken over the cells")
     parser.add_argument("levels", nargs="*", default=LEVELS, metavar="LEVEL=PERIOD",
                         help="clock periods in ns")
