@@ -58,6 +58,14 @@ set frame_ports [get_ports {frame_valid frame_data[*]}]
 set_output_delay {*}$core_outside -max 10.0 $frame_ports
 set_output_delay {*}$core_outside -min 0.0 $frame_ports
 
+# Layout only: hold repair margin at the ports, as in the functional mode
+# (flow/settings.tcl, PORT_HOLD_MARGIN). The frame registers meet hold at
+# their pins most narrowly in this mode, against its own mean arrival.
+if {[info exists ::port_hold_credit]} {
+    set_input_delay {*}$core_outside -min $::port_hold_credit $stream_ports
+    set_output_delay {*}$core_outside -min $::port_hold_credit $frame_ports
+}
+
 # Downlink
 set_input_delay {*}$bunch_outside -max 10.0 [get_ports {downlink_data[*]}]
 set_input_delay {*}$bunch_outside -min 0.0 [get_ports {downlink_data[*]}]

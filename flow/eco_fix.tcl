@@ -40,6 +40,39 @@ proc slew_violations {} {
     return [lsort -unique $nets]
 }
 
+# Port cells
+# The stream input buffers and the frame output buffers keep their masters
+# through the routed hold repair, which otherwise pads every endpoint that
+# meets hold narrowly and made delay cells of 20 frame pin buffers in a
+# preview base layout, where the frame ports met hold by 0.04 ns at
+# sign-off's fast corner. A port that misses hold still takes cells
+# elsewhere on its path.
+proc hold_port_cells {held} {
+    global held_port_cells
+    if {!$held} {
+        foreach inst $held_port_cells {
+            $inst setDoNotTouch 0
+        }
+        puts "port cells released: [llength $held_port_cells]"
+        return
+    }
+    set held_port_cells {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || ![regexp {^(stream|frame_)} [$bterm getName]]} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$inst isDoNotTouch]} {
+                $inst setDoNotTouch 1
+                lappend held_port_cells $inst
+            }
+        }
+    }
+    puts "port cells held: [llength $held_port_cells]"
+}
+
 # Repair rounds
 # A round repairs hold, then setup, places the new cells and routes the nets
 # that they touch. Rounds end once both margins are met.
@@ -57,7 +90,9 @@ for {set round 1} {$round <= $ECO_ROUNDS} {incr round} {
     hold_test_trees 1
     repair_design -slew_margin $ECO_DESIGN_RULE_MARGIN -cap_margin $ECO_DESIGN_RULE_MARGIN
     port_hold_credit [expr {$ECO_HOLD_SLACK_MARGIN - $PORT_HOLD_MARGIN}]
+    hold_port_cells 1
     repair_timing -hold -hold_margin $ECO_HOLD_SLACK_MARGIN
+    hold_port_cells 0
     port_hold_credit 0
     repair_timing -setup -setup_margin $ECO_SETUP_SLACK_MARGIN -skip_pin_swap
     hold_test_trees 0

@@ -83,14 +83,17 @@ proc scale_spef {spef_file corner scaled_file} {
     close $scaled
 }
 
-# The nominal SPEF serves every scene, then each corner takes its own copy.
-# The shift scenes keep the nominal one: their period leaves tens of ns.
+# The nominal SPEF serves every scene, then each corner and the shift
+# scene at that corner take the corner's copy.
 proc read_signoff_spef {spef_file} {
     read_spef $spef_file
     foreach corner $::timing_corners {
         if {[dict get $::SIGNOFF_CAPACITANCE $corner] != 1.0} {
             scale_spef $spef_file $corner $spef_file.$corner
             read_spef -corner $corner $spef_file.$corner
+            if {[info exists ::shift_scenes] && [dict exists $::shift_scenes $corner]} {
+                read_spef -corner [dict get $::shift_scenes $corner] $spef_file.$corner
+            }
         }
     }
 }

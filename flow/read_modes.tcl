@@ -8,9 +8,10 @@ read_sdc -mode func $LAYOUT_SDC_FILE
 read_sdc -mode shift $SHIFT_SDC_FILE
 define_scene shift_slow -mode shift -liberty $SLOW_LIB_FILES
 define_scene shift_fast -mode shift -liberty $FAST_LIB_FILES
+set shift_scenes {slow shift_slow fast shift_fast}
 
 # Hold margin at the ports
-# The layout's functional constraints raise the minimum stream and frame
+# The layout's constraints of both modes raise the minimum stream and frame
 # port delays by ::port_hold_credit where it is set, so that a hold repair
 # with margin M keeps only M less the credit at the ports. Zero reads the
 # constraints as sign-off does.
@@ -21,4 +22,5 @@ proc port_hold_credit {credit} {
         unset -nocomplain ::port_hold_credit
     }
     read_sdc -mode func $::LAYOUT_SDC_FILE
+    read_sdc -mode shift $::SHIFT_SDC_FILE
 }

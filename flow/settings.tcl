@@ -265,8 +265,11 @@ set CTS_FRAME_DELAY 0.1
 # stream pins needed a hold delay cell (block specification, The 150 MHz grade).
 set CTS_PIN_REGISTERS $stream_register_pattern
 # Sign-off holds registers on port paths within 0.3 ns of the mean at every
-# corner.
-set CTS_PIN_ADVANCE 0.125
+# corner. At 0.125 ns the grade's pin registers clocked at the mean at the
+# fast corner once the routed repair timed it with sign-off's capacitance,
+# and 40 stream pins took a delay cell (preview run repair-rc-150-b); at
+# 0.175 ns none did, in either level.
+set CTS_PIN_ADVANCE 0.175
 set CTS_PIN_SPREAD 0.1
 # Pads of the port register taps (stream pins and frame), which must track
 # the mean at every corner: buffers, like the trees that set the mean.
@@ -287,10 +290,12 @@ set CTS_ROOT_INSET 10.0
 # repairs timed the nominal extraction and aimed 0.17 ns past the floor for
 # the gap to sign-off, which was up to 0.35 ns on weak gates driving long
 # wires. The repairs on global routes and on the routed layout now time each
-# corner with sign-off's capacitance, and the margin covers what is left of
-# the gap (block specification, Repair margins).
+# corner with sign-off's capacitance. On the preview layouts after that
+# change sign-off read the worst setup slack 0.016 ns (base) and 0.002 ns
+# (grade) above the routed repair's last timing, and the margin of 0.02 ns
+# covers single paths (block specification, Repair margins).
 set SIGNOFF_SETUP_AIM [expr {[info exists ::env(SETUP_AIM)] ? $::env(SETUP_AIM) : 0.5}]
-set SIGNOFF_SETUP_GAP 0.05
+set SIGNOFF_SETUP_GAP 0.02
 
 # Timing repair after the tree
 # Hold into the SRAMs is 0.4 ns at the fast corner and about 1 ns at the slow
