@@ -44,6 +44,8 @@ KINDS = ["SRAM", "flip-flop, gated", "flip-flop, every edge", "clock gate", "clo
          "repair buffer", "hold cell", "other logic", "leakage only"]
 
 
+SRAM_CYCLE_PJ = 35.3
+
 def fail(message):
     sys.exit(f"power_budget.py: {message}")
 
@@ -271,6 +273,21 @@ def main():
         mw = by_kind[kind] * 1e3
         each = 1e3 * mw / count_kind[kind] if count_kind[kind] else 0.0
         print(f"{kind:<24} {count_kind[kind]:>7} {mw:>8.3f} {100 * mw / total_mw:>6.1f}% {each:>8.2f}")
+    print()
+
+    # SRAMs counted from the access pattern
+    # Sign-off prices each macro's conditional energies as if A_MEN, A_WEN
+    # and A_REN were independent. Counted from the design's duties, the same
+    # Liberty gives 35.3 pJ a cycle a macro (block specification, Power).
+    try:
+        period_ns = json.load(open(report_path))["figures"]["period_ns"]
+    except (OSError, ValueError, KeyError) as error:
+        fail(f"no period_ns in {report_path}: {error}")
+    sram_mw = by_kind["SRAM"] * 1e3
+    counted_mw = count_kind["SRAM"] * SRAM_CYCLE_PJ / period_ns
+    print(f"SRAMs on the access-pattern count: {count_kind['SRAM']} x {SRAM_CYCLE_PJ} pJ a cycle at "
+          f"{period_ns:.4f} ns = {counted_mw:.3f} mW (sign-off {sram_mw:.3f} mW)")
+    print(f"block on that count: {total_mw - sram_mw + counted_mw:.3f} mW")
     print()
     kinds_short = ["SRAM", "ff gated", "ff edge", "gate", "clock", "repair", "hold", "logic", "leak"]
     print(f"{'unit':<28} {'mW':>8} " + " ".join(f"{k:>8}" for k in kinds_short))
