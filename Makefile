@@ -14,8 +14,10 @@ SHIFT_SDC := constraints/conc_shift.sdc
 # The layout stages read the ECO's functional constraints (block specification, Budgets).
 LAYOUT_SDC := eco/conc_func.sdc
 FRAME_PIN_EDGE := east
-# Setup slack that the repairs aim at, as sign-off reads it (ns, slow corner)
+# Setup slack that the repairs aim at, as sign-off reads it (ns, slow corner),
+# and the stream pin tap's lead on the mean (flow/settings.tcl)
 SETUP_AIM := 0.5
+PIN_ADVANCE := 0.125
 else ifeq ($(LEVEL),conc_150)
 BUILD_DIR := build/conc_150
 DESIGN_FILE := design_150.json
@@ -24,6 +26,7 @@ SHIFT_SDC := constraints/conc_150_shift.sdc
 LAYOUT_SDC := constraints/conc_150_func.sdc
 FRAME_PIN_EDGE := north
 SETUP_AIM := 0.35
+PIN_ADVANCE := 0.175
 else
 $(error LEVEL is $(LEVEL): conc or conc_150)
 endif
@@ -31,7 +34,7 @@ SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 SDC_FILE := $(FUNC_SDC)
 SHIFT_SDC_FILE := $(SHIFT_SDC)
 LAYOUT_SDC_FILE := $(LAYOUT_SDC)
-export BUILD_DIR SDC_FILE SHIFT_SDC_FILE LAYOUT_SDC_FILE FRAME_PIN_EDGE SETUP_AIM
+export BUILD_DIR SDC_FILE SHIFT_SDC_FILE LAYOUT_SDC_FILE FRAME_PIN_EDGE SETUP_AIM PIN_ADVANCE
 
 include tools/tools.mk
 

@@ -265,11 +265,13 @@ set CTS_FRAME_DELAY 0.1
 # stream pins needed a hold delay cell (block specification, The 150 MHz grade).
 set CTS_PIN_REGISTERS $stream_register_pattern
 # Sign-off holds registers on port paths within 0.3 ns of the mean at every
-# corner. At 0.125 ns the grade's pin registers clocked at the mean at the
-# fast corner once the routed repair timed it with sign-off's capacitance,
-# and 40 stream pins took a delay cell (preview run repair-rc-150-b); at
-# 0.175 ns none did, in either level.
-set CTS_PIN_ADVANCE 0.175
+# corner. The lead is the level's. In the grade at 0.125 ns the pin
+# registers clocked at the mean at the fast corner once the routed repair
+# timed it with sign-off's capacitance, and 40 stream pins took a delay cell
+# (preview run repair-rc-150-b), so it takes 0.175 ns. In the base revision
+# 0.175 ns made the earliest pin register the clock's earliest sink, 0.606 ns
+# before the latest (run pin-advance-base), and it keeps 0.125 ns.
+set CTS_PIN_ADVANCE [expr {[info exists ::env(PIN_ADVANCE)] ? $::env(PIN_ADVANCE) : 0.125}]
 set CTS_PIN_SPREAD 0.1
 # Pads of the port register taps (stream pins and frame), which must track
 # the mean at every corner: buffers, like the trees that set the mean.
