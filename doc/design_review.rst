@@ -11,7 +11,9 @@ report of release 1.1, not a review finding. Rows H1 to H5 are faults of
 release 1.2's layout and reports whose cause lay in the design rather than
 in the flow's settings; release 1.3 fixes each. Rows G1 to G5 are the
 points that the 150 MHz grade's plan (specification, The 150 MHz grade) had
-to answer, each with the run or check that covers it.
+to answer, each with the run or check that covers it. Rows J1 to J5 are
+the faults that release 1.4's sign-off runs showed in the repairs' view of
+timing, which release 1.5 answers.
 
 .. list-table::
    :header-rows: 1
@@ -319,6 +321,57 @@ to answer, each with the run or check that covers it.
      - ``make port-cells`` (hold from the pin registers into the
        receivers); sign-off ``clocks`` (registers on port paths) and
        ``slack``
+   * - J1
+     - The repairs timed the nominal extraction, while sign-off times the
+       slow corner with the capacitance times 1.12 and the fast one times
+       0.88. On a weak gate driving a long wire the gap reached 0.37 ns,
+       past the fixed 0.17 ns margin, and the setup of both the grade and
+       the 137.5 MHz revisions stayed under its aim.
+     - high
+     - The repairs on global routes and on the routed layout time each
+       corner with sign-off's capacitance, and aim at the level's target
+       plus 0.02 ns (specification, Repair margins).
+     - ``make setup-gap`` and ``make eco-setup-gap`` (the 50 worst
+       endpoints, and their failures on a SPEF without a path's net and on
+       a figure off report.json); sign-off ``slack``
+   * - J2
+     - No limit kept data slews short: 2,095 pins of the base revision and
+       2,406 of the grade had over 1.0 ns at sign-off's slow corner, up to
+       1.8 ns.
+     - high
+     - The functional constraints hold data slews to 1.0 ns, derived from
+       the flip-flop's setup and the small drivers' delay at one eighth of
+       the period, and the design repair keeps a margin under it.
+     - ``make data-slews`` (worst slew and nets over the limit, and its
+       failures on a lower limit and on a SPEF without a net); sign-off
+       ``electrical``
+   * - J3
+     - Setup repair split the grade's bunch reset after its synchronizer
+       with an inverter pair for a scan load, and the reset tree had two
+       root nets.
+     - medium
+     - The nets and buffers from each synchronizer to its tree's root are
+       dont_touch once the tree is built.
+     - ``make reset-report`` in each level, with its damaged-input runs
+   * - J4
+     - Timed as sign-off times the fast corner, the frame ports met hold by
+       0.03 ns in shift mode, which had no port margin, and the routed
+       repair padded them with delay cells at 20 frame pins.
+     - medium
+     - The shift constraints take the functional mode's port margin, and
+       the port cells are held while the routed hold repair runs.
+     - ``make port-cells`` (and its failures on a frame pin's delay cell
+       and on a stream pin's); sign-off ``slack``
+   * - J5
+     - With the repairs' new view, the stream pin registers of the grade
+       clocked at the mean at the fast corner, and 40 stream pins took a
+       delay cell.
+     - medium
+     - The grade's stream pin tap aims 0.175 ns before the mean (was
+       0.125 ns). The 137.5 MHz revisions keep 0.125 ns, since 0.175 ns
+       took their skew to 0.606 ns.
+     - ``make port-cells``; ``make clock-report`` (skew); sign-off
+       ``clocks`` (registers on port paths)
 
 ECO plan
 --------

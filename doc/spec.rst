@@ -295,20 +295,51 @@ Ports. Stream inputs and frame outputs are registered right at their pins, so
 the ECO's tighter budgets (3.6 ns in and out, against 2.6 and 2.9 ns) cost
 only the wire to the moved pins.
 
-Repair margins. Our routed setup slack at the slow corner read above
-sign-off's by 0.172 ns in release 1.0 (1.000 against 0.828 ns) and by
-0.152 ns in 1.1 (0.850 against 0.698 ns), mostly because sign-off times that
-corner with the extracted capacitance 12% up. Sign-off must keep 0.35 ns of
-setup slack at the slow corner in both revisions, about 5% of the period,
-for later fixes in the metal layers alone. Setup repair on global routes and
-on the routed layout therefore aims 0.52 ns past zero, that floor plus the
-larger gap (``SIGNOFF_SETUP_FLOOR`` and ``SIGNOFF_SETUP_GAP`` in
-``flow/settings.tcl``). The repair after
-the tree aims at zero, since its placement estimate already reads about
-0.5 ns under the routed figure. The gap grows on a path whose driver is small
-for its wire. On the first layout of the gated RTL (run ``power-gating``) our routed figure read
-0.57 ns against sign-off's 0.286 ns, a gap of 0.28 ns on a finder path whose
-``sg13g2_nand3_1`` drives 84 fF, so the fixed margin is no bound there.
+Repair margins. Sign-off times the slow corner with the extracted
+capacitance times 1.12 and the fast corner times 0.88, resistance unchanged.
+Until release 1.4 our repairs timed the nominal extraction and aimed a fixed
+0.17 ns past the floor for the difference. Over the 50 worst setup endpoints
+of each level in the release 1.4 sign-off runs (``make setup-gap``) our
+routed figure read 0.25 ns (base and ECO) and 0.21 ns (grade) above
+sign-off's on average, and up to 0.37 ns. The 1.12 capacitance gave
+0.27 / 0.27 / 0.23 ns of that, setup grown with slew 0.011 ns, and the rest
+(sign-off's own extraction against ours times 1.12) -0.035 ns, in sign-off's
+favour. The worst paths all had a weak gate (``sg13g2_nand4_1``,
+``sg13g2_nor3_1``, ``sg13g2_o21ai_1``) on 40 to 90 fF with 1.0 to 1.6 ns of
+slew, where the fixed margin was no bound.
+
+The repairs on global routes and on the routed layout, and the ECO's, now
+time each corner with sign-off's capacitance: the estimates take the layer
+values times the corner's factor, and the routed rounds read a scaled copy
+of the extraction for each corner. They aim at the level's setup target as
+sign-off reads it, +0.5 ns in the 137.5 MHz revisions (release 1.3's
++0.495 ns) and the floor of +0.35 ns in the grade, plus a margin
+(``SIGNOFF_SETUP_AIM`` and ``SIGNOFF_SETUP_GAP`` in ``flow/settings.tcl``).
+On the preview layouts of this change sign-off read the worst setup slack
+0.016 ns (base, +0.786 against +0.77) and 0.002 ns (grade, +0.462 against
++0.46) above the routed repair's last timing, so the margin is 0.02 ns, for
+single paths. The repair after the tree still aims at zero on its placement
+estimate.
+
+Data transition limit. A slow data edge costs its stage in the capturing
+register's setup and in the driver's own delay. At the slow corner the
+setup of ``sg13g2_sdfrbpq_1`` at pin D grows by 0.19 ns from a 0.2 ns edge
+(the clock tree's target) to a 1.0 ns one, at a clock slew of 0.2 ns. The
+small gates that drive long nets (``sg13g2_nand2_1``, ``nor2_1``,
+``inv_1``, ``nand4_1``, ``nor3_1``, ``a21oi_1``, ``o21ai_1``) take on
+average 0.63 ns more to drive the load that gives a 1.0 ns edge than the
+one that gives 0.2 ns. A 1.0 ns data slew thus costs its stage about
+0.82 ns, one eighth of the grade's period (``scripts/slew_limit.py``, which gives
+1.05 ns at 137.5 MHz). With the worst of those gates in place of their
+mean, one eighth of the period gives 0.95 ns in the grade. Every level's
+functional constraints hold data slews to 1.0 ns
+(``set_max_transition -data_path`` on the clocks), so the design repair
+keeps them under 0.8 ns at placement (its 20% margin) and under 0.95 ns on
+the routed layout at sign-off's capacitance (5%), and sign-off's electrical
+check holds the limit. The test controls are constants in both modes and
+keep the Liberty's limits. ``make data-slews`` reports the worst data slew
+at the slow corner from the hand-off views. In release 1.4 it was 1.80 ns
+(base and ECO) and 1.75 ns (grade), with 2,095 and 2,406 pins over 1.0 ns.
 
 Layout constraints. The stream valid inputs now reach clock-gate enables
 through logic, where before they only met registers at their pins. The
@@ -826,7 +857,7 @@ levels unchanged. No path inside ``clk`` is multicycle.
 * Stream valid into the pin gates. 6.6667 ns less the 3.6 ns budget and
   the uncertainty leaves 2.85 ns from the registers' mean arrival to the
   gate's clock pin, less its setup. The pin registers now clock about
-  0.125 ns before the mean (below), and the gate leads its registers by its
+  0.175 ns before the mean (below), and the gate leads its registers by its
   own delay and subtree, about 0.3 ns, so about 2.3 ns remain for the pin,
   its buffer and the enable logic.
 * Frame outputs. 6.6667 ns less 3.6 ns and the uncertainty leaves 2.85 ns
@@ -857,7 +888,8 @@ a minimum of zero. Now:
   the root beside their strip and placed at their middle
   (``flow/clock_trunk.tcl``), so that it arrives before the trunk's taps. It
   is matched with buffers, not delay cells, to ``CTS_PIN_ADVANCE``
-  (0.125 ns) before the mean, its gates first matched among themselves to
+  before the mean (0.125 ns, and 0.175 ns in the grade since release 1.5),
+  its gates first matched among themselves to
   within ``CTS_PIN_SPREAD`` (0.1 ns): sign-off holds registers on port
   paths within 0.3 ns of the mean at every corner, and the earliest pin
   register sets the grade's skew. The free ``pin_idle``
@@ -880,11 +912,33 @@ a minimum of zero. Now:
   period, still left 4 (``clock-ports-150-c``) and was not kept. This stays
   open.
 * The layout's hold repairs keep 0.02 ns at the stream and frame ports
-  (``PORT_HOLD_MARGIN``) and their full margins elsewhere.
+  (``PORT_HOLD_MARGIN``) and their full margins elsewhere, in both modes.
+* Release 1.5's routed repair times the fast corner with sign-off's
+  capacitance (Repair margins). With the pin tap 0.125 ns before the mean
+  the grade's pin registers then clocked at the mean at the fast corner,
+  and 40 stream pins took a delay cell (preview run ``repair-rc-150-b``);
+  0.175 ns left 0 to 1 (runs ``pin-advance-150`` and ``preview-150-1.5``).
+  In the base revision 0.175 ns made the earliest pin register the clock's
+  earliest sink, 0.606 ns before the latest register at the slow corner, past
+  the 0.6 ns skew limit (run ``port-cells-held-base`` and the first, stopped
+  ``make signoff`` of release 1.5), so the base keeps 0.125 ns, where 2
+  stream pins took a delay cell (run ``repair-rc-base-b``). The base revision's frame
+  pins then took delay cells at 20 pins, also with the frame tap 0.125 ns
+  after the mean (run ``frame-delay-base``): they met hold by 0.03 ns in
+  shift mode, which had no port margin, and the routed repair pads every
+  endpoint that meets hold narrowly. The shift constraints now take the
+  same port margin, and the port cells are held while the routed hold
+  repair runs (run ``port-cells-held-base``: no frame or stream pin with a
+  delay cell).
 * The register and gate taps on the trunk still take delay-cell pads up to
-  the latest tap. A tap on a later trunk point, or a longer tap wire, would
-  replace some of them; that was not tried in this release.
+  the latest tap. One attempt in release 1.5 hung them from a shared chain
+  of buffers along the lane instead (run ``clock-lanes``,
+  ``runs/clock_pads.rst``): the clock network's delay cells fell from 54 to
+  9 (grade 77 to 18), but the base revision's mean arrival did not fall
+  (2.068 to 2.069 ns), so the change was not kept.
 
-Settings of the grade's own: none in the layout. The grade differs from the
-base revision only in its constraints (period and budgets) and the frame
-pins' edge (``FRAME_PIN_EDGE``).
+Settings of the grade's own: the setup aim of the repairs (``SETUP_AIM``,
+0.35 ns against the base revision's 0.5 ns, Repair margins) and the pin
+tap's lead (``PIN_ADVANCE``, 0.175 ns against 0.125 ns). Otherwise the
+grade differs from the base revision only in its constraints (period and
+budgets) and the frame pins' edge (``FRAME_PIN_EDGE``).
