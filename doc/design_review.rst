@@ -308,8 +308,12 @@ timing, which release 1.5 answers.
      - medium
      - The trial at 150 MHz read it at +0.451 ns by our extraction, inside
        the stage budget, so its structure stays as in release 1.3 and the
-       RTL is unchanged.
-     - trial run ``trial-150``; sign-off ``slack`` of run ``signoff-150-1.4``
+       RTL is unchanged. Release 1.4's sign-off read the class at +0.174 ns;
+       with the repairs on sign-off's capacitance (row J1) none of the
+       grade's 50 worst setup endpoints lies in the finders, and the worst
+       is +0.468 ns, so the structure still stands.
+     - trial run ``trial-150``; sign-off ``slack`` of run
+       ``signoff-150-1.5``; ``make LEVEL=conc_150 setup-gap``
    * - G5
      - The stream pin tap, fed from the root, parts from every other tap at
        the root, so the 5% derates act on almost its whole clock path and on

@@ -96,3 +96,21 @@ signoff-base-1.4,gates closed during reset (4865 flip-flops),sign-off (recorded 
 signoff-eco-1.4,gates closed during reset (4865 flip-flops),ECO sign-off (recorded at 513af89),0.49,0.00,0.04,,0,1386196,release_1_4.rst
 signoff-150-first,gates closed during reset (4865 flip-flops) at 6.6667 ns,sign-off in make signoff at 513af89 (failed electrical: one net 25 ps over the slew limit; stopped),,,,1172,,,release_1_4.rst
 signoff-150-1.4,gates closed during reset (4865 flip-flops) at 6.6667 ns,sign-off (recorded at 4d9ce66),0.17,0.00,0.08,1172,0,1391142,release_1_4.rst
+repair-rc-base,gates closed during reset (4865 flip-flops),preview: repairs on sign-off's capacitance (sign-off slack and electrical only; electrical failed on scan-enable slews),0.79,0.00,0.04,,,,release_1_5.rst
+repair-rc-150,gates closed during reset (4865 flip-flops) at 6.6667 ns,preview: repairs on sign-off's capacitance (sign-off slack only),0.46,0.00,0.07,,,,release_1_5.rst
+repair-rc-base-b,gates closed during reset (4865 flip-flops),preview: fast corner on sign-off's capacitance too (2 stream and 20 frame pins with a delay cell),,,,,,,release_1_5.rst
+repair-rc-150-b,gates closed during reset (4865 flip-flops) at 6.6667 ns,preview: fast corner on sign-off's capacitance too (40 stream and 1 frame pins with a delay cell),,,,,,,release_1_5.rst
+pin-advance-base,gates closed during reset (4865 flip-flops),preview: pin tap 0.175 ns before the mean (0 stream and 20 frame pins with a delay cell; skew 0.587 ns),,,,,,,release_1_5.rst
+pin-advance-150,gates closed during reset (4865 flip-flops) at 6.6667 ns,preview: pin tap 0.175 ns before the mean (0 stream and 0 frame pins with a delay cell),,,,,,,release_1_5.rst
+frame-delay-base,gates closed during reset (4865 flip-flops),preview: frame tap 0.125 ns after the mean (22 frame pins with a delay cell),,,,,,,release_1_5.rst
+port-cells-held-base,gates closed during reset (4865 flip-flops),preview: shift-mode port margin and port cells held in routed hold repair (0 and 0; skew 0.606 ns),,,,,,,release_1_5.rst
+signoff-base-stopped,gates closed during reset (4865 flip-flops),make signoff at a1e1f97 (base sign-off passed; own clock report failed on skew 0.606 ns; stopped),,,,,,,release_1_5.rst
+preview-150-1.5,gates closed during reset (4865 flip-flops) at 6.6667 ns,preview of the grade at bf2a9f8 (sign-off slack),0.47,0.00,0.07,1470,,,release_1_5.rst
+clock-lanes,gates closed during reset (4865 flip-flops),clock taps delayed by a buffer lane in place of delay cells (not kept),,,,,,,clock_pads.rst
+rebuild-1.4,gates closed during reset (4865 flip-flops),release 1.4 layouts rebuilt at 6485cdc with sign-off's slack check (setup gap tables only),0.49,0.00,0.04,,,,release_1_5.rst
+signoff-base-1.5,gates closed during reset (4865 flip-flops),sign-off (recorded at be03235),0.90,0.00,0.05,1567,0,,release_1_5.rst
+signoff-eco-1.5,gates closed during reset (4865 flip-flops),ECO sign-off (recorded at be03235),0.90,0.00,0.05,,0,,release_1_5.rst
+signoff-150-1.5,gates closed during reset (4865 flip-flops) at 6.6667 ns,sign-off (recorded at be03235),0.47,0.00,0.07,1470,0,,release_1_5.rst
+release-base-1.5,gates closed during reset (4865 flip-flops),sign-off with the release bars on the recorded build,0.90,0.00,0.05,,0,,release_1_5.rst
+release-eco-1.5,gates closed during reset (4865 flip-flops),ECO sign-off with the release bars on the recorded build,0.90,0.00,0.05,,0,,release_1_5.rst
+release-150-1.5,gates closed during reset (4865 flip-flops) at 6.6667 ns,sign-off with the release bars on the recorded build,0.47,0.00,0.07,,0,,release_1_5.rst
