@@ -6,6 +6,7 @@ set base_dir [expr {[info exists ::env(ECO_BASE_DIR)] ? $::env(ECO_BASE_DIR) : "
 set eco_dir [expr {[info exists ::env(ECO_BUILD_DIR)] ? $::env(ECO_BUILD_DIR) : "build/conc_eco"}]
 file mkdir $eco_dir/reports
 read_db $base_dir/final.odb
+cell_snapshot eco_0_base $eco_dir
 
 set SDC_FILE [file join [file dirname [info script]] conc_func.sdc]
 set SHIFT_SDC_FILE [file join [file dirname [info script]] conc_shift.sdc]
@@ -193,6 +194,7 @@ proc legalize_new_cells {} {
     }
 }
 
+cell_snapshot eco_1_edits $eco_dir
 legalize_new_cells
 check_placement -verbose
 global_route -end_incremental -allow_congestion
@@ -237,6 +239,7 @@ for {set round 1} {$round <= $ECO_ROUNDS} {incr round} {
 }
 set antenna_violations [check_antennas -report_file $eco_dir/reports/eco_antenna.rpt]
 
+cell_snapshot eco_2_repaired $eco_dir
 write_def $eco_dir/final.def
 write_verilog -remove_cells $FILL_CELLS $eco_dir/final.v
 write_db $eco_dir/final.odb

@@ -166,6 +166,8 @@ set pads 0
 set arrivals [tap_arrivals $tap_sinks]
 set latest 0.0
 dict for {net arrival} $arrivals {
+    puts [format "clock tap %-34s as built, middle arrival %.3f ns" \
+        [[[$net getFirstOutput] getInst] getName] $arrival]
     if {[tap_kind $net] ni {srams pins}} {
         set latest [expr {max($latest, $arrival)}]
     }

@@ -12,11 +12,13 @@ set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
 # kept whole until now.
 repair_tie_fanout sg13g2_tiehi/L_HI
 repair_tie_fanout sg13g2_tielo/L_LO
+cell_snapshot 6a_tie_cells
 
 # Reset trees, before design-rule repair, which then leaves them alone
 source [file join [file dirname [info script]] reset_tree.tcl]
 file mkdir $BUILD_DIR/reports
 build_reset_trees $BUILD_DIR/reports/6_reset_trees.rpt
+cell_snapshot 6b_reset_trees
 
 # Slew, capacitance and fanout
 # The chains add a load to every Q, and scan_en needs a tree.
@@ -29,10 +31,12 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin $DESIGN_RULE_MARGIN -cap_margin $DESIGN_RULE_MARGIN
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+cell_snapshot 6c_design_repair
 
 # Spare cells
 source [file join [file dirname [info script]] spares.tcl]
 place_spares $BUILD_DIR/reports/6_spares.rpt
+cell_snapshot 6d_spares
 
 # Legal placement
 join_regions

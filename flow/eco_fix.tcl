@@ -89,12 +89,15 @@ for {set round 1} {$round <= $ECO_ROUNDS} {incr round} {
     global_route -start_incremental -allow_congestion
     hold_test_trees 1
     repair_design -slew_margin $ECO_DESIGN_RULE_MARGIN -cap_margin $ECO_DESIGN_RULE_MARGIN
+    cell_snapshot 9_round${round}a_design_repair
     port_hold_credit [expr {$ECO_HOLD_SLACK_MARGIN - $PORT_HOLD_MARGIN}]
     hold_port_cells 1
     repair_timing -hold -hold_margin $ECO_HOLD_SLACK_MARGIN
     hold_port_cells 0
+    cell_snapshot 9_round${round}b_hold_repair
     port_hold_credit 0
     repair_timing -setup -setup_margin $ECO_SETUP_SLACK_MARGIN -skip_pin_swap
+    cell_snapshot 9_round${round}c_setup_repair
     hold_test_trees 0
     join_regions
     detailed_placement -max_displacement $DETAIL_PLACE_MAX_DISPLACEMENT
@@ -111,6 +114,7 @@ for {set round 1} {$round <= $ECO_ROUNDS} {incr round} {
 }
 set antenna_violations [check_antennas -report_file $BUILD_DIR/reports/9_antenna.rpt]
 
+cell_snapshot 9z_routed
 write_db $BUILD_DIR/9_eco.odb
 write_def $BUILD_DIR/9_eco.def
 write_verilog -remove_cells $FILL_CELLS $BUILD_DIR/9_eco.v

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] regions.tcl]
+source [file join [file dirname [info script]] snapshots.tcl]
 set_thread_count $THREADS
 
 # Physical views

@@ -198,5 +198,6 @@ while {$removed} {
     }
 }
 
+cell_snapshot 5_scan
 write_db $BUILD_DIR/5_scan.odb
 write_def $BUILD_DIR/5_scan.def
