@@ -248,6 +248,38 @@ data-slews-bad-input: $(VIEWS)/done
 	    env DATA_SLEW_DATABASE=$(BUILD_DIR)/final.odb DATA_SLEW_SPEF=$(DATA_SLEW_BAD)/conc_slow.spef DATA_SLEW_SDC=$(FUNC_SDC) \
 	    DATA_SLEW_LIMIT=2.5 DATA_SLEW_REPORT=$(DATA_SLEW_BAD)/dropped_net.txt $(LAYOUT) scripts/data_slews.tcl
 
+# Cells that each layout step adds, removes or resizes, from the stages'
+# cell snapshots, with the added buffers by region (channels, their mouths
+# and the rest); eco-cell-causes goes on through the ECO's steps
+CELL_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/$(SRAM_MASTER).lef
+
+.PHONY: cell-causes
+
+cell-causes: $(BUILD_DIR)/9_eco.odb
+	python3 scripts/cell_causes.py --out $(REPORTS)/cell_causes.txt $(CELL_LEFS) -- $(REPORTS)/cells
+
+# Spare reach: each register's distance to the nearest spare of each kind on
+# the routed DEF, against SPARE_REACH_LIMIT (um), and the same script failing
+# on a copy of the DEF without its a22oi_1 spares
+SPARE_REACH_LIMIT := 181
+SPARE_REACH_BAD := $(BUILD_DIR)/bad_inputs/spare_reach
+# DEF, report
+spare_reach = python3 scripts/spare_reach.py --def $(1) --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+    --settings flow/settings.tcl --limit $(SPARE_REACH_LIMIT) --report $(2)
+
+.PHONY: spare-reach spare-reach-bad-input
+
+spare-reach: $(BUILD_DIR)/final.def
+	@mkdir -p $(REPORTS)
+	$(call spare_reach,$<,$(REPORTS)/spare_reach.txt)
+
+spare-reach-bad-input: $(BUILD_DIR)/final.def
+	@rm -rf $(SPARE_REACH_BAD)
+	@mkdir -p $(SPARE_REACH_BAD)
+	python3 scripts/spare_reach_bad_input.py $< $(SPARE_REACH_BAD)/final.def a22oi_1
+	$(EXPECT_FAIL) $(SPARE_REACH_BAD)/spare_reach.log "no spare a22oi_1 in" -- \
+	    $(call spare_reach,$(SPARE_REACH_BAD)/final.def,$(SPARE_REACH_BAD)/spare_reach.txt)
+
 # Setup gap at the slow corner: sign-off's GAP_COUNT worst setup endpoints,
 # each with our routed slack on our nominal extraction, on it times 1.12 (the
 # views' slow SPEF) and on sign-off's, the setup times, the worst-slew net,
@@ -487,6 +519,8 @@ signoff-base:
 	$(MAKE) -k port-cells port-cells-bad-input || status=1; \
 	$(MAKE) sram-margins sram-margins-bad-input || status=1; \
 	$(MAKE) -k data-slews data-slews-bad-input || status=1; \
+	$(MAKE) -k spare-reach spare-reach-bad-input || status=1; \
+	$(MAKE) cell-causes || status=1; \
 	$(MAKE) -k setup-gap setup-gap-bad-input || status=1; \
 	CHECK_DEF=$(BUILD_DIR)/final.def CHECK_ROUTED=1 FRAME_EDGE=$(FRAME_PIN_EDGE) $(LAYOUT) scripts/check_floorplan.tcl || status=1; \
 	$(MAKE) -k scan-sim xcheck latency || status=1; \

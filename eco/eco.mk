@@ -16,7 +16,7 @@ ECO_BAD = $(ECO_BUILD_DIR)/bad_inputs
 EXPECT_FAIL := scripts/expect_fail.sh
 
 .PHONY: eco-layout eco-gds eco-views eco-checks eco-bad-inputs signoff-eco \
-    eco-disturbance eco-clock-tree eco-port-budgets eco-check-floorplan eco-clock-report eco-reset-report eco-data-slews eco-port-cells eco-scan-sim eco-xcheck eco-port-slack eco-view-arcs
+    eco-disturbance eco-clock-tree eco-port-budgets eco-check-floorplan eco-clock-report eco-reset-report eco-data-slews eco-port-cells eco-spare-reach eco-scan-sim eco-xcheck eco-port-slack eco-view-arcs
 
 # The base revision's last stage writes its final database
 $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def: $(BUILD_DIR)/9_eco.odb ;
@@ -114,7 +114,16 @@ eco-xcheck: $(ECO_BUILD_DIR)/final.v
 	$(EXPECT_PASS) $(ECO_VERIFICATION)/xcheck/xcheck.log "XCHECK PASS" -- \
 	    $(call simulate_netlist,xcheck_tb,1,$(CELL_MODELS),$(SRAM_MODELS) $< tests/xcheck/xcheck_tb.sv +skip_scan_out)
 
-ECO_CHECKS := eco-disturbance eco-clock-tree eco-port-budgets eco-check-floorplan eco-clock-report eco-reset-report eco-data-slews eco-port-cells eco-scan-sim eco-xcheck eco-bad-inputs
+ECO_CHECKS := eco-disturbance eco-clock-tree eco-port-budgets eco-check-floorplan eco-clock-report eco-reset-report eco-data-slews eco-port-cells eco-spare-reach eco-cell-causes eco-scan-sim eco-xcheck eco-bad-inputs
+
+# Spare reach on the ECO's own routed DEF, which must keep the base's spares
+eco-spare-reach: $(ECO_BUILD_DIR)/final.def
+	@mkdir -p $(ECO_REPORTS)
+	$(call spare_reach,$<,$(ECO_REPORTS)/spare_reach.txt)
+
+eco-cell-causes: $(ECO_BUILD_DIR)/final.odb
+	python3 scripts/cell_causes.py --out $(ECO_REPORTS)/cell_causes.txt $(CELL_LEFS) -- \
+	    $(ECO_BASE_DIR)/reports/cells $(ECO_REPORTS)/cells
 
 # Every check runs, also after a failure.
 eco-checks:

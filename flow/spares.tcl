@@ -81,9 +81,11 @@ proc spare_farthest {points centres} {
 }
 
 # One group
-# The cells stand in two rows from the centre eastward, and detailed
-# placement legalizes them. Every input is tied low by the group's own tie
-# cells, at most spare_tie_fanout loads each. Outputs stay open.
+# The cells stand in two rows centred on the group's centre, and detailed
+# placement legalizes them. Laid eastward from the centre, the single cells
+# of the later kinds stood up to 40 um east of it, and the farthest register
+# lay 190 um from its nearest a22oi_1. Every input is tied low by the group's
+# own tie cells, at most spare_tie_fanout loads each. Outputs stay open.
 proc spare_group {block index x y} {
     global spare_mix spare_tie_cell spare_tie_fanout
     set db [ord::get_db]
@@ -127,7 +129,7 @@ proc spare_group {block index x y} {
         incr width [[$inst getMaster] getWidth]
     }
     set row_y [expr {round($y * $dbu)}]
-    set start_x [expr {round($x * $dbu)}]
+    set start_x [expr {round($x * $dbu) - $width / 4}]
     set cell_x $start_x
     foreach inst $cells {
         if {$cell_x - $start_x > $width / 2 && $row_y == round($y * $dbu)} {
@@ -181,7 +183,9 @@ proc place_spares {report_file} {
     dict for {inst unit} $unit_of {
         dict incr cells $unit
         if {[$inst findITerm $spare_register_pin] ne "NULL"} {
-            lassign [$inst getLocation] x y
+            set box [$inst getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
             dict lappend registers $unit [list [expr {$x / $dbu}] [expr {$y / $dbu}]]
         }
     }
