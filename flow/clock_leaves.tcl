@@ -2,8 +2,11 @@
 
 # The builder sizes leaves for its own slew aim with room to spare. Each
 # round takes every leaf one size down the buffer list and puts back those
-# whose loads then pass CTS_LEAF_SLEW at the slow corner. Only leaves are
-# resized: smaller cells higher up cost more skew than they save.
+# whose loads then pass CTS_LEAF_SLEW at the slow corner, or whose registers
+# then arrive after the latest register as built. The taps are matched to
+# the latest register later on, so a smaller leaf on that branch would delay
+# every register of the clock. Only leaves are resized: smaller cells higher
+# up cost more skew than they save.
 set block [ord::get_db_block]
 
 proc leaf_load_slew {inst} {
@@ -23,6 +26,41 @@ proc leaf_load_slew {inst} {
         }
     }
     return $worst
+}
+
+# Register clock pins below a buffer, through further buffers and gates
+proc leaf_registers {inst} {
+    set registers {}
+    set pending [list $inst]
+    while {[llength $pending] > 0} {
+        set current [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach output [$current getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+                continue
+            }
+            foreach iterm [[$output getNet] getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    continue
+                }
+                set load [$iterm getInst]
+                if {[$load findITerm GCLK] ne "NULL" || [$load findITerm X] ne "NULL"} {
+                    lappend pending $load
+                } elseif {![[$load getMaster] isBlock]} {
+                    lappend registers [get_pins [$load getName]/[[$iterm getMTerm] getName]]
+                }
+            }
+        }
+    }
+    return $registers
+}
+
+proc latest_arrival {pins} {
+    set latest -1e9
+    foreach pin $pins {
+        set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+    }
+    return $latest
 }
 
 # Leaves
@@ -46,6 +84,13 @@ foreach inst [$block getInsts] {
 }
 
 estimate_parasitics -placement
+set leaf_sinks [dict create]
+set all_sinks {}
+foreach inst $leaves {
+    dict set leaf_sinks $inst [leaf_registers $inst]
+    lappend all_sinks {*}[dict get $leaf_sinks $inst]
+}
+set latest_built [latest_arrival $all_sinks]
 set resized 0
 while {[llength $leaves] > 0} {
     set tried {}
@@ -61,7 +106,8 @@ while {[llength $leaves] > 0} {
     set leaves {}
     foreach entry $tried {
         lassign $entry inst master
-        if {[leaf_load_slew $inst] > $CTS_LEAF_SLEW} {
+        if {[leaf_load_slew $inst] > $CTS_LEAF_SLEW
+            || [latest_arrival [dict get $leaf_sinks $inst]] > $latest_built} {
             replace_cell [get_cells [$inst getName]] $master
         } else {
             lappend leaves $inst
@@ -70,4 +116,5 @@ while {[llength $leaves] > 0} {
     }
 }
 estimate_parasitics -placement
-puts "clock leaves resized: $resized steps down"
+puts [format "clock leaves resized: %d steps down, latest register as built %.3f ns, now %.3f ns" \
+    $resized $latest_built [latest_arrival $all_sinks]]

@@ -13,9 +13,11 @@ foreach {layer adjustment} $ROUTING_LAYER_ADJUSTMENTS {
 # Output buffers
 # The frame registers drive their ports through a buffer of their own.
 buffer_ports -outputs
+cell_snapshot 7a_output_buffers
 
 # Clock gates
 source [file join [file dirname [info script]] clock_gates.tcl]
+cell_snapshot 7b_clock_gates
 join_regions
 detailed_placement -max_displacement $DETAIL_PLACE_MAX_DISPLACEMENT
 
@@ -31,6 +33,7 @@ source $::env(LAYOUT_HOOKS)/clock_tree.tcl
 build_clock_tree $CTS_BUF_LIST $CTS_CLUSTER_SIZE $CTS_MAX_SKEW
 source [file join [file dirname [info script]] clock_leaves.tcl]
 source [file join [file dirname [info script]] clock_balance.tcl]
+cell_snapshot 7c_clock_trees
 
 # Port budgets
 # The SDC puts the port delays at the registers' mean clock arrival once the
@@ -48,10 +51,19 @@ report_worst_slack -min
 # repair built at placement down to chains of rebuffer cells, whose longest
 # net had 3.2 ns of slew at sign-off against the library's 2.5 ns. Their
 # trees are held during the repair.
+# Setup repair changes only the failing paths, and the slack beyond the
+# level's aim on the placement estimate, which reads lower than sign-off,
+# goes back to area. Sizing every cell together whenever the worst path read
+# under about 0.1 ns swung the cell area by up to 10,000 um2 between preview
+# layouts that differed only in their spare cells.
 hold_test_trees 1
-repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN -skip_pin_swap
+source $::env(LAYOUT_HOOKS)/repair.tcl
+repair_setup_failing $SETUP_SLACK_MARGIN
+repair_timing -recover_power 100 -setup_margin $SIGNOFF_SETUP_AIM
+cell_snapshot 7d_setup_repair
 port_hold_credit [expr {$HOLD_SLACK_MARGIN - $PORT_HOLD_MARGIN}]
 repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN
+cell_snapshot 7e_hold_repair
 port_hold_credit 0
 hold_test_trees 0
 
@@ -104,6 +116,7 @@ foreach port [all_inputs -no_clocks] {
     }
 }
 puts "input buffers: $buffered"
+cell_snapshot 7f_input_buffers
 
 # Legal placement
 join_regions

@@ -34,7 +34,30 @@ if {$GPL_TIMING_DRIVEN} {
 if {$GPL_ROUTABILITY_DRIVEN} {
     lappend placement_options -routability_driven
 }
+cell_snapshot 4a_netlist
+
+# Registers at double drive
+set double_drive 0
+lassign $double_drive_masters single_master double_master
+set double_master [[ord::get_db] findMaster $double_master]
+foreach inst [$block getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    if {[[$inst getMaster] getName] ne $single_master} {
+        continue
+    }
+    foreach pattern $double_drive_registers {
+        if {[string match $pattern $name]} {
+            $inst swapMaster $double_master
+            incr double_drive
+            break
+        }
+    }
+}
+puts "registers at double drive: $double_drive"
+cell_snapshot 4b_double_drive
+
 global_placement {*}$placement_options
+cell_snapshot 4c_global_place
 
 # Read registers
 # The SRAM's clock-to-output leaves about 1 ns to its read registers at the

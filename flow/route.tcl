@@ -24,13 +24,18 @@ report_tns -max
 report_worst_slack -max
 report_worst_slack -min
 
-# Setup repair on global routes
+# Design and setup repair on global routes
 # Hold is left alone here: on global routes the clock nets read up to 0.7 ns
 # later than once routed, and hold repair then added 1,745 cells that the
-# routed layout did not need.
+# routed layout did not need. Slews are repaired at sign-off's capacitance
+# before detailed routing, since the setup repair now changes only failing
+# paths and no longer clears them on the way.
 global_route -start_incremental
 hold_test_trees 1
-repair_timing -setup -setup_margin $ROUTE_SETUP_SLACK_MARGIN -skip_pin_swap
+repair_design -slew_margin $ECO_DESIGN_RULE_MARGIN -cap_margin $ECO_DESIGN_RULE_MARGIN
+source $::env(LAYOUT_HOOKS)/repair.tcl
+repair_setup_failing $ROUTE_SETUP_SLACK_MARGIN
+cell_snapshot 8a_setup_repair
 hold_test_trees 0
 join_regions
 detailed_placement -max_displacement $DETAIL_PLACE_MAX_DISPLACEMENT
@@ -42,6 +47,7 @@ report_worst_slack -max
 
 # Antennas
 repair_antennas $ANTENNA_DIODE -ratio_margin $ANTENNA_RATIO_MARGIN
+cell_snapshot 8b_antennas
 
 # Decoupling
 # The kit's decap cells are placed ahead of detailed routing, which then
@@ -57,6 +63,7 @@ set keepout [odb::dbBlockage_create $block \
     [expr {round(($die_width - $frame_span) * $dbu)}] [expr {round(($core_north - $decap_keepout_depth) * $dbu)}] \
     [expr {round(($die_width - $core_margin_x) * $dbu)}] [expr {round($core_north * $dbu)}]]
 place_decaps $BUILD_DIR/reports/8_decap.rpt
+cell_snapshot 8c_decap
 odb::dbBlockage_destroy $keepout
 check_placement -verbose
 
@@ -64,6 +71,7 @@ check_placement -verbose
 detailed_route -output_drc $BUILD_DIR/reports/8_route_drc.rpt \
     -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_ROUTING_LAYER \
     -droute_end_iter $DETAILED_ROUTE_END_ITERATION -verbose 1
+cell_snapshot 8d_detailed_route
 
 set antenna_violations [check_antennas -report_file $BUILD_DIR/reports/8_antenna.rpt]
 

@@ -159,6 +159,15 @@ set ROUTING_LAYER_ADJUSTMENTS {Metal2 0.5 Metal3 0.4 Metal4 0.2 Metal5 0.2}
 set GPL_TIMING_DRIVEN 1
 set GPL_ROUTABILITY_DRIVEN 1
 
+# Registers at double drive
+# The read registers drive the finders out of their channel, and the
+# receivers' word registers the write buffers in it. At single drive their
+# nets passed the data transition limit, and the repair at global placement
+# buffered them in the channel mouths (release 1.5: 174 buffers on the word
+# nets there and 237 on the read nets).
+set double_drive_registers {g_chip*.u_port.read_word* g_chip*.u_receiver.word*}
+set double_drive_masters {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2}
+
 # Scan
 # Each flip-flop takes the scan twin of equal drive.
 set scan_swap {
@@ -187,12 +196,13 @@ set DESIGN_RULE_MARGIN 20
 # groups in proportion to its cells times its weight; units where late fixes
 # are likeliest weigh double. One more group stands outside each channel
 # mouth, the offset (um) east of the column. A unit whose registers lie
-# farther than the reach (um) from their nearest group gets more groups. A
-# group's cells stand up to about 40 um from its centre, so a reach of 160 um
-# keeps every register within about 200 um of a spare of each kind; at
-# 200 um the filter's farthest register lay 242 um from one.
+# farther than the reach (um) from their nearest group gets more groups,
+# distances taken between cell centres. A group's cells stand up to about
+# 20 um either side of its centre, and legalization moves them a little
+# further. The check on the routed layout (make spare-reach) allows 181 um
+# to the nearest spare of each kind.
 set spare_groups 32
-set spare_reach 160.0
+set spare_reach 155.0
 set spare_mix {
     sg13g2_nand2_1 2  sg13g2_nor2_1 2  sg13g2_inv_2 2  sg13g2_buf_2 1
     sg13g2_mux2_1 1  sg13g2_a21oi_1 1  sg13g2_o21ai_1 1  sg13g2_a22oi_1 1
