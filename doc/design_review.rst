@@ -13,7 +13,9 @@ in the flow's settings; release 1.3 fixes each. Rows G1 to G5 are the
 points that the 150 MHz grade's plan (specification, The 150 MHz grade) had
 to answer, each with the run or check that covers it. Rows J1 to J5 are
 the faults that release 1.4's sign-off runs showed in the repairs' view of
-timing, which release 1.5 answers.
+timing, which release 1.5 answers. Rows K1 to K5 are the causes of release
+1.5's growth in cell area, overflow and clock arrival, and of its unmeasured
+spare reach, which release 1.6 answers or lists.
 
 .. list-table::
    :header-rows: 1
@@ -376,6 +378,55 @@ timing, which release 1.5 answers.
        took their skew to 0.606 ns.
      - ``make port-cells``; ``make clock-report`` (skew); sign-off
        ``clocks`` (registers on port paths)
+   * - K1
+     - Once one path read under its margin, setup repair before detailed
+       routing sized every cell together: 1,949 resized and 821 buffers
+       (7,818 um2) on global routes for 13 endpoints, 0.41 ns of setup past
+       the aim, and placed area swinging by up to 10,000 um2 between
+       layouts.
+     - medium
+     - Setup repair after the tree and on global routes changes only the
+       failing paths. Slews are repaired on global routes at sign-off's
+       capacitance, and after the tree the slack beyond the level's aim goes
+       back to area.
+     - ``make cell-causes`` (setup repair rows); runs ``signoff-base-1.6``,
+       ``signoff-150-1.6`` (sign-off ``slack``, ``electrical``)
+   * - K2
+     - The data transition limit of 1.0 ns had the repair at global
+       placement buffer long nets, 17,000 um2 more than release 1.4, with
+       buffers in the channel mouths on the read and receiver word nets.
+     - medium
+     - The registers of those nets take the double-drive flip-flop. The
+       limit stays, and its cost is measured and listed.
+     - ``make cell-causes`` (mouth and channel columns); runs
+       ``no-slew-limit`` and ``double-drive``; ``make data-slews``
+   * - K3
+     - Leaves sized down above the configuration's late-count registers
+       made them the latest, and every tap was padded up to them: mean
+       arrival 2.230 ns and 66 delay cells at 137.5 MHz.
+     - medium
+     - A leaf is sized down only while its registers stay no later than the
+       latest register as built.
+     - ``make clock-report`` (mean arrival, delay cells); sign-off
+       ``clocks``
+   * - K4
+     - Spare cells laid eastward from the group's centre left a register
+       190.4 um from its nearest ``a22oi_1``, and the reach was measured on
+       no recorded build.
+     - low
+     - Groups are centred on their centres, reach is measured between cell
+       centres, and the routed DEF of every level is checked.
+     - ``make spare-reach`` (and its failure on a DEF without the
+       ``a22oi_1`` spares), ``make eco-spare-reach``
+   * - K5
+     - The grade's derivation of the data transition limit with the worst
+       small driver gives 0.95 ns, where its constraints hold 1.0 ns.
+     - low
+     - At 1.0 ns the worst driver's cost is 1 ps over one eighth of the
+       grade's period. The grade keeps 1.0 ns, which the specification
+       shows with the cost of 0.95 ns.
+     - runs ``grade-slew-095`` and ``grade-slew-100``;
+       ``scripts/slew_limit.py --drivers worst``
 
 ECO plan
 --------

@@ -272,12 +272,13 @@ Spare cells and metal-only fixes
 
 The base revision holds 70 groups of spare cells for logic fixes in the
 metal layers alone (specification, Spare cells), and the ECO revision the
-same groups unchanged; release 1.4 placed the same groups at the same
-centres as release 1.3. The 150 MHz grade holds 68 groups of the same kinds
-(1,292 cells), placed by the same rule on its own placement; their places
-are in ``build/conc_150/reports/6_spares.rpt`` of run ``signoff-150-1.4``,
-and ``scripts/spare_table.py`` prints them as below. Count by cell in runs
-``signoff-base-1.3`` and ``signoff-base-1.4``:
+same groups unchanged. Release 1.6 centres each group's cells on its
+centre, so its groups stand at other places than release 1.4's. The
+150 MHz grade holds 71 groups of the same kinds (1,349 cells), placed by
+the same rule on its own placement; their places are in
+``build/conc_150/reports/6_spares.rpt`` of run ``signoff-150-1.6``, and
+``scripts/spare_table.py`` prints them as below. Count by cell in run
+``signoff-base-1.6``:
 
 ======================  =========  =====
 Cell                    Per group  Block
@@ -300,36 +301,36 @@ Every spare input is tied low by a tie cell of its group and every output is
 open. The spare flip-flops are off the clock tree and the scan chains. Their
 places (the centre that each group was placed at, before legalization) and
 the unit that each was placed for, from ``build/conc/reports/6_spares.rpt``
-of the same run (the table is generated from it by
+of run ``signoff-base-1.6`` (the table is generated from it by
 ``scripts/spare_table.py``):
 
 ==========  ==========  ========  ========  ==========  ==========  ========  ========  ==========  ==========  ========  ========
 Group       Serves      x (um)    y (um)    Group       Serves      x (um)    y (um)    Group       Serves      x (um)    y (um)
 ==========  ==========  ========  ========  ==========  ==========  ========  ========  ==========  ==========  ========  ========
-spare_00    receivers   866.9     1170.6    spare_24    final       1564.4    1620.5    spare_48    reach       536.1     530.1
-spare_01    receivers   899.1     243.6     spare_25    pipeline    1390.6    1118.4    spare_49    reach       1445.7    1268.2
-spare_02    ports       735.5     935.3     spare_26    align       1083.8    916.8     spare_50    reach       1608.3    823.9
-spare_03    ports       317.7     627.7     spare_27    align       1378.1    868.5     spare_51    reach       1293.7    766.2
-spare_04    ports       421.2     1377.4    spare_28    decoder     1535.2    1114.0    spare_52    reach       370.3     1535.5
-spare_05    ports       1056.4    753.9     spare_29    control     1527.4    948.8     spare_53    reach       298.3     482.2
-spare_06    finders     1001.2    1529.7    spare_30    mouth 0     834.6     499.0     spare_54    reach       658.6     825.2
-spare_07    finders     997.6     469.3     spare_31    mouth 1     834.6     842.9     spare_55    reach       662.2     466.3
-spare_08    finders     1001.2    1014.4    spare_32    mouth 2     834.6     1186.9    spare_56    reach       931.3     1633.2
-spare_09    finders     1002.2    1212.3    spare_33    mouth 3     834.6     1530.9    spare_57    reach       683.8     1189.6
-spare_10    finders     1002.2    662.9     spare_34    reach       130.1     1169.2    spare_58    reach       824.2     90.3
-spare_11    finders     1001.7    1355.9    spare_35    reach       106.3     817.3     spare_59    reach       690.8     1513.7
-spare_12    finders     1001.4    838.6     spare_36    reach       101.9     480.1     spare_60    reach       837.5     674.0
-spare_13    finders     1002.2    521.4     spare_37    reach       473.6     405.5     spare_61    reach       78.7      1492.0
-spare_14    finders     999.6     1160.1    spare_38    reach       210.8     1529.6    spare_62    reach       1427.6    715.9
-spare_15    filter      896.0     1372.2    spare_39    reach       1557.2    673.9     spare_63    reach       849.6     995.4
-spare_16    filter      788.7     521.9     spare_40    reach       499.8     834.3     spare_64    reach       1207.8    860.8
-spare_17    groups      1105.5    1445.0    spare_41    reach       537.9     1176.4    spare_65    reach       1603.6    1385.0
-spare_18    groups      1107.6    498.7     spare_42    reach       941.5     71.1      spare_66    reach       998.8     178.4
-spare_19    groups      1106.1    1099.9    spare_43    reach       545.8     1533.2    spare_67    reach       561.0     323.6
-spare_20    groups      1108.6    759.4     spare_44    reach       720.1     328.6     spare_68    reach       1359.2    1343.0
-spare_21    final       1424.6    1619.5    spare_45    reach       329.4     1189.9    spare_69    reach       955.4     351.3
-spare_22    final       1540.2    1486.2    spare_46    reach       293.5     844.4
-spare_23    final       1415.1    1491.4    spare_47    reach       1251.8    986.6
+spare_00    receivers   875.2     1344.1    spare_24    final       1429.3    1621.6    spare_48    reach       1287.2    963.7
+spare_01    receivers   918.4     183.4     spare_25    pipeline    1423.5    1110.7    spare_49    reach       816.1     311.4
+spare_02    receivers   874.1     666.5     spare_26    align       1110.2    923.3     spare_50    reach       1275.2    782.7
+spare_03    ports       731.5     948.4     spare_27    align       1427.0    853.5     spare_51    reach       635.5     829.2
+spare_04    ports       321.5     626.1     spare_28    decoder     1541.0    1108.2    spare_52    reach       1585.0    800.6
+spare_05    ports       422.3     1386.1    spare_29    control     1538.4    949.5     spare_53    reach       1472.3    1256.4
+spare_06    ports       1081.2    782.5     spare_30    mouth 0     834.6     499.0     spare_54    reach       280.4     847.3
+spare_07    finders     1009.6    1531.7    spare_31    mouth 1     834.6     842.9     spare_55    reach       375.3     1541.0
+spare_08    finders     1003.9    471.2     spare_32    mouth 2     834.6     1186.9    spare_56    reach       631.5     493.4
+spare_09    finders     1009.5    1016.4    spare_33    mouth 3     834.6     1530.9    spare_57    reach       928.3     1631.3
+spare_10    finders     1011.7    691.1     spare_34    reach       129.7     1173.4    spare_58    reach       996.5     297.4
+spare_11    finders     1009.5    1358.0    spare_35    reach       563.0     352.8     spare_59    reach       686.0     1195.7
+spare_12    finders     1010.3    1188.3    spare_36    reach       114.8     820.7     spare_60    reach       1007.0    83.4
+spare_13    finders     1009.8    840.4     spare_37    reach       1575.0    626.4     spare_61    reach       249.7     502.7
+spare_14    finders     1011.4    525.2     spare_38    reach       111.8     479.6     spare_62    reach       887.3     999.1
+spare_15    finders     1008.8    638.8     spare_39    reach       205.3     1529.0    spare_63    reach       698.0     1527.1
+spare_16    filter      893.1     1371.7    spare_40    reach       454.1     846.3     spare_64    reach       1148.5    475.3
+spare_17    filter      793.3     533.2     spare_41    reach       537.9     1178.0    spare_65    reach       1164.5    1216.1
+spare_18    groups      1113.8    1447.2    spare_42    reach       562.6     1535.4    spare_66    reach       1258.1    1514.9
+spare_19    groups      1115.8    625.2     spare_43    reach       1405.9    618.4     spare_67    reach       1623.1    1393.7
+spare_20    groups      1114.6    1101.5    spare_44    reach       1310.3    1403.6    spare_68    reach       1200.4    698.2
+spare_21    final       1565.9    1625.9    spare_45    reach       414.0     486.2     spare_69    reach       1304.3    1147.1
+spare_22    final       1434.6    1496.0    spare_46    reach       871.8     46.4
+spare_23    final       1558.1    1490.5    spare_47    reach       331.2     1190.0
 ==========  ==========  ========  ========  ==========  ==========  ========  ========  ==========  ==========  ========  ========
 
 The groups stand over the logic regions

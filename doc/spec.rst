@@ -267,6 +267,12 @@ sized down to the smallest buffer that keeps its slew and its target, the
 early taps are padded with delay cells first, every clock gate stands at the
 centroid of its registers, the leaves are sized down to 0.17 ns of slew at
 their loads, and a gated branch that arrives early is padded after its gate.
+A leaf is sized down only while its registers stay no later than the latest
+register as built, because the taps are padded up to that register. In
+release 1.5 the three leaves above the configuration's late-count registers
+were sized down, those registers became the latest at 2.477 ns (placement
+estimate, 2.333 ns in release 1.4), and the mean arrival rose from 2.055 to
+2.230 ns with 66 delay cells in the clock network.
 With most registers behind a gate, the routed tree reaches 2.42 ns of
 insertion and 0.39 ns of skew (our clock report, run ``signoff-base-1.3``;
 release 1.2: 2.46 and 0.45 ns), past that aim and inside the specification's
@@ -318,8 +324,24 @@ sign-off reads it, +0.5 ns in the 137.5 MHz revisions (release 1.3's
 On the preview layouts of this change sign-off read the worst setup slack
 0.016 ns (base, +0.786 against +0.77) and 0.002 ns (grade, +0.462 against
 +0.46) above the routed repair's last timing, so the margin is 0.02 ns, for
-single paths. The repair after the tree still aims at zero on its placement
-estimate.
+single paths.
+
+Setup repair and cell area. In release 1.5 the worst routed setup slack of
+the 137.5 MHz revisions came out 0.41 ns past the aim. The cause lies in the
+layout tool's setup repair before detailed routing: once one path reads
+under its margin, the tool sizes every cell together, most of them on paths
+that met. On global routes 13 endpoints read under the 0.52 ns margin (the
+worst at +0.388 ns), and the repair resized 1,949 cells and added 821
+buffers (7,818 um2), which put the worst path at +0.778 ns on global routes
+and +0.905 ns at sign-off. After the tree, where the margin is zero, the
+same behaviour either upsized or recovered 3,000 to 6,000 um2 depending on
+whether the worst path read under about 0.1 ns, and preview layouts that
+differed only in their spare cells came out up to 10,000 um2 apart. Since
+release 1.6 both repairs change only the failing paths, slews are repaired
+at sign-off's capacitance on global routes before the setup repair, and
+after the tree the slack beyond the level's aim on the placement estimate,
+which reads lower than sign-off, goes back to area (``repair_timing
+-recover_power``). The routed repair's margins are unchanged.
 
 Data transition limit. A slow data edge costs its stage in the capturing
 register's setup and in the driver's own delay. At the slow corner the
@@ -331,7 +353,12 @@ average 0.63 ns more to drive the load that gives a 1.0 ns edge than the
 one that gives 0.2 ns. A 1.0 ns data slew thus costs its stage about
 0.82 ns, one eighth of the grade's period (``scripts/slew_limit.py``, which gives
 1.05 ns at 137.5 MHz). With the worst of those gates in place of their
-mean, one eighth of the period gives 0.95 ns in the grade. Every level's
+mean, a 1.0 ns slew costs 0.834 ns, 1 ps over one eighth of the grade's
+period (0.833 ns), and the script's steps of 0.05 ns then give 0.95 ns. The
+grade keeps 1.0 ns. The 1 ps is well inside the accuracy of the tables and
+of the setup margins, and on a preview layout of the grade that differed
+only in this limit, 0.95 ns cost 4,286 um2 of cells (669,055 against
+664,769 um2, runs ``grade-slew-095`` and ``grade-slew-100``). Every level's
 functional constraints hold data slews to 1.0 ns
 (``set_max_transition -data_path`` on the clocks), so the design repair
 keeps them under 0.8 ns at placement (its 20% margin) and under 0.95 ns on
@@ -340,6 +367,33 @@ check holds the limit. The test controls are constants in both modes and
 keep the Liberty's limits. ``make data-slews`` reports the worst data slew
 at the slow corner from the hand-off views. In release 1.4 it was 1.80 ns
 (base and ECO) and 1.75 ns (grade), with 2,095 and 2,406 pins over 1.0 ns.
+
+The limit holds the cell area above release 1.4's. With release 1.6's flow
+and the limit left out of the constraints, the base revision's layout has
+645,255 um2 of cells against 662,372 um2 with it (run ``no-slew-limit``),
+and its global route ends with 1,385 and 1,113 tracks of overflow against
+1,432 and 1,345. The grade without the limit has 645,524 um2, under
+release 1.4's 645,698 um2, but its routed setup reads +0.06 ns against the
+floor of +0.35 ns. Most of the difference is buffers that the repair at global
+placement puts on long nets (6,879 cells and 35,736 um2, against 5,268
+cells and 17,629 um2 in release 1.4). Three attempts to buy the limit with
+fewer cells were measured on preview layouts of the base revision:
+
+* the limit lifted at global placement alone, so that the buffers go in on
+  the spread placement (run ``gpl-no-slew-limit``): 661,352 um2 against
+  661,107 um2, and 1,637 tracks of final overflow against 1,514, so it was
+  not kept;
+* the slack left on global routes given back to area
+  (``repair_timing -recover_power`` after the setup repair, run
+  ``route-recover``): 661,124 um2, no gain, not kept;
+* the registers whose nets cross the channel mouths at double drive instead
+  of buffers there (run ``double-drive``): 659,449 um2, and 1,333 tracks of
+  final overflow against 1,826 on the same flow without it. This one is
+  kept (Cells added by the layout).
+
+The best of the three, with the rest of release 1.6's changes, gives
+662,372 um2 at sign-off (run ``signoff-base-1.6``), 22,210 um2 over release
+1.4's figure.
 
 Layout constraints. The stream valid inputs now reach clock-gate enables
 through logic, where before they only met registers at their pins. The
@@ -629,6 +683,67 @@ The decap cells leak 0.79 nW each (``sg13g2_decap_8``, typical Liberty),
 18 uW at typical and 68 uW at fast, against the block's 58.8 mW; release
 1.2's 50,210 take about 40 uW at typical, against 51.4 mW.
 
+Cells added by the layout
+-------------------------
+
+Synthesis gives about 30,370 cells and 548,700 um2, and the routed layout
+holds about 42,900 cells. Every layout step that adds, removes or resizes
+cells writes a snapshot of the instances (``flow/snapshots.tcl``), and
+``make cell-causes`` charges each change to its step
+(``scripts/cell_causes.py``). The steps add up to sign-off's cell area to
+the unit. Cells are counted as added, area as the net change in um2:
+
+==================================  ==================  ==================  ==================  ==================
+Step                                Base 1.5            Base 1.6            Grade 1.5           Grade 1.6
+==================================  ==================  ==================  ==================  ==================
+Synthesized netlist                 548,676             548,676             548,597             548,597
+Registers at double drive           \-                  1,008 / +1,829      \-                  1,008 / +1,829
+Design repair, global placement     7,312 / +39,162     6,879 / +35,736     7,283 / +39,942     6,716 / +35,384
+Design repair, placement            860 / -17,738       793 / -18,329       803 / -18,086       829 / -17,915
+Tie cells, reset trees, scan        5,742 / +41,388     5,742 / +41,299     5,742 / +41,383     5,742 / +41,359
+Spare cells                         1,292 / +18,384     1,330 / +18,924     1,292 / +18,384     1,349 / +19,195
+Clock tree and gates                1,059 / +12,053     1,071 / +12,443     1,084 / +12,369     1,035 / +12,142
+Port buffers                        334 / +2,896        333 / +2,887        334 / +2,896        334 / +2,896
+Setup repair, placement             756 / -5,853        1,088 / -3,578      602 / -1,236        1,283 / -2,575
+Hold repair                         1,249 / +19,318     1,282 / +18,425     1,319 / +19,781     1,270 / +19,031
+Setup repair, global routes         839 / +7,818        295 / +2,126        345 / +887          338 / +2,859
+Antenna diodes                      70 / +381           63 / +343           53 / +289           51 / +277
+Routed repair                       \-                  212 / +1,589        \-                  223 / +1,689
+Cell area                           666,485             662,372             665,204             664,769
+==================================  ==================  ==================  ==================  ==================
+
+Double-drive registers are resized, not added. The ECO adds 65 cells
+(+590 um2) on either base, so that the ECO revision has 667,075 um2 in
+release 1.5 and 662,962 um2 in release 1.6. The design repair at placement
+removes about 3,350 tie cells whose loads a neighbour serves, so its net
+area is negative. Release 1.4's base revision, rebuilt with the snapshots,
+has 5,268 cells and 17,629 um2 from the repair at global placement and
+640,162 um2 in all. The difference to release 1.5 is that repair buffering
+long nets to the data transition limit (Budgets), less setup recovery after
+the tree, and the setup repair on global routes.
+
+Of the buffers and delay cells added, these stand in the channel mouths
+(100 um either side of the column's east edge, level with a channel), in
+the channels, and elsewhere:
+
+==========  ======  ========  ======
+Layout      Mouths  Channels  Rest
+==========  ======  ========  ======
+Base 1.4    464     2,136     7,004
+Base 1.5    666     2,462     9,622
+Base 1.6    547     2,239     9,298
+Grade 1.5   661     2,490     8,960
+Grade 1.6   532     2,226     9,298
+==========  ======  ========  ======
+
+About 1,040 of the channels' cells in every layout are the hold delay cells
+at the SRAMs' write inputs (Budgets, SRAM read). The rest of the rise since
+release 1.4 came from the repair at global placement, on the read
+registers' nets out of the channels and on the receivers' word nets into
+them, which crossed the mouths at single drive. Those registers now take
+the double-drive flip-flop (``double_drive_registers`` in
+``flow/settings.tcl``). The full tables are in the release 1.6 record.
+
 Spare cells
 -----------
 
@@ -671,18 +786,20 @@ because late fixes in a receiver's framing, the frame format or the
 command set are the likeliest. 32 groups are shared out this way, placed at
 the centres of k-means clusters of each unit's registers. One more group
 stands 40 um east of each channel mouth, beside the receivers and read
-registers there. Finally, every register farther than 160 um (Manhattan)
-from a group's centre gets one. A group's cells stand up to about 40 um from
-its centre, so every register then lies within about 200 um of a spare of
-each kind: a fix's wire stays under about 40 fF, four gate loads, and costs
-under 0.1 ns at the slow corner. Release 1.2 added groups at 200 um from a
-centre, and with this release's placement the filter's farthest register
-then lay 242 um from a spare of one kind. In the layout of run
-``signoff-base-1.3`` this gives 30 groups by share, 4 at the mouths and 36
-for reach: 70 groups of 1,330 cells (980 spares and 350 tie cells that hold
-them). The integration notes give the count by cell and the groups' places,
-and ``scripts/placement_report.tcl`` the reach of each unit (on the placed
-layout of the same build):
+registers there. Finally, every register whose centre lies farther than
+155 um (Manhattan) from a group's centre gets one. A group's cells stand in
+two rows centred on its centre, up to about 20 um either side, so that
+every register lies within 181 um of a spare of each kind: a fix's wire
+stays under about 40 fF, four gate loads, and costs under 0.1 ns at the
+slow corner. ``make spare-reach`` checks this on each level's routed DEF,
+the ECO revision's included, and fails above 181 um or when it cannot
+measure. Until release 1.5 the cells were laid eastward from the centre,
+and the base revision's farthest register lay 190.4 um from an
+``a22oi_1``. In the layout of run ``signoff-base-1.3`` the groups came to
+30 by share, 4 at the mouths and 36 for reach: 70 groups of 1,330 cells
+(980 spares and 350 tie cells that hold them). The integration notes give
+the count by cell and the groups' places, and ``scripts/placement_report.tcl``
+the reach of each unit (on the placed layout of the same build):
 
 ==========  =========  ======  ====================
 Unit        Registers  Groups  Farthest register
@@ -703,7 +820,10 @@ The farthest register is the largest distance from a register of the unit
 to the nearest spare of a kind, over the eleven kinds. The groups column
 counts the unit's share; the mouth and reach groups serve every unit near
 them. The spares take 2.5% to 4.3% of the free row area within 100 um of
-each channel mouth (1.8% to 3.6% in release 1.2).
+each channel mouth (1.8% to 3.6% in release 1.2). On the routed layouts of
+release 1.6 the farthest register lies 169.7 um (base and ECO) and
+163.2 um (grade) from its nearest spare of a kind (``make spare-reach``,
+runs ``signoff-base-1.6`` and ``signoff-150-1.6``).
 
 ECO
 ---

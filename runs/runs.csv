@@ -114,3 +114,24 @@ signoff-150-1.5,gates closed during reset (4865 flip-flops) at 6.6667 ns,sign-of
 release-base-1.5,gates closed during reset (4865 flip-flops),sign-off with the release bars on the recorded build,0.90,0.00,0.05,,0,,release_1_5.rst
 release-eco-1.5,gates closed during reset (4865 flip-flops),ECO sign-off with the release bars on the recorded build,0.90,0.00,0.05,,0,,release_1_5.rst
 release-150-1.5,gates closed during reset (4865 flip-flops) at 6.6667 ns,sign-off with the release bars on the recorded build,0.47,0.00,0.07,,0,,release_1_5.rst
+rebuild-1.5,gates closed during reset (4865 flip-flops),release 1.5 rebuilt at d3402ea with the cell snapshots (base and grade; layouts equal to the recorded ones; cell area 666485 and 665204),0.90,0.00,0.05,1567,,,release_1_6.rst
+rebuild-1.4-cells,gates closed during reset (4865 flip-flops),release 1.4 rebuilt at 6485cdc with the cell snapshots (base; cell area 640162),0.84,0.00,0.06,1101,,,release_1_6.rst
+route-few-cells,gates closed during reset (4865 flip-flops),preview: setup repair on global routes on failing paths alone (cell area 661293; 34 routed slew nets and two routed repair rounds),0.81,0.00,0.07,1532,,,release_1_6.rst
+route-design-repair,gates closed during reset (4865 flip-flops),preview: as route-few-cells with design repair on global routes (cell area 661164),0.81,0.00,0.05,1496,,,release_1_6.rst
+gpl-keep-none,gates closed during reset (4865 flip-flops),preview: placer keeps none of its repairs (cell area 664094; not kept),0.66,0.00,0.06,3714,,,release_1_6.rst
+leaf-latest,gates closed during reset (4865 flip-flops),preview: route-design-repair with clock leaves that keep the latest register (cell area 661107; mean arrival 2.056 ns; 56 clock delay cells),0.77,0.00,0.06,1514,,,release_1_6.rst
+gpl-no-slew-limit,gates closed during reset (4865 flip-flops),preview: leaf-latest with the data transition limit lifted at global placement (cell area 661352; not kept),0.71,0.00,0.09,1637,,,release_1_6.rst
+route-recover,gates closed during reset (4865 flip-flops),preview: leaf-latest with power recovery after the setup repair on global routes (cell area 661124; not kept),0.74,0.00,0.06,1514,,,release_1_6.rst
+double-drive,gates closed during reset (4865 flip-flops),preview: leaf-latest with centred spare groups and the mouth registers at double drive (cell area 659449; spare reach 181.4 um),0.80,0.00,0.06,1333,,,release_1_6.rst
+reach-150,gates closed during reset (4865 flip-flops),preview: double-drive with a spare reach of 150 um (cell area 670945; setup repair after the tree upsized 3551 um2),0.81,0.00,0.07,1553,,,release_1_6.rst
+cts-failing-paths,gates closed during reset (4865 flip-flops),preview: double-drive with setup repair after the tree on failing paths alone and the spare reach taken between cell centres at 155 um (cell area 666215),0.70,0.00,0.06,1304,,,release_1_6.rst
+cts-recover,gates closed during reset (4865 flip-flops),preview: cts-failing-paths with the slack beyond the aim given back to area (cell area 662372; the configuration of commit eb4b793),0.82,0.00,0.07,1345,,,release_1_6.rst
+grade-slew-095,gates closed during reset (4865 flip-flops) at 6.6667 ns,preview: the grade of cts-recover with a data transition limit of 0.95 ns (cell area 669055),0.46,0.00,0.08,1501,,,release_1_6.rst
+grade-slew-100,gates closed during reset (4865 flip-flops) at 6.6667 ns,preview: the grade of cts-recover at 1.0 ns (cell area 664769; sign-off slack +0.370 ns),0.37,0.00,0.06,1335,,,release_1_6.rst
+no-slew-limit,gates closed during reset (4865 flip-flops),preview: commit eb4b793 without the data transition limit (cell area 645255 base and 645524 grade; grade setup +0.06 ns),0.55,0.00,0.07,1113,,,release_1_6.rst
+signoff-base-1.6,gates closed during reset (4865 flip-flops),sign-off (recorded at eb4b793; cell area 662372),0.82,0.00,0.07,1345,0,,release_1_6.rst
+signoff-eco-1.6,gates closed during reset (4865 flip-flops),ECO sign-off (recorded at eb4b793; cell area 662962),0.82,0.00,0.07,,0,,release_1_6.rst
+signoff-150-1.6,gates closed during reset (4865 flip-flops) at 6.6667 ns,sign-off (recorded at eb4b793; cell area 664769),0.37,0.00,0.06,1335,0,,release_1_6.rst
+release-base-1.6,gates closed during reset (4865 flip-flops),sign-off with the release bars on the recorded build,0.82,0.00,0.07,,0,,release_1_6.rst
+release-eco-1.6,gates closed during reset (4865 flip-flops),ECO sign-off with the release bars on the recorded build,0.82,0.00,0.07,,0,,release_1_6.rst
+release-150-1.6,gates closed during reset (4865 flip-flops) at 6.6667 ns,sign-off with the release bars on the recorded build,0.37,0.00,0.06,,0,,release_1_6.rst
