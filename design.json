@@ -66,8 +66,11 @@
       "+test=lost",
       "+test=tags",
       "+test=boundary",
+      "+test=edge_stubs",
       "+test=packets",
       "+test=inflight",
+      "+test=enable_read",
+      "+test=frame_numbers",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3",

@@ -61,6 +61,7 @@ module conc #(
     logic [7:0][63:0] read_words;
 
     logic [7:0]       chip_enable;
+    logic [7:0]       chip_enable_next;
     logic [7:0]       read_depth;
     logic [2:0]       window;
     logic [3:0]       bend_threshold;
@@ -136,6 +137,7 @@ module conc #(
         .written_count (written_count),
         .written_epoch (written_epoch),
         .chip_enable   (chip_enable),
+        .chip_enable_next (chip_enable_next),
         .read_depth    (read_depth),
         .resync        (resync),
         .store         (store),
@@ -188,6 +190,7 @@ module conc #(
         .scan_en         (scan_en),
         .downlink_data   (downlink_data),
         .chip_enable     (chip_enable),
+        .chip_enable_next (chip_enable_next),
         .read_depth      (read_depth),
         .window          (window),
         .bend_threshold  (bend_threshold),

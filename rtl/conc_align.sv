@@ -4,8 +4,10 @@
 // read pointer, a chip in step takes its count plus one, and any other word the
 // count nearest the leader with the same low four bits. A three-phase slot counter
 // gives phase 0 to the aligned read, which is decided in phase 1, sent to the SRAM
-// ports in phase 2 and handed on with the read data at edge 1. After a reset the
-// ports first write the empty word to every address, and no read is decided then.
+// ports in phase 2 and handed on with the read data at edge 1. The read pointer
+// only ever advances by reads, so the counts that an opening skips are read as
+// empty frames and the frames stay consecutive. After a reset the ports first
+// write the empty word to every address, and no read is decided then.
 module conc_align (
     input  logic             clk,
     input  logic             rst_n,
@@ -18,6 +20,7 @@ module conc_align (
     input  logic [7:0]       written_epoch,
 
     input  logic [7:0]       chip_enable,
+    input  logic [7:0]       chip_enable_next,
     input  logic [7:0]       read_depth,
     input  logic             resync,
 
@@ -79,6 +82,7 @@ module conc_align (
     logic [7:0]       leader_down;
 
     logic [7:0]       candidate;
+    logic [7:0]       candidate_next;
     logic [7:0][7:0]  wins;
     logic [7:0]       highest;
     logic [11:0]      leader_max;
@@ -89,6 +93,9 @@ module conc_align (
     logic [7:0]       usable;
     logic [11:0]      lead;
     logic             depth_reached;
+    logic [3:0]       gap_left;
+    logic [3:0]       opening_gap;
+    logic             in_gap;
     logic             read_now;
     logic [7:0]       new_loss;
     logic             position_clk;
@@ -206,8 +213,11 @@ module conc_align (
 
     // Leader
     // Every count is compared with every other at once, the lower chip number
-    // winning a tie, so the maximum of eight counts is one comparator deep.
+    // winning a tie, so the maximum of eight counts is one comparator deep. The
+    // leader register takes the enables that hold after the edge, so that a read
+    // decided just after a chip_enable write ignores the chips that it disabled.
     assign candidate = chip_enable & placed & ~lost;
+    assign candidate_next = chip_enable_next & placed & ~lost;
 
     always_comb begin
         for (int i = 0; i < 8; i++) begin
@@ -220,7 +230,7 @@ module conc_align (
                     wins[i][j] = 1'b1;
                 end
             end
-            highest[i] = candidate[i] && ((wins[i] | ~candidate) == 8'hFF);
+            highest[i] = candidate_next[i] && ((wins[i] | ~candidate_next) == 8'hFF);
         end
     end
 
@@ -252,7 +262,9 @@ module conc_align (
         end
     end
 
-    assign ready = ~chip_enable | lost | (placed & (written_reached | ~first_reached));
+    // Counts below an opening count are read as empty frames, with every chip ready.
+    assign in_gap = |gap_left;
+    assign ready = ~chip_enable | lost | (placed & (written_reached | ~first_reached)) | {8{in_gap}};
     assign usable = chip_enable & placed & ~lost & first_reached & written_reached;
     // Reads need one enabled chip in step, so that they stop while every chip is
     // lost or disabled instead of running ahead with empty frames.
@@ -330,23 +342,30 @@ module conc_align (
     assign store_epoch = epoch;
 
     // Reference counts
+    // An opening that meets a read counts its gap from the advanced pointer.
+    assign opening_gap = opening_tag - read_pointer[3:0];
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             started      <= 1'b0;
             leader       <= '0;
             read_pointer <= '0;
+            gap_left     <= '0;
         end else begin
-            started <= !resync && ((|opening) || (|candidate));
+            started <= !resync && ((|opening) || (|candidate_next));
             if (|opening) begin
-                leader       <= opening_count;
-                read_pointer <= opening_count;
+                leader   <= opening_count;
+                gap_left <= (opening_gap == 4'd0) ? 4'd0 : opening_gap - {3'd0, read_now};
             end else begin
-                if (|candidate) begin
+                if (|candidate_next) begin
                     leader <= leader_max;
                 end
-                if (read_now) begin
-                    read_pointer <= read_pointer + 12'd1;
+                if (read_now && in_gap) begin
+                    gap_left <= gap_left - 4'd1;
                 end
+            end
+            if (read_now) begin
+                read_pointer <= read_pointer + 12'd1;
             end
         end
     end

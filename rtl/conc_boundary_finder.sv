@@ -3,8 +3,8 @@
 // cluster that has a correlation centre in its window, and shifts the
 // correlation centres by the offset. The second stage takes the bend to the
 // nearest correlation centre of every marked seed and packs the marked seeds
-// into the output slots by rank, the edge cluster first and then the others
-// by rising centre.
+// into the output slots by rank, the seed across the edge first and then the
+// others by rising centre.
 module conc_boundary_finder #(
     parameter int BOUNDARY_STUBS = 2
 ) (
@@ -101,18 +101,21 @@ module conc_boundary_finder #(
     end
 
     // Ownership of clusters inside a chip
+    // A seed is owned when its window reaches the centre of any correlation
+    // cluster that the chip can see cut, from 8 (positions 3 to 5) on chip b and
+    // up to 14 (positions 6 to 8) on chip b+1.
     logic [20:2] reaches_edge;
 
     always_comb begin
         reaches_edge = '0;
-        for (int h = 2; h <= 8; h++) begin
+        for (int h = 2; h <= 10; h++) begin
             for (int o = -8; o <= 7; o++) begin
-                reaches_edge[h] = reaches_edge[h] | (offset_is[o + 8] & covered(window_covers, 11 - h - o));
+                reaches_edge[h] = reaches_edge[h] | (offset_is[o + 8] & covered(window_covers, 8 - h - o));
             end
         end
-        for (int h = 14; h <= 20; h++) begin
+        for (int h = 12; h <= 20; h++) begin
             for (int o = -8; o <= 7; o++) begin
-                reaches_edge[h] = reaches_edge[h] | (offset_is[o + 8] & covered(window_covers, h + o - 11));
+                reaches_edge[h] = reaches_edge[h] | (offset_is[o + 8] & covered(window_covers, h + o - 14));
             end
         end
     end
@@ -130,27 +133,29 @@ module conc_boundary_finder #(
     end
 
     // Owned and matched seed clusters
-    // A centre of 8 or 14 is either a single strip inside a chip or a
-    // three-strip cluster over the edge, told apart by the strip next to it.
-    logic [14:8] edge_next;
-    logic [20:2] side_next;
+    // Only a seed across the edge covers positions 5 and 6 together, and its
+    // centre is 10, 11 or 12. A centre of 10 or 12 without that is a single
+    // strip at the edge, which its chip sees whole.
+    logic        seed_cross;
+    logic [12:10] edge_next;
+    logic [20:2]  side_next;
+
+    assign seed_cross = seed_view[5] & seed_view[6];
 
     always_comb begin
-        for (int h = 8; h <= 14; h++) begin
-            edge_next[h] = seed_centre[h] & matched[h];
+        for (int h = 10; h <= 12; h++) begin
+            edge_next[h] = seed_centre[h] & matched[h] & seed_cross;
         end
-        edge_next[8] = edge_next[8] & seed_view[5];
-        edge_next[14] = edge_next[14] & seed_view[6];
 
         side_next = '0;
-        for (int h = 2; h <= 8; h++) begin
+        for (int h = 2; h <= 10; h++) begin
             side_next[h] = seed_centre[h] & matched[h] & reaches_edge[h];
         end
-        side_next[8] = side_next[8] & ~seed_view[5];
-        for (int h = 14; h <= 20; h++) begin
+        for (int h = 12; h <= 20; h++) begin
             side_next[h] = seed_centre[h] & matched[h] & reaches_edge[h];
         end
-        side_next[14] = side_next[14] & ~seed_view[6];
+        side_next[10] = side_next[10] & ~seed_cross;
+        side_next[12] = side_next[12] & ~seed_cross;
     end
 
     // Offset shift of the correlation centres
@@ -165,9 +170,9 @@ module conc_boundary_finder #(
     assign aligned_next = 33'(corr_padded >> shift);
 
     // Cluster stage register
-    logic [14:8] edge_hit;
-    logic [20:2] side_hit;
-    logic [32:0] corr_aligned;
+    logic [12:10] edge_hit;
+    logic [20:2]  side_hit;
+    logic [32:0]  corr_aligned;
 
     always_ff @(posedge cluster_clk) begin
         edge_hit <= edge_next;
@@ -208,45 +213,59 @@ module conc_boundary_finder #(
     end
 
     // Ranks of the matched owned clusters
-    // Positions 1 to 4 and 7 to 10 each hold at most two complete clusters,
-    // so one bit of earlier matches per side is enough. Ranks are kept as
-    // thermometers (bit k: at least k stubs go ahead) to stay free of adders.
-    logic [20:2]      side_earlier;
-    logic [20:2][3:0] ahead;
-    logic [3:1]       lower_ahead;
+    // Ranks are thermometers (bit k: at least k stubs go ahead), the seed
+    // across the edge first and then the side seeds by rising centre. Centres
+    // of two complete clusters lie at least four apart, so a seed at h has its
+    // earlier side seeds at h-4 or below, and each side holds at most three.
+    function automatic logic [3:0] thermometer_sum(input logic [3:0] a, input logic [3:0] b);
+        logic [3:0] sum;
+        for (int k = 0; k < 4; k++) begin
+            sum[k] = 1'b0;
+            for (int i = 0; i <= k; i++) begin
+                sum[k] = sum[k] | (a[i] & b[k - i]);
+            end
+        end
+        return sum;
+    endfunction
+
     logic             edge_any;
-    logic             lower_any;
-    logic             lower_two;
+    logic [3:0]       edge_count;
+    logic [3:0]       lower_count;
+    logic [20:2][3:0] ahead;
+
+    assign edge_any = |edge_hit;
+    assign edge_count = {2'b00, edge_any, 1'b1};
 
     always_comb begin
-        edge_any = |edge_hit;
+        logic earlier;
 
-        side_earlier = '0;
-        for (int h = 3; h <= 8; h++) begin
-            side_earlier[h] = side_earlier[h-1] | side_hit[h-1];
+        lower_count[0] = 1'b1;
+        lower_count[1] = |side_hit[10:2];
+        lower_count[2] = 1'b0;
+        for (int h = 6; h <= 10; h++) begin
+            earlier = 1'b0;
+            for (int e = 2; e <= h - 4; e++) begin
+                earlier = earlier | side_hit[e];
+            end
+            lower_count[2] = lower_count[2] | (side_hit[h] & earlier);
         end
-        for (int h = 15; h <= 20; h++) begin
-            side_earlier[h] = side_earlier[h-1] | side_hit[h-1];
-        end
-
-        lower_any = |side_hit[8:2];
-        lower_two = |(side_hit[8:2] & side_earlier[8:2]);
-        lower_ahead[1] = edge_any | lower_any;
-        lower_ahead[2] = (edge_any & lower_any) | lower_two;
-        lower_ahead[3] = edge_any & lower_two;
+        lower_count[3] = side_hit[2] & side_hit[6] & side_hit[10];
 
         ahead = '0;
-        for (int h = 2; h <= 20; h++) begin
-            ahead[h][0] = 1'b1;
+        for (int h = 2; h <= 10; h++) begin
+            earlier = 1'b0;
+            for (int e = 2; e <= h - 4; e++) begin
+                earlier = earlier | side_hit[e];
+            end
+            ahead[h] = thermometer_sum(edge_count, {1'b0, (h == 10) && side_hit[2] && side_hit[6], earlier, 1'b1});
         end
-        for (int h = 2; h <= 8; h++) begin
-            ahead[h][1] = edge_any | side_earlier[h];
-            ahead[h][2] = edge_any & side_earlier[h];
-        end
-        for (int h = 14; h <= 20; h++) begin
-            ahead[h][1] = lower_ahead[1] | side_earlier[h];
-            ahead[h][2] = lower_ahead[2] | (lower_ahead[1] & side_earlier[h]);
-            ahead[h][3] = lower_ahead[3] | (lower_ahead[2] & side_earlier[h]);
+        for (int h = 12; h <= 20; h++) begin
+            earlier = 1'b0;
+            for (int e = 12; e <= h - 4; e++) begin
+                earlier = earlier | side_hit[e];
+            end
+            ahead[h] = thermometer_sum(thermometer_sum(edge_count, lower_count),
+                                       {1'b0, (h == 20) && side_hit[12] && side_hit[16], earlier, 1'b1});
         end
     end
 
@@ -263,7 +282,7 @@ module conc_boundary_finder #(
                 choose[i][h] = side_hit[h] & ahead[h][i] & ~ahead[h][i + 1];
             end
             if (i == 0) begin
-                choose[i][14:8] = choose[i][14:8] | edge_hit;
+                choose[i][12:10] = choose[i][12:10] | edge_hit;
             end
 
             slot_valid[i] = |choose[i];

@@ -17,6 +17,7 @@ module conc_config (
     output logic [63:0]     reply_frame,
     input  logic            reply_taken,
     output logic [7:0]      chip_enable,
+    output logic [7:0]      chip_enable_next,
     output logic [7:0]      read_depth,
     output logic [2:0]      window,
     output logic [3:0]      bend_threshold,
@@ -169,6 +170,10 @@ module conc_config (
             end
         end
     end
+
+    // The value that chip_enable holds after this edge, for the leader register
+    // in the alignment, which loads at the same write edge.
+    assign chip_enable_next = (config_write && request_address == CHIP_ENABLE_ADDRESS) ? request_data : chip_enable;
 
     // Resync pulse
     always_ff @(posedge clk or negedge rst_n) begin

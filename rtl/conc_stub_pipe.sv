@@ -76,6 +76,22 @@ module conc_stub_pipe #(
         assign word_used[k] = chip_used[k] & (read_words[k][63:60] == read_count[11:8]);
     end
 
+    // Chip stubs and duplicate filter
+    logic [7:0][35:0]               word_stubs;
+    logic [7:0][9:0]                edge_strips;
+    logic [7:0][2:0]                chip_stub_valid;
+    logic [7:0][2:0]                chip_stub_class;
+    logic [7:0][2:0][7:0]           chip_stub_address;
+    logic [7:0][2:0][3:0]           chip_stub_bend;
+    logic [6:0][BOUNDARY_STUBS-1:0] boundary_class;
+    logic [6:0][BOUNDARY_STUBS-1:0] boundary_kept;
+    logic [6:0][BOUNDARY_STUBS-1:0] finder_valid;
+
+    for (genvar k = 0; k < 8; k++) begin : g_word
+        assign word_stubs[k] = read_words[k][35:0];
+        assign edge_strips[k] = {read_words[k][59:56], read_words[k][51:48], read_words[k][47], read_words[k][36]};
+    end
+
     // Boundary finders
     logic [6:0][BOUNDARY_STUBS-1:0]      boundary_valid;
     logic [6:0][BOUNDARY_STUBS-1:0]      boundary_upper;
@@ -103,22 +119,6 @@ module conc_stub_pipe #(
         );
     end
 
-    // Chip stubs and duplicate filter
-    logic [7:0][35:0]               word_stubs;
-    logic [7:0]                     seed_strip0;
-    logic [7:0]                     seed_strip126;
-    logic [7:0][2:0]                chip_stub_valid;
-    logic [7:0][2:0]                chip_stub_class;
-    logic [7:0][2:0][7:0]           chip_stub_address;
-    logic [7:0][2:0][3:0]           chip_stub_bend;
-    logic [6:0][BOUNDARY_STUBS-1:0] boundary_class;
-
-    for (genvar k = 0; k < 8; k++) begin : g_word
-        assign word_stubs[k] = read_words[k][35:0];
-        assign seed_strip0[k] = read_words[k][36];
-        assign seed_strip126[k] = read_words[k][47];
-    end
-
     conc_duplicate_filter #(
         .BOUNDARY_STUBS (BOUNDARY_STUBS)
     ) u_filter (
@@ -128,8 +128,8 @@ module conc_stub_pipe #(
         .search_valid      (search_valid),
         .word_used         (word_used),
         .word_stubs        (word_stubs),
-        .seed_strip0       (seed_strip0),
-        .seed_strip126     (seed_strip126),
+        .edge_strips       (edge_strips),
+        .offsets           (offsets),
         .bend_threshold    (bend_threshold),
         .boundary_valid    (boundary_valid),
         .boundary_upper    (boundary_upper),
@@ -139,8 +139,11 @@ module conc_stub_pipe #(
         .chip_stub_class   (chip_stub_class),
         .chip_stub_address (chip_stub_address),
         .chip_stub_bend    (chip_stub_bend),
-        .boundary_class    (boundary_class)
+        .boundary_class    (boundary_class),
+        .boundary_kept     (boundary_kept)
     );
+
+    assign finder_valid = boundary_valid & boundary_kept;
 
     // Group selection
     // The finder stubs come straight from the finder banks, which hold them
@@ -167,7 +170,7 @@ module conc_stub_pipe #(
             .chip_class     (chip_stub_class[2*g+1:2*g]),
             .chip_address   (chip_stub_address[2*g+1:2*g]),
             .chip_bend      (chip_stub_bend[2*g+1:2*g]),
-            .finder_valid   (boundary_valid[2*g+1:2*g]),
+            .finder_valid   (finder_valid[2*g+1:2*g]),
             .finder_class   (boundary_class[2*g+1:2*g]),
             .finder_upper   (boundary_upper[2*g+1:2*g]),
             .finder_address (boundary_address[2*g+1:2*g]),
@@ -193,7 +196,7 @@ module conc_stub_pipe #(
         .chip_class     (chip_stub_class[7:6]),
         .chip_address   (chip_stub_address[7:6]),
         .chip_bend      (chip_stub_bend[7:6]),
-        .finder_valid   (boundary_valid[6]),
+        .finder_valid   (finder_valid[6]),
         .finder_class   (boundary_class[6]),
         .finder_upper   (boundary_upper[6]),
         .finder_address (boundary_address[6]),

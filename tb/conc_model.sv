@@ -79,8 +79,34 @@ package conc_model;
     end
   endfunction
 
+  // A chip's stub is seen cut at a boundary when its seed continues on the
+  // other chip, or when its partner, found with the finder's offset, is the
+  // part of a correlation run across the edge that lies on its own chip
+  function automatic bit seen_cut(input bit [63:0] word, input bit used, input int slot, input bit upper_chip,
+                                  input bit [11:0] seed_view, input bit [11:0] corr_view, input int offset);
+    int address;
+    int partner;
+    int piece;
+    address = int'(word[12 * slot +: 8]);
+    if (!used || address > 253)
+      return 0;
+    partner = address + signed4(word[12 * slot + 8 +: 4]) + offset;
+    if (seed_view[5] && seed_view[6] && (upper_chip ? address <= 2 : address >= 250 && address <= 252))
+      return 1;
+    if (!(corr_view[5] && corr_view[6]))
+      return 0;
+    if (upper_chip) begin
+      piece = !corr_view[7] ? 0 : (!corr_view[8] ? 1 : (!corr_view[9] ? 2 : -100));
+    end else begin
+      piece = !corr_view[4] ? 252 : (!corr_view[3] ? 251 : (!corr_view[2] ? 250 : -100));
+    end
+    return partner == piece;
+  endfunction
+
   function automatic void run_finder(input int boundary, input bit [63:0] lower, input bit [63:0] upper,
-                                     input stub_config_t settings, ref stub_t emitted[$]);
+                                     input bit lower_used, input bit upper_used,
+                                     input stub_config_t settings, ref stub_t emitted[$],
+                                     output bit lower_cut [3], output bit upper_cut [3]);
     bit [11:0] seed_view;
     bit [11:0] corr_view;
     cluster_t seeds[$];
@@ -95,6 +121,7 @@ package conc_model;
     int bend;
     int best;
     int best_bend;
+    bit crossing;
     bit owned;
     stub_t stub;
 
@@ -105,12 +132,17 @@ package conc_model;
     complete_clusters(corr_view, corrs);
     offset = settings.offset[boundary];
     window = settings.window;
+    for (int j = 0; j < 3; j++) begin
+      lower_cut[j] = seen_cut(lower, lower_used, j, 0, seed_view, corr_view, offset);
+      upper_cut[j] = seen_cut(upper, upper_used, j, 1, seed_view, corr_view, offset);
+    end
 
     foreach (seeds[i]) begin
       h = seeds[i].first + seeds[i].last;
-      owned = (seeds[i].first <= 6 && seeds[i].last >= 5)
-           || (seeds[i].last <= 4 && h + offset + window >= 11)
-           || (seeds[i].first >= 7 && h + offset - window <= 11);
+      crossing = seeds[i].first <= 5 && seeds[i].last >= 6;
+      owned = crossing
+           || (seeds[i].last <= 5 && h + offset + window >= 8)
+           || (seeds[i].first >= 6 && h + offset - window <= 14);
       if (!owned)
         continue;
       best = -1;
@@ -127,7 +159,8 @@ package conc_model;
       end
       if (best < 0)
         continue;
-      if (seeds[i].first <= 6 && seeds[i].last >= 5)
+
+      if (crossing)
         order.push_front(matched_centre.size());
       else
         order.push_back(matched_centre.size());
@@ -162,20 +195,27 @@ package conc_model;
     bit [63:0] view [CHIPS];
     stub_t finder_stubs [BOUNDARIES][$];
     stub_t emitted [$];
+    bit lower_cut [BOUNDARIES][3];
+    bit upper_cut [BOUNDARIES][3];
     stub_t stub;
     bit [63:0] frame;
     bit dropped;
+    bit cut;
     int address;
+    int bend;
     int position;
 
     survivors.delete();
     for (int k = 0; k < CHIPS; k++)
       view[k] = used[k] ? words[k] : 64'd0;
     for (int b = 0; b < BOUNDARIES; b++) begin
-      run_finder(b, view[b], view[b + 1], settings, emitted);
+      run_finder(b, view[b], view[b + 1], used[b], used[b + 1], settings, emitted, lower_cut[b], upper_cut[b]);
       finder_stubs[b] = emitted;
     end
 
+    // A chip stub seen cut is dropped. Where a finder reports the same chip
+    // and address, the nearer partner stays, the chip's on a tie of equal or
+    // lower centre.
     for (int k = 0; k < CHIPS; k++) begin
       if (!used[k])
         continue;
@@ -183,24 +223,27 @@ package conc_model;
         address = int'(view[k][12 * s +: 8]);
         if (address > 253)
           continue;
-        dropped = 0;
-        if (k <= 6 && address >= 250 && address <= 252 && view[k][47])
-          dropped = 1;
-        if (k >= 1 && address <= 2 && view[k][36])
-          dropped = 1;
-        if (k >= 1)
-          for (int i = 0; i < finder_stubs[k - 1].size(); i++)
-            if (finder_stubs[k - 1][i].chip == k && finder_stubs[k - 1][i].address == address)
-              dropped = 1;
-        if (k <= 6)
-          for (int i = 0; i < finder_stubs[k].size(); i++)
-            if (finder_stubs[k][i].chip == k && finder_stubs[k][i].address == address)
-              dropped = 1;
+        bend = signed4(view[k][12 * s + 8 +: 4]);
+        cut = (k <= 6 && lower_cut[k][s]) || (k >= 1 && upper_cut[k - 1][s]);
+        dropped = cut;
+        for (int b = k - 1; b <= k; b++) begin
+          if (b < 0 || b >= BOUNDARIES)
+            continue;
+          for (int i = 0; i < finder_stubs[b].size(); i++)
+            if (finder_stubs[b][i].chip == k && finder_stubs[b][i].address == address) begin
+              if (!cut && (magnitude(bend) < magnitude(finder_stubs[b][i].bend)
+                           || (magnitude(bend) == magnitude(finder_stubs[b][i].bend)
+                               && bend <= finder_stubs[b][i].bend)))
+                finder_stubs[b][i].key = -1;
+              else
+                dropped = 1;
+            end
+        end
         if (dropped)
           continue;
         stub.chip = k;
         stub.address = address;
-        stub.bend = signed4(view[k][12 * s + 8 +: 4]);
+        stub.bend = bend;
         stub.slot = s;
         stub.from_finder = 0;
         survivors.push_back(stub);
@@ -208,7 +251,8 @@ package conc_model;
     end
     for (int b = 0; b < BOUNDARIES; b++)
       for (int i = 0; i < finder_stubs[b].size(); i++)
-        survivors.push_back(finder_stubs[b][i]);
+        if (finder_stubs[b][i].key >= 0)
+          survivors.push_back(finder_stubs[b][i]);
 
     // Total order: bend class, chip label, slot
     foreach (survivors[i])

@@ -116,6 +116,10 @@ package conc_check;
     bit [11:0] r = 12'd0;
     int read_log [$];
 
+    // Counts that an opening skipped, read as empty frames with every chip ready
+    bit gap_active = 0;
+    bit [11:0] gap_end = 12'd0;
+
     bit [63:0] mem_word [CHIPS][256];
     bit mem_known [CHIPS][256];
     int mem_bunch [CHIPS][256];
@@ -262,7 +266,7 @@ package conc_check;
     // freedom could give another count or lost flag
     function void place_word(ref chip_state_t state [CHIPS], input int chip, input bit [3:0] tag,
                              input int t2, output bit [11:0] count, output bit tag_error,
-                             output bit doubtful);
+                             output bit doubtful, output bit opened);
       bit have_leader;
       bit have_old_leader;
       bit [11:0] leader;
@@ -272,6 +276,7 @@ package conc_check;
       bit [11:0] late_pointer;
       tag_error = 0;
       doubtful = 0;
+      opened = 0;
       have_leader = 0;
       have_old_leader = 0;
       leader = 0;
@@ -296,6 +301,7 @@ package conc_check;
       end
 
       if (!have_leader) begin
+        opened = 1;
         count = first_count(r_valid ? r : 12'd0, tag);
         state[chip].unplaced_count = count;
         state[chip].lost = 0;
@@ -335,6 +341,7 @@ package conc_check;
       bit [11:0] count;
       bit tag_error;
       bit doubtful;
+      bit opened;
       bit was_lost;
       int k;
       k = pending_words[index].chip;
@@ -344,14 +351,18 @@ package conc_check;
         return;
       end
       was_lost = chips[k].lost;
-      place_word(chips, k, pending_words[index].word[63:60], pending_words[index].t2, count, tag_error, doubtful);
+      place_word(chips, k, pending_words[index].word[63:60], pending_words[index].t2, count, tag_error, doubtful,
+                 opened);
       pending_words[index].count = count;
       pending_words[index].place_epoch = chips[k].place_epoch;
       pending_words[index].epoch = epoch;
       if (!epoch_started) begin
         epoch_started = 1;
-        r = count;
         r_valid = 1;
+      end
+      if (opened) begin
+        gap_end = count;
+        gap_active = count != r;
       end
       if (tag_error)
         count_event(COUNTER_ERROR + k, pending_words[index].t2, pending_words[index].t2 + 8, chips[k].murky ? 0 : 1, 1);
@@ -452,7 +463,7 @@ package conc_check;
     } band_word_t;
 
     function void chip_outcomes(int chip, int t_read, bit [7:0] enable_options [$],
-                                band_word_t band [$], ref outcome_t outcomes [$]);
+                                band_word_t band [$], bit in_gap, ref outcome_t outcomes [$]);
       band_word_t unwritten [$];
       band_word_t tentative [$];
       band_word_t list [$];
@@ -536,7 +547,7 @@ package conc_check;
             for (int v = 0; v < lost_variants; v++) begin
               variant = state;
               variant.lost = v == 1 ? !state.lost : state.lost;
-              outcome.ready = variant.lost
+              outcome.ready = in_gap || variant.lost
                            || (variant.placed && ((written_valid && count_at_least(written_count, r))
                                                 || count_above(variant.unplaced_count, r)));
               outcome.used = variant.placed && !variant.lost && count_at_least(r, variant.unplaced_count)
@@ -578,6 +589,8 @@ package conc_check;
       bit [11:0] count;
       bit tag_error;
       bit doubtful;
+      bit opened;
+      bit in_gap;
       bit [7:0] enable_options [$];
       bit [7:0] depth_options [$];
       bit [7:0] window_options [$];
@@ -621,7 +634,9 @@ package conc_check;
           chips[k].lost = 0;
         end
 
-      // Words placed too recently to say whether the read saw them
+      // Words placed too recently to say whether the read saw them. An opening
+      // among them makes every chip ready, because a read needs a placed chip.
+      in_gap = gap_active && count_above(gap_end, r);
       copy = chips;
       foreach (pending_words[i]) begin
         if (pending_words[i].t2 >= t_read)
@@ -641,8 +656,10 @@ package conc_check;
         entry.discarded = !enabled_at(entry.chip, pending_words[i].t2);
         entry.count = 0;
         if (!entry.discarded) begin
-          place_word(copy, entry.chip, entry.word[63:60], pending_words[i].t2, count, tag_error, doubtful);
+          place_word(copy, entry.chip, entry.word[63:60], pending_words[i].t2, count, tag_error, doubtful, opened);
           entry.count = count;
+          if (opened && count_above(count, r))
+            in_gap = 1;
         end
         entry.after = copy[entry.chip];
         entry.place_epoch = copy[entry.chip].place_epoch;
@@ -661,7 +678,7 @@ package conc_check;
       end
 
       for (int k = 0; k < CHIPS; k++) begin
-        chip_outcomes(k, t_read, enable_options, band, kept);
+        chip_outcomes(k, t_read, enable_options, band, in_gap, kept);
         outcomes[k] = kept;
         ready_any[k] = 0;
         ready_all[k] = 1;
@@ -683,7 +700,8 @@ package conc_check;
         end
       end
       foreach (band[i])
-        if (!band[i].discarded && (!have_leader || count_above(band[i].count, possible_leader))) begin
+        if (!band[i].discarded && enable_options[0][band[i].chip]
+            && (!have_leader || count_above(band[i].count, possible_leader))) begin
           possible_leader = band[i].count;
           have_leader = 1;
         end
@@ -817,6 +835,8 @@ package conc_check;
       if (read_log.size() > 64)
         void'(read_log.pop_front());
       r = r + 12'd1;
+      if (gap_active && r == gap_end)
+        gap_active = 0;
     endfunction
 
     function void check_join(bit used [CHIPS], int chosen [CHIPS], outcome_t options [CHIPS][$]);
@@ -897,7 +917,7 @@ package conc_check;
         for (int k = 0; k < CHIPS; k++) begin
           if (!enabled(k))
             continue;
-          ready = state[k].lost || (state[k].placed && ((state[k].written_valid && count_at_least(state[k].written_count, pointer))
+          ready = (gap_active && count_above(gap_end, pointer)) || state[k].lost || (state[k].placed && ((state[k].written_valid && count_at_least(state[k].written_count, pointer))
                                                         || count_above(state[k].unplaced_count, pointer)));
           all_ready &= ready;
           if (state[k].placed && !state[k].lost && (!have_leader || count_above(state[k].placed_count, leader))) begin
@@ -908,7 +928,7 @@ package conc_check;
         if (!all_ready && !(have_leader && count_distance(leader, pointer) >= int'(config_value[REG_READ_DEPTH])))
           break;
         for (int k = 0; k < CHIPS; k++)
-          if (enabled(k) && !(state[k].lost || (state[k].placed && ((state[k].written_valid && count_at_least(state[k].written_count, pointer))
+          if (enabled(k) && !(gap_active && count_above(gap_end, pointer)) && !(state[k].lost || (state[k].placed && ((state[k].written_valid && count_at_least(state[k].written_count, pointer))
                                                                      || count_above(state[k].unplaced_count, pointer)))))
             state[k].lost = 1;
         pointer = pointer + 12'd1;
@@ -1236,6 +1256,7 @@ package conc_check;
       epoch_started = 0;
       r_valid = 0;
       r = 0;
+      gap_active = 0;
       read_log.delete();
       for (int a = 0; a < 64; a++)
         config_value[a] = reset_value(a);
@@ -1360,7 +1381,6 @@ package conc_check;
       words_seen++;
       if (!r_valid && enabled(chip)) begin
         epoch_started = 1;
-        r = first_count(r, word[63:60]);
         r_valid = 1;
       end
     endfunction

@@ -38,6 +38,11 @@ package conc_strips;
       add_cluster(layer, (centre - 1) / 2, 2);
   endfunction
 
+  // Strips first to last of one chip
+  function automatic void add_chip_run(ref layer_t layer, input int chip, input int first, input int last);
+    add_cluster(layer, STRIPS * chip + first, last - first + 1);
+  endfunction
+
   // Runs of set strips between low and high, cut at both ends
   function automatic void strip_runs(input layer_t layer, input int low, input int high, ref cluster_t list[$]);
     int strip;
@@ -151,6 +156,26 @@ package conc_strips;
       stub.finder_bend = best_bend + offset - finder_offset;
       list.push_back(stub);
     end
+  endfunction
+
+  // Numbered scene: chip k's stub of bunch n lies on strip 30 + (n + 8k) mod 64
+  // of the chip, so its address gives n modulo 64
+  localparam int NUMBERED_STRIP = 30;
+  localparam int NUMBERED_RANGE = 64;
+
+  function automatic int numbered_strip(int chip, int bunch);
+    return NUMBERED_STRIP + (bunch + 8 * chip) % NUMBERED_RANGE;
+  endfunction
+
+  // Bunch modulo 64 of a chip stub of the numbered scene, -1 for any other stub
+  function automatic int numbered_bunch(int chip, int address);
+    int position;
+    if (address % 2 != 0)
+      return -1;
+    position = address / 2 - NUMBERED_STRIP;
+    if (position < 0 || position >= NUMBERED_RANGE)
+      return -1;
+    return (position - 8 * chip + NUMBERED_RANGE) % NUMBERED_RANGE;
   endfunction
 
   // Hits, chip words and the beats and bytes that carry them
@@ -524,7 +549,7 @@ package conc_strips;
         add_cluster(seed_layer, strip, 1);
         add_cluster(corr_layer, strip, 1);
       end
-      directed_bunch(bunch, seed_layer, corr_layer, 5, 0, 1);
+      directed_bunch(bunch, seed_layer, corr_layer, 5, 1, 1);
     endfunction
 
     // Case C6: a correlation cluster on strips 6 to 8 or 5 to 7 counted from
@@ -546,6 +571,58 @@ package conc_strips;
         end
       end
       directed_bunch(bunch, seed_layer, corr_layer, 7, 0, 0);
+    endfunction
+
+    // Stubs at chip edges, variants 0 to 6 for scenes a, a', b, c, c', d and
+    // d', with both offsets 0 and the scene's own window
+    function void case_chip_edges(int bunch, int variant, int window);
+      layer_t seed_layer;
+      layer_t corr_layer;
+      seed_layer = '0;
+      corr_layer = '0;
+      case (variant)
+        // Scene a
+        0: begin
+          add_chip_run(seed_layer, 3, 2, 3);
+          add_chip_run(corr_layer, 2, 126, 126);
+          add_chip_run(corr_layer, 3, 0, 1);
+        end
+        // Scene a'
+        1: begin
+          add_chip_run(seed_layer, 0, 123, 124);
+          add_chip_run(corr_layer, 0, 125, 126);
+          add_chip_run(corr_layer, 1, 0, 0);
+        end
+        // Scene b
+        2: begin
+          add_chip_run(seed_layer, 6, 124, 124);
+          add_chip_run(corr_layer, 6, 126, 126);
+          add_chip_run(corr_layer, 7, 0, 1);
+        end
+        // Scene c
+        3: begin
+          add_chip_run(seed_layer, 2, 124, 126);
+          add_chip_run(corr_layer, 2, 121, 122);
+        end
+        // Scene c'
+        4: begin
+          add_chip_run(seed_layer, 5, 0, 2);
+          add_chip_run(corr_layer, 5, 3, 5);
+        end
+        // Scene d
+        5: begin
+          add_chip_run(seed_layer, 6, 123, 125);
+          add_chip_run(corr_layer, 6, 121, 122);
+          add_chip_run(corr_layer, 7, 0, 0);
+        end
+        // Scene d'
+        default: begin
+          add_chip_run(seed_layer, 7, 1, 2);
+          add_chip_run(corr_layer, 6, 124, 126);
+          add_chip_run(corr_layer, 7, 4, 5);
+        end
+      endcase
+      directed_bunch(bunch, seed_layer, corr_layer, window, 0, 0);
     endfunction
 
     // Three seeds in every chip, each with its partner at the same bend, so
@@ -584,6 +661,22 @@ package conc_strips;
       for (int k = 0; k < CHIPS; k++) begin
         add_cluster(seed_layer, strip[k], 1);
         add_partner(corr_layer, 2 * strip[k] + chip_offset[k] + bend[k]);
+      end
+      directed_bunch(bunch, seed_layer, corr_layer, chip_window, 0, 0);
+    endfunction
+
+    // One straight stub per chip on its numbered strip
+    function void case_numbered_stub(int bunch);
+      layer_t seed_layer;
+      layer_t corr_layer;
+      int strip [CHIPS];
+      for (int k = 0; k < CHIPS; k++)
+        strip[k] = STRIPS * k + numbered_strip(k, bunch);
+      seed_layer = '0;
+      corr_layer = '0;
+      for (int k = 0; k < CHIPS; k++) begin
+        add_cluster(seed_layer, strip[k], 1);
+        add_partner(corr_layer, 2 * strip[k] + chip_offset[k]);
       end
       directed_bunch(bunch, seed_layer, corr_layer, chip_window, 0, 0);
     endfunction

@@ -89,6 +89,7 @@ module conc_tb;
     clk_edge_time = $realtime;
     if (board != null)
       board.clock_edge(cycle, $realtime, rst_n, stream_valid, stream_data, stream_bunch, stream_tag_ok);
+    log_word_edges();
   end
 
   always @(posedge bx_clk) begin
@@ -117,6 +118,62 @@ module conc_tb;
     if (traffic != null)
       downlink_data = traffic.next_byte(bx_cycle);
 
+  // Edge at which each word completes, by chip and bunch
+  int word_edge [int];
+  int beat_run [CHIPS];
+
+  function automatic void log_word_edges();
+    if (traffic == null)
+      return;
+    for (int k = 0; k < CHIPS; k++) begin
+      beat_run[k] = stream_valid[k] === 1'b1 ? beat_run[k] + 1 : 0;
+      if (beat_run[k] == 2 && stream_bunch[k] >= 0)
+        word_edge[traffic.action_key(k, stream_bunch[k])] = cycle;
+    end
+  endfunction
+
+  function automatic int edge_of_word(int chip, int bunch);
+    int key;
+    key = traffic.action_key(chip, bunch);
+    return word_edge.exists(key) ? word_edge[key] : 1 << 30;
+  endfunction
+
+  // Stub frames with the edge that loaded them
+  typedef struct {
+    int edge_index;
+    bit [63:0] data;
+  } frame_t;
+
+  frame_t frame_log [$];
+
+  always @(negedge clk)
+    if (frame_valid === 1'b1 && frame_data[63:60] !== 4'hF)
+      frame_log.push_back('{edge_index: cycle, data: frame_data});
+
+  function automatic int frame_at(int edge_index);
+    for (int i = frame_log.size() - 1; i >= 0 && frame_log[i].edge_index >= edge_index; i--)
+      if (frame_log[i].edge_index == edge_index)
+        return i;
+    return -1;
+  endfunction
+
+  // Bunch modulo 64 of a chip's stub in a frame of the numbered scene, -1 when absent
+  function automatic int stub_bunch(bit [63:0] frame, int chip);
+    for (int i = 0; i < frame[62:60]; i++)
+      if (frame[15 * i + 12 +: 3] == chip)
+        return numbered_bunch(chip, int'(frame[15 * i + 4 +: 8]));
+    return -1;
+  endfunction
+
+  // Full bunch number from its value modulo 64, the one nearest to a known bunch
+  function automatic int nearest_bunch(int low_bits, int near);
+    int step;
+    step = ((low_bits - near) % NUMBERED_RANGE + NUMBERED_RANGE) % NUMBERED_RANGE;
+    if (step >= NUMBERED_RANGE / 2)
+      step -= NUMBERED_RANGE;
+    return near + step;
+  endfunction
+
   // ------------------------------------------------------------------
   // Stimulus helpers
 
@@ -134,6 +191,22 @@ module conc_tb;
 
   task automatic run_slots(int count);
     for (int s = 0; s < count; s++) begin
+      traffic.push_slots();
+      while (traffic.longest_queue() > traffic.slot_cycles)
+        @(posedge clk);
+    end
+  endtask
+
+  // Slots at the bunch rate, 55 core cycles for every 16 bunch crossings,
+  // until bunches_done is set
+  int bunch_slot = 0;
+  bit bunches_done = 0;
+
+  task automatic run_bunches();
+    bunches_done = 0;
+    while (!bunches_done) begin
+      traffic.slot_cycles = 55 * (bunch_slot + 1) / 16 - 55 * bunch_slot / 16;
+      bunch_slot++;
       traffic.push_slots();
       while (traffic.longest_queue() > traffic.slot_cycles)
         @(posedge clk);
@@ -803,37 +876,40 @@ module conc_tb;
       phase[k] = k % 3;
     end
 
-    // Window 2; the finders' offset is 1 and the chips' 0
+    // Window 2; the finders and the chips use offset 1, as the boundary rule
+    // needs (interface specification, Boundary finders)
     for (int b = 0; b < BOUNDARIES; b++)
       traffic.send_write(REG_OFFSET + b, 8'd1);
     wait_downlink();
-    made = traffic.boundary_sweep(5001, 2, 0, 1, 0);
+    for (int k = 0; k < CHIPS; k++)
+      traffic.chip_offset[k] = 1;
+    made = traffic.boundary_sweep(5001, 2, 1, 1, 0);
     traffic.start_chips(5001, lag, phase, 1);
     run_slots(made + 4);
     stop_chips();
 
-    // Window 5; the finders' offset is -1 and the chips' 2
+    // Window 5, offset -1
     traffic.send_write(REG_WINDOW, 8'd5);
     for (int b = 0; b < BOUNDARIES; b++)
       traffic.send_write(REG_OFFSET + b, 8'hFF);
     wait_downlink();
     traffic.chip_window = 5;
     for (int k = 0; k < CHIPS; k++)
-      traffic.chip_offset[k] = 2;
-    made = traffic.boundary_sweep(traffic.next_bunch[0], 5, 2, -1, 1);
+      traffic.chip_offset[k] = -1;
+    made = traffic.boundary_sweep(traffic.next_bunch[0], 5, -1, -1, 1);
     resume_chips();
     run_slots(made + 4);
     stop_chips();
 
-    // Case C3: window 5, three owned clusters at 3|4 for two finder slots;
-    // the finders' offset is 1, so the bend shows that chip 4 reports its own
+    // Case C3: window 5, three owned clusters at 3|4 for two finder slots,
+    // offset 1
     for (int b = 0; b < BOUNDARIES; b++)
       traffic.send_write(REG_OFFSET + b, 8'd1);
     wait_downlink();
     for (int k = 0; k < CHIPS; k++)
-      traffic.chip_offset[k] = 0;
+      traffic.chip_offset[k] = 1;
     traffic.case_finder_slots(traffic.next_bunch[0]);
-    made = 1 + traffic.boundary_sweep(traffic.next_bunch[0] + 1, 5, 0, 1, 2);
+    made = 1 + traffic.boundary_sweep(traffic.next_bunch[0] + 1, 5, 1, 1, 2);
     resume_chips();
     run_slots(made + 4);
     stop_chips();
@@ -844,6 +920,8 @@ module conc_tb;
       traffic.send_write(REG_OFFSET + b, 8'd0);
     wait_downlink();
     traffic.chip_window = 7;
+    for (int k = 0; k < CHIPS; k++)
+      traffic.chip_offset[k] = 0;
     for (int v = 0; v < 4; v++)
       traffic.case_beyond_view(traffic.next_bunch[0] + v, v);
     resume_chips();
@@ -917,6 +995,133 @@ module conc_tb;
       run_slots(25);
       stop_chips();
       read_counters();
+    end
+  endtask
+
+  // Stub frames as they leave, for checks made without the model
+  bit keep_stub_frames = 0;
+  bit [63:0] kept_stub_frames [$];
+
+  always @(negedge clk)
+    if (keep_stub_frames && frame_valid === 1'b1 && frame_data[63:60] !== 4'hF)
+      kept_stub_frames.push_back(frame_data);
+
+  function automatic string stub_text(int chip, int address, int bend);
+    return chip < 0 ? "no stub" : $sformatf("[%0d, %0d, %0d]", chip, address, bend);
+  endfunction
+
+  // The chip words and the whole-module search must give the scene's own
+  // stubs, or the scene is not the one that the frames are judged on
+  function automatic void check_edge_scene(string name, int bunch, int chip_stub [3], int module_stub [3]);
+    bit [511:0] words;
+    bit [11:0] stub;
+    int stubs;
+    string found;
+    stubs = 0;
+    found = "no stub";
+    words = traffic.bunch_words(bunch);
+    for (int k = 0; k < CHIPS; k++)
+      for (int slot = 0; slot < 3; slot++) begin
+        stub = words[64 * k + 12 * slot +: 12];
+        if (stub[7:0] <= 8'd253) begin
+          stubs++;
+          found = stub_text(k, int'(stub[7:0]), int'($signed(stub[11:8])));
+        end
+      end
+    if (stubs != 1 || found != stub_text(chip_stub[0], chip_stub[1], chip_stub[2]))
+      board.fail($sformatf("bench: scene %s gives %0d chip stubs, the last %s, where the chip's own stub is %s",
+                           name, stubs, found, stub_text(chip_stub[0], chip_stub[1], chip_stub[2])));
+
+    found = "no stub";
+    if (traffic.truth[bunch].size() > 0)
+      found = stub_text(traffic.truth[bunch][0].chip, traffic.truth[bunch][0].address,
+                        traffic.truth[bunch][0].bend);
+    if (traffic.truth[bunch].size() > 1 || found != stub_text(module_stub[0], module_stub[1], module_stub[2]))
+      board.fail($sformatf("bench: scene %s has %0d module stubs, the first %s, where it should hold %s", name,
+                           traffic.truth[bunch].size(), found,
+                           stub_text(module_stub[0], module_stub[1], module_stub[2])));
+  endfunction
+
+  // Stubs at chip edges, each scene in a few bunches with the offsets 0 and
+  // its own window. The frames are judged against the whole-module search
+  // by the scoreboard and once more here, slot by slot, without the model.
+  task automatic test_edge_stubs();
+    localparam int SCENES = 7;
+    localparam int REPEATS = 3;
+
+    // Window, chip's own stub and module stub, as [chip, address, bend]
+    string name [SCENES] = '{"a", "a'", "b", "c", "c'", "d", "d'"};
+    int window [SCENES] = '{5, 5, 5, 7, 6, 6, 7};
+    int chip_stub [SCENES][3] = '{'{3, 5, -4}, '{0, 247, 4}, '{6, 248, 4}, '{2, 250, -7}, '{5, 2, 6},
+                                  '{6, 248, -5}, '{7, 3, 6}};
+    int module_stub [SCENES][3] = '{'{3, 5, -5}, '{0, 247, 5}, '{-1, 0, 0}, '{2, 250, -7}, '{5, 2, 6},
+                                    '{6, 248, -5}, '{7, 3, 6}};
+    int base;
+    int judged;
+    int wrong;
+    bit [63:0] frame;
+    string text;
+    string held;
+    string expected;
+    for (int k = 0; k < CHIPS; k++) begin
+      lag[k] = 0;
+      phase[k] = k % 3;
+    end
+
+    for (int s = 0; s < SCENES; s++) begin
+      configure(REG_WINDOW, 8'(window[s]));
+      traffic.chip_window = window[s];
+      if (s == 0)
+        traffic.start_chips(5001, lag, phase, 1);
+      else
+        resume_chips();
+
+      // Scene
+      base = traffic.next_bunch[0];
+      for (int i = 0; i < REPEATS; i++)
+        traffic.case_chip_edges(base + i, s, window[s]);
+      check_edge_scene(name[s], base, chip_stub[s], module_stub[s]);
+
+      // Run
+      judged = board.truth_frames;
+      kept_stub_frames.delete();
+      keep_stub_frames = 1;
+      run_slots(REPEATS);
+      stop_chips();
+      keep_stub_frames = 0;
+      judged = board.truth_frames - judged;
+
+      // Every bunch judged against the module
+      if (judged != REPEATS)
+        board.fail($sformatf("edge_stubs: %0d of the %0d bunches of scene %s judged against the module", judged,
+                             REPEATS, name[s]));
+
+      // Frames against the scene's stub. After the reset the counts below the
+      // first word's count are read first, as empty frames.
+      while (kept_stub_frames.size() > REPEATS && kept_stub_frames[0][62:60] == 3'd0)
+        void'(kept_stub_frames.pop_front());
+      if (kept_stub_frames.size() != REPEATS) begin
+        board.fail($sformatf("edge_stubs: scene %s gave %0d stub frames for %0d bunches", name[s],
+                             kept_stub_frames.size(), REPEATS));
+        continue;
+      end
+      expected = stub_text(module_stub[s][0], module_stub[s][1], module_stub[s][2]);
+      wrong = 0;
+      foreach (kept_stub_frames[i]) begin
+        frame = kept_stub_frames[i];
+        text = frame[62:60] == 3'd0 ? "no stub"
+             : stub_text(int'(frame[14:12]), int'(frame[11:4]), int'($signed(frame[3:0])));
+        if (frame[62:60] > 3'd1)
+          text = $sformatf("%0d stubs, the first %s", frame[62:60], text);
+        if (text != expected) begin
+          if (wrong == 0)
+            held = text;
+          wrong++;
+        end
+      end
+      if (wrong > 0)
+        board.fail($sformatf("edge_stubs: scene %s, %0d of %0d stub frames from bunch %0d on: the first holds %s, %s",
+                             name[s], wrong, REPEATS, base, held, {"it should hold ", expected}));
     end
   endtask
 
@@ -1282,6 +1487,251 @@ module conc_tb;
     restart_at_zero();
   endtask
 
+  // Read after a chip_enable write that leaves chip 0 the only chip that can lead
+  // Chips 1 to 3 run three bunches ahead of chip 0 at read_depth 3, so the
+  // reads are forced at chip 0's words, and chip 0 is lost and placed again
+  // over and over. The write of 0x31 keeps chip 0, disables chips 1 to 3 and
+  // enables the silent chips 4 and 5. Each trial shifts the streams by one
+  // cycle against the downlink and waits a different time, so that chip 0's
+  // word of the bunch to be read falls at every distance from the write edge.
+  int read_trials = 0;
+  int read_rejoined = 0;
+  int read_in_step = 0;
+  int read_early = 0;
+  int read_missing = 0;
+
+  // A trial is judged when chip 0 is placed and not lost for the first read
+  // decided with the new value, at count r. That holds when the read sampled
+  // at W used chip 0's word of r-1, or when chip 0 was lost then and its word
+  // of r completed at W-3 or W-2, after that read and before W.
+  task automatic judge_enable_read(int write_edge, int near);
+    int prior_frame;
+    int next_frame;
+    int bunch;
+    int low_bits;
+    int word;
+    int lead_word;
+    int sample;
+    bit in_step;
+    bit rejoined;
+    read_trials++;
+    prior_frame = frame_at(write_edge + 8);
+    if (prior_frame < 0)
+      return;
+    low_bits = stub_bunch(frame_log[prior_frame].data, 1);
+    if (low_bits < 0)
+      return;
+    for (int k = 2; k <= 3; k++)
+      if (stub_bunch(frame_log[prior_frame].data, k) != low_bits)
+        return;
+    bunch = nearest_bunch(low_bits, near) + 1;
+    word = edge_of_word(0, bunch);
+    in_step = stub_bunch(frame_log[prior_frame].data, 0) == low_bits;
+    rejoined = stub_bunch(frame_log[prior_frame].data, 0) < 0 && word >= write_edge - 3 && word <= write_edge - 2;
+    if (!in_step && !rejoined)
+      return;
+    read_in_step += in_step;
+    read_rejoined += rejoined;
+
+    // Chips 4 and 5 are not ready, so the read of r waits until chip 0 is
+    // read_depth ahead, and chip 0's word of r is in its SRAM by then
+    next_frame = prior_frame + 1;
+    if (next_frame >= frame_log.size()) begin
+      board.fail($sformatf("enable_read: no stub frame followed the write at edge %0d", write_edge));
+      return;
+    end
+    sample = frame_log[next_frame].edge_index - 8;
+    lead_word = edge_of_word(0, bunch + 3);
+    $display("BENCH NOTE enable_read: write edge %0d, chip 0 %s at bunch %0d with its word at W%0d, next read sampled at W+%0d",
+             write_edge, in_step ? "in step" : "placed again", bunch, word - write_edge, sample - write_edge);
+    if (sample <= lead_word) begin
+      read_early++;
+      board.fail($sformatf("enable_read: the read after the write at edge %0d is sampled at W+%0d, before chip 0's word of bunch %0d completed at W+%0d",
+                           write_edge, sample - write_edge, bunch + 3, lead_word - write_edge));
+    end
+    if (stub_bunch(frame_log[next_frame].data, 0) != bunch % NUMBERED_RANGE) begin
+      read_missing++;
+      board.fail($sformatf("enable_read: the frame after edge %0d lacks chip 0's stub of bunch %0d: %016h",
+                           frame_log[next_frame].edge_index, bunch, frame_log[next_frame].data));
+    end
+  endtask
+
+  task automatic test_enable_read();
+    int write_edge;
+    int near;
+    for (int k = 0; k < CHIPS; k++) begin
+      lag[k] = k == 0 ? 3 : 0;
+      phase[k] = k == 0 ? 1 : 0;
+    end
+    for (int b = 9980; b < 11200; b++)
+      traffic.case_numbered_stub(b);
+    measure_crossing();
+    configure(REG_READ_DEPTH, 8'd3);
+    configure(REG_CHIP_ENABLE, 8'h0F);
+    traffic.start_chips(10001, lag, phase, 1);
+    for (int k = 4; k < CHIPS; k++)
+      traffic.running[k] = 0;
+    fork
+      run_bunches();
+      begin
+        wait_cycles(60);
+
+        // Trials
+        for (int trial = 0; trial < 24; trial++) begin
+          for (int k = 0; k < CHIPS; k++)
+            traffic.push_idle(k, 1);
+          wait_cycles(20 + 7 * trial % 17);
+          send_timed_write(REG_CHIP_ENABLE, 8'h31, write_edge);
+          near = traffic.next_bunch[1];
+          wait_cycles(60);
+          judge_enable_read(write_edge, near);
+          send_timed_write(REG_CHIP_ENABLE, 8'h0F, write_edge);
+        end
+        bunches_done = 1;
+      end
+    join
+    $display("BENCH NOTE enable_read: %0d trials, chip 0 placed again at r in %0d and in step in %0d; the next read was early in %0d and lacked chip 0's word in %0d",
+             read_trials, read_rejoined, read_in_step, read_early, read_missing);
+    if (read_rejoined < 4)
+      board.fail($sformatf("bench: chip 0 was placed again at r just before the write in only %0d of %0d trials",
+                           read_rejoined, read_trials));
+    read_counters();
+  endtask
+
+  // Frame numbers across resyncs and reopenings
+  // A receiver numbers the stub frames from each marked frame, and every stub
+  // must belong to the bunch that its frame's number gives. The count of a
+  // first word agrees with its bunch only in the tag bits, so each stub is
+  // judged on the low four bits of its frame's number.
+  bit number_frames = 0;
+  int frames_since_mark = -1;
+  int closed_segments = 0;
+  int numbered_stubs = 0;
+  int misnumbered_frames = 0;
+  bit segment_faulty = 0;
+  int mark_bunch = -1;
+
+  always @(negedge clk)
+    if (number_frames && frame_valid === 1'b1 && frame_data[63:60] !== 4'hF)
+      number_frame(frame_data);
+
+  function automatic void number_frame(bit [63:0] frame);
+    int chip;
+    int bunch;
+    int wrong_chip;
+    int wrong_bunch;
+    if (frame[63]) begin
+      if (frames_since_mark >= 0) begin
+        closed_segments++;
+        if (frames_since_mark != 15)
+          board.fail($sformatf("frame_numbers: marked frame after edge %0d follows the last marked frame by %0d stub frames, not 16",
+                               cycle, frames_since_mark + 1));
+      end
+      frames_since_mark = 0;
+      segment_faulty = 0;
+      mark_bunch = -1;
+    end else if (frames_since_mark >= 0) begin
+      frames_since_mark++;
+      if (frames_since_mark == 16)
+        board.fail($sformatf("frame_numbers: stub frame after edge %0d is the 16th after a marked frame and is not marked",
+                             cycle));
+    end
+    if (frames_since_mark < 0)
+      return;
+
+    wrong_chip = -1;
+    wrong_bunch = -1;
+    for (int i = 0; i < frame[62:60]; i++) begin
+      chip = int'(frame[15 * i + 12 +: 3]);
+      bunch = numbered_bunch(chip, int'(frame[15 * i + 4 +: 8]));
+      numbered_stubs++;
+      if (bunch < 0) begin
+        board.fail($sformatf("frame_numbers: stub frame after edge %0d holds a stub that the scene never made: %016h",
+                             cycle, frame));
+        continue;
+      end
+      if (frames_since_mark == 0 && mark_bunch < 0)
+        mark_bunch = bunch;
+      if (bunch % 16 != frames_since_mark % 16 && wrong_chip < 0) begin
+        wrong_chip = chip;
+        wrong_bunch = bunch;
+      end
+    end
+    if (wrong_chip < 0)
+      return;
+
+    // One report for each run of marked frames
+    misnumbered_frames++;
+    if (!segment_faulty && mark_bunch >= 0)
+      board.fail($sformatf("frame_numbers: stub frame after edge %0d is numbered bunch %0d from the marked frame of bunch %0d, but holds chip %0d's stub of bunch %0d (bunches modulo 64): %016h",
+                           cycle, (mark_bunch + frames_since_mark) % NUMBERED_RANGE, mark_bunch, wrong_chip,
+                           wrong_bunch, frame));
+    else if (!segment_faulty)
+      board.fail($sformatf("frame_numbers: stub frame after edge %0d is number %0d after a marked frame, but holds chip %0d's stub of bunch %0d (modulo 64): %016h",
+                           cycle, frames_since_mark, wrong_chip, wrong_bunch, frame));
+    segment_faulty = 1;
+  endfunction
+
+  // Eight chips send every bunch crossing, chip k delayed by k bunches, with
+  // the default configuration. Resyncs come at different points of the
+  // 16-bunch cycle, and each reopening keeps every chip disabled longer.
+  task automatic test_frame_numbers();
+    int write_edge;
+    int close_edge;
+    int events;
+    int segments;
+    for (int k = 0; k < CHIPS; k++) begin
+      lag[k] = k;
+      phase[k] = 2 * k % 3;
+    end
+    for (int b = 11980; b < 13400; b++)
+      traffic.case_numbered_stub(b);
+    measure_crossing();
+    number_frames = 1;
+    traffic.start_chips(12001, lag, phase, 1);
+    events = 0;
+    fork
+      run_bunches();
+      begin
+        wait_cycles(160);
+
+        // Resyncs
+        for (int i = 0; i < 4; i++) begin
+          segments = closed_segments;
+          send_timed_write(REG_CONTROL, 8'h01, write_edge);
+          events++;
+          wait_cycles(110 + 13 * i);
+          if (closed_segments == segments)
+            board.fail($sformatf("bench: no run of marked frames closed after the resync at edge %0d", write_edge));
+        end
+
+        // Reopenings
+        for (int i = 0; i < 4; i++) begin
+          segments = closed_segments;
+          send_timed_write(REG_CHIP_ENABLE, 8'h00, close_edge);
+          wait_cycles(12 * i);
+          send_timed_write(REG_CHIP_ENABLE, 8'hFF, write_edge);
+          $display("BENCH NOTE frame_numbers: every chip disabled from edge %0d to %0d", close_edge, write_edge);
+          events++;
+          wait_cycles(110 + 17 * i);
+          if (closed_segments == segments)
+            board.fail($sformatf("bench: no run of marked frames closed after the reopening at edge %0d", write_edge));
+        end
+        bunches_done = 1;
+      end
+    join
+    stop_chips();
+    number_frames = 0;
+    $display("BENCH NOTE frame_numbers: %0d resyncs and reopenings, %0d closed runs of marked frames, %0d stubs numbered, %0d frames misnumbered",
+             events, closed_segments, numbered_stubs, misnumbered_frames);
+    if (closed_segments < 8 || numbered_stubs == 0)
+      board.fail($sformatf("bench: only %0d runs from one marked frame to the next, with %0d stubs, were numbered",
+                           closed_segments, numbered_stubs));
+    if (misnumbered_frames > 0)
+      board.fail($sformatf("frame_numbers: %0d stub frames hold stubs of another bunch than their number", misnumbered_frames));
+    read_counters();
+  endtask
+
   // ------------------------------------------------------------------
   // Run
 
@@ -1319,18 +1769,21 @@ module conc_tb;
     board = new(traffic, BOUNDARY_STUBS, period_ns);
     power_on();
     case (test_name)
-      "workload":    test_workload();
-      "reset_core":  test_reset_core();
-      "reset_bunch": test_reset_bunch();
-      "lost":        test_lost();
-      "tags":        test_tags();
-      "boundary":    test_boundary();
-      "packets":     test_packets();
-      "inflight":    test_inflight();
-      "pulse_clear": test_pulse_clear();
-      "random":      test_random();
-      "cut_restart": test_cut_restart();
-      default:       board.fail($sformatf("no test named %s", test_name));
+      "workload":      test_workload();
+      "reset_core":    test_reset_core();
+      "reset_bunch":   test_reset_bunch();
+      "lost":          test_lost();
+      "tags":          test_tags();
+      "boundary":      test_boundary();
+      "edge_stubs":    test_edge_stubs();
+      "packets":       test_packets();
+      "inflight":      test_inflight();
+      "pulse_clear":   test_pulse_clear();
+      "random":        test_random();
+      "cut_restart":   test_cut_restart();
+      "enable_read":   test_enable_read();
+      "frame_numbers": test_frame_numbers();
+      default:         board.fail($sformatf("no test named %s", test_name));
     endcase
     finish_run();
   end
