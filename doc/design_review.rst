@@ -15,7 +15,10 @@ to answer, each with the run or check that covers it. Rows J1 to J5 are
 the faults that release 1.4's sign-off runs showed in the repairs' view of
 timing, which release 1.5 answers. Rows K1 to K5 are the causes of release
 1.5's growth in cell area, overflow and clock arrival, and of its unmeasured
-spare reach, which release 1.6 answers or lists.
+spare reach, which release 1.6 answers or lists. Rows L1 to L3 are faults of
+release 1.6's RTL against the requirements and the interface specification,
+which release 1.7 repairs with a new RTL freeze. L1 replaces the edge rule
+of R3.
 
 .. list-table::
    :header-rows: 1
@@ -427,6 +430,40 @@ spare reach, which release 1.6 answers or lists.
        shows with the cost of 0.95 ns.
      - runs ``grade-slew-095`` and ``grade-slew-100``;
        ``scripts/slew_limit.py --drivers worst``
+   * - L1
+     - Window 5, seed on strips 2 and 3 of chip 3, correlation on strip 126
+       of chip 2 and strips 0 and 1 of chip 3. Chip 3 sees the correlation
+       cut and reports bend -4, the finder does not own the seed, and -4
+       leaves instead of -5. In other scenes a chip stub whose seed touches
+       the edge without crossing it is dropped, or a finder's farther match
+       replaces the chip's nearer one.
+     - high
+     - A finder owns every seed whose window reaches a correlation cluster
+       that a chip can see cut (centres 8 to 14). A chip stub is dropped
+       only when its seed continues on the other chip or its partner is its
+       chip's part of a run across the edge. Where a finder stub and a chip
+       stub describe one seed, the nearer partner stays. The cases that the
+       edge strips cannot decide are named in the interface specification.
+     - ``edge_stubs`` (the seven scenes of the finding, each against the
+       whole-module search), ``boundary``
+   * - L2
+     - ``read_depth`` 3, chips 1 to 3 three bunches ahead of chip 0, and a
+       write of ``chip_enable`` 0x31 just after chip 0 rejoins at r. The
+       read sampled at W+3 is forced by the leader of the disabled chips,
+       and chip 0's word of r is lost.
+     - high
+     - The leader register loads at W with the enables that hold after W.
+     - ``enable_read`` (24 write timings, 11 of them the failing case)
+   * - L3
+     - Eight chips with latencies 0 to 7 bunches and a resync. The read
+       pointer jumps to the first word's count, no frame is sent for the
+       bunches in between, and a receiver that numbers frames from the
+       marked header puts every later frame up to 15 bunches early.
+     - medium
+     - Only reads move the read pointer. The counts up to an opening count
+       are read as empty frames, with every chip ready.
+     - ``frame_numbers`` (four resyncs and four reopenings, frames numbered
+       from each marked frame)
 
 ECO plan
 --------

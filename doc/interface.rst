@@ -113,8 +113,19 @@ and not lost.
 * Any other word takes the chip's placed count plus one.
 
 The streams' latencies must therefore differ by at most 7 bunch crossings
-(the spread limit). The leader that placement uses may trail the newest
-placement by two cycles.
+(the spread limit). The leader that placement and the read condition use, and
+the test whether any enabled chip is placed and not lost, which decides
+whether a word opens the count, are formed from the placements and lost flags
+of one cycle earlier, under the ``chip_enable`` value of the current cycle.
+So a word that arrives one cycle after every enabled chip was made lost is
+placed against that leader instead of opening the count.
+
+Counts compare modulo 4096: a is at or above b when (a - b) mod 4096 is below
+2048. Once ``r`` has reached a chip's latest placement from the unplaced
+state, that placement counts as at or below ``r`` until the chip is placed
+from the unplaced state again. A chip that lags the earliest by
+``read_depth`` bunches or more can be lost at every read, so ``read_depth``
+must exceed the spread. The default of 16 covers the spread limit of 7.
 
 A chip whose placement moves its count forward by more than one leaves a gap.
 The words of the gap are not rewritten. A read of a gap bunch finds the word
@@ -130,17 +141,28 @@ Aligned read
 ------------
 
 A slot counter cycles through three phases after reset. Phase 0 belongs to the
-aligned read and phases 1 and 2 to writes. Each receiver holds up to two
-words and writes the oldest in the next write phase. A chip's *written count*
-is the count of the last word that reached its SRAM since the chip's latest
-placement from the unplaced state. Before that first write it has none.
+aligned read and phases 1 and 2 to writes. After a core reset the SRAMs
+sample read addresses only at edges E3 + 3n. Each receiver holds up to two
+words and writes the oldest in the next write phase. A word that completes at
+edge C is placed at C+2 and is written at the first write edge at or after
+C+4. A chip's *written count* is the count of the last word placed since the
+chip's latest placement from the unplaced state that has reached its SRAM.
+Before that first write it has none.
 
-The read pointer ``r`` is set to the count of the first placed word after a
-reset or resync. An enabled chip is *ready* for bunch ``r`` when it is lost,
-or when it is placed and either its written count is at least ``r`` or its
-latest placement from the unplaced state was at a count above ``r``. The read
-of bunch ``r`` is issued in a phase-0 cycle when at least one enabled chip is
-placed and not lost and one of these holds, and ``r`` then advances by one:
+A core reset clears the read pointer ``r``, and after that only reads move
+it, by one each. When a word opens the count (after a reset, a resync, or once
+every enabled chip was lost or disabled), its count lies up to 15 above
+``r``. The counts from ``r`` up to that *opening count* are then read as empty
+frames, one per phase-0 cycle, with every chip taken as ready, so that the
+frames stay consecutive in bunch count. Note that a resync therefore costs the
+words between the last read before it and the opening count.
+
+An enabled chip is *ready* for bunch ``r`` when ``r`` is below the latest
+opening count, when it is lost, or when it is placed and either its written
+count is at least ``r`` or its latest placement from the unplaced state was at
+a count above ``r``. The read of bunch ``r`` is issued in a phase-0 cycle when
+at least one enabled chip is placed and not lost and one of these holds, and
+``r`` then advances by one:
 
 * every enabled chip is ready;
 * the leader is at least ``read_depth`` bunches ahead of ``r``.
@@ -173,48 +195,84 @@ Boundary finders
 Finder b (b = 0 to 6) joins chips b and b+1. It sees twelve positions per
 layer, 0 to 11: positions 0 to 5 are strips 121 to 126 of chip b and
 positions 6 to 11 are strips 0 to 5 of chip b+1. An empty word gives zeros.
+The rules below assume that finder b's offset equals the offset that chips b
+and b+1 use. With another offset the finder still works as described, but it
+misjudges which chip stubs were seen cut and which partner is nearer.
 
 A *complete cluster* is a run of set positions from ``f`` to ``l`` with
 ``f >= 1``, ``l <= 10``, both neighbours ``f-1`` and ``l+1`` clear and a width
 of at most three. Its centre is ``h = f + l`` (2 to 20). A run that touches
 position 0 or 11 may continue beyond the view, so it is never a cluster here.
+Two complete clusters have centres at least four apart.
 
-The finder *owns* a complete seed cluster when
+A seed cluster *across the edge* covers positions 5 and 6. Its centre is 10,
+11 or 12, and only the finder sees it whole. The finder *owns* a complete seed
+cluster when
 
-* it covers position 5 or 6 (it touches a chip edge), or
-* it lies on chip b (``l <= 4``) and ``h + offset + window >= 11``, or
-* it lies on chip b+1 (``f >= 7``) and ``h + offset - window <= 11``.
+* it lies across the edge, or
+* it lies on chip b (``l <= 5``) and ``h + offset + window >= 8``, or
+* it lies on chip b+1 (``f >= 6``) and ``h + offset - window <= 14``.
 
-For each owned seed cluster it looks for complete correlation clusters with
-``|hc - h - offset| <= window``. The one with the smallest ``|hc - h -
-offset|`` wins, and of two equally near the lower ``hc``. The stub's bend is
-``hc - h - offset``. ``window`` is the common window register and ``offset``
-the finder's own offset register.
+So it owns every seed whose window reaches a correlation cluster that a chip
+can see cut at this edge, whose centre is 8 to 14. For each owned seed cluster
+it looks for complete correlation clusters with ``|hc - h - offset| <=
+window``. The one with the smallest ``|hc - h - offset|`` wins, and of two
+equally near the lower ``hc``. The stub's bend is ``hc - h - offset``.
+``window`` is the common window register and ``offset`` the finder's own
+offset register.
 
 The finder emits at most ``BOUNDARY_STUBS`` stubs: the matched seed cluster
-that touches the edge first (there can be at most one), then the other
-matched owned clusters in order of increasing ``h``. Its stub is labelled with
-the chip that holds the cluster's centre: chip b with address ``h + 242``
-when ``h <= 11``, else chip b+1 with address ``h - 12``. A centre exactly on
-the boundary (``h = 11``, address 253) goes to the lower chip.
+across the edge first (there can be at most one), then the other matched
+owned clusters in order of increasing ``h``. Its stub is labelled with the
+chip that holds the cluster's centre: chip b with address ``h + 242`` when
+``h <= 11``, else chip b+1 with address ``h - 12``. A centre exactly on the
+boundary (``h = 11``, address 253) goes to the lower chip.
+
+The finder also marks the chip stubs of chips b and b+1 that the chip saw cut
+at this edge:
+
+* a stub of chip b at address 250 to 252, or of chip b+1 at address 0 to 2,
+  when a seed run covers positions 5 and 6, so its seed continues on the other
+  chip;
+* a stub whose partner, at address + bend + offset in its chip's half-strips,
+  is the centre of the part on its own chip of a correlation run that covers
+  positions 5 and 6. That part is strips ``p`` to 126 of chip b (centre
+  ``p + 126``) or strips 0 to ``q`` of chip b+1 (centre ``q``), at most three
+  strips wide.
 
 Duplicate filter
 ----------------
 
 A chip stub is a stub slot of a used word whose address is at most 253. It
-is dropped when any of these holds:
+is dropped when finder k-1 or finder k marked it as seen cut. A finder stub
+and a chip stub that have the same chip and address describe the same seed,
+and one of them is dropped. The chip's stub stays when its bend magnitude is
+smaller, or equal and its bend is at most the finder's (its partner is the
+same one or lower), and the finder's stub stays otherwise. Every other stub
+is kept. A seed that its chip saw whole, with every candidate partner, keeps
+its chip's stub. Where the chip's view was cut, the finder's stub replaces it.
+Where each saw part, the nearer partner decides, so beside a chip stub that
+was not seen cut, a finder stub stays only where its partner lies across the
+edge or on the other chip.
 
-* chip k (k <= 6) reports address 250, 251 or 252 and its seed strip 126 is
-  set, so its seed cluster touches the edge to chip k+1;
-* chip k (k >= 1) reports address 0, 1 or 2 and its seed strip 0 is set;
-* finder k-1 or finder k emitted a stub labelled chip k with the same
-  address.
+In these cases the six edge strips cannot decide, and the stub that comes out
+can differ from a search over the whole module:
 
-Every finder stub is kept. A seed cluster that is complete inside a chip and
-owned by a finder keeps the chip's stub when the finder has no match for it
-(the correlation cluster lies beyond the finder's view) or no free output
-slot for it. A matched owned cluster that touches an edge always gets a
-slot, because there is at most one per boundary.
+* A chip stub seen cut is replaced by the finder's match, or by nothing when
+  the finder has none, although a cluster that the finder does not see whole
+  (a run touching position 0 or 11, or beyond it) may be the nearest partner.
+* A chip stub seen cut whose seed is not a complete cluster in the view, or
+  whose seed the finder does not own, is dropped with nothing in its place.
+* A window that reaches past the view (``h + offset + window >= 20`` on chip
+  b, ``h + offset - window <= 2`` on chip b+1) leaves out the clusters beyond
+  position 11 or before position 0. With offset 0 no window reaches that far.
+* A matched owned seed takes a finder output slot even where its chip's stub
+  then wins. A seed without a free slot keeps its chip's stub, or has none
+  when the chip's stub was seen cut.
+* A seed that its chip did not report, because the chip's word was full, gets
+  the finder's match.
+* A run across the edge that is wider than three strips in total is no
+  cluster, but each chip can see its part as one.
 
 Selection and frame
 -------------------
@@ -248,6 +306,8 @@ Bits       Field
 
 Unused slots are zero. The marked header lets the receiver of the frames
 find bunch numbers: the frame after a marked one belongs to the next bunch.
+After a core reset the first stub frame is that of count 0, which is marked,
+and a receiver numbers the frames from there.
 
 The stub frame of the bunch read with address sampled at clock edge 0 leaves
 ``frame_data`` after edge 8, so ``frame_valid`` is high in the cycle that
@@ -313,9 +373,12 @@ stored as four bits and read back sign-extended.
 Each accepted write is carried out at one rising edge of ``clk``, which we
 call its write edge W. The register holds the new value from W on, and a
 resync or a counter clear acts at W. The reply is loaded into the output
-register at W+1, or at W+2 when a stub frame is loaded at W+1. A testbench
-therefore finds W from the edge that loads the reply, except that W is
-uncertain by one cycle when the frame just before the reply is a stub frame.
+register at W+1, or at W+2 when a stub frame is loaded at W+1. A read is
+carried out at one edge R in the same way: it returns the value that the
+register held before R, and its reply is loaded at R+1, or at R+2 when a stub
+frame is loaded at R+1. A testbench therefore finds W or R from the edge that
+loads the reply, except that it is uncertain by one cycle when the frame just
+before the reply is a stub frame.
 
 After either reset the decoder is outside a packet, so the rest of a packet
 that a reset cut is discarded up to the next marker.
@@ -344,6 +407,12 @@ A read of ``control`` is refused. A write of bit 0 of ``control`` unplaces
 every chip, clears the lost flags and makes the next word a first word
 after a resync. A write of bit 1 clears every counter.
 
+A broken run counts at the third edge after the edge that samples valid low
+after it, and a word with a wrong tag that completes at C counts at C+3. For
+a read whose address is sampled at edge X, the lost flag of each enabled chip
+that is not ready is set at X-2, and the late counts increment at X-1. A lost
+flag clears at the placement of the word that clears it.
+
 Where requests meet
 -------------------
 
@@ -368,7 +437,10 @@ Where requests meet
    * - Write of ``chip_enable`` or ``read_depth``
      - Words that complete before W follow the old value, those that complete
        at W or later the new one. Reads whose address is sampled at W+3 or
-       later use the new value.
+       later use the new value. A word that completes before W of a chip that
+       the write disables has its tag checked (a mismatch counts) and is
+       written to its SRAM, but its chip does not stay placed, and when no
+       enabled chip is placed and not lost it can open the count.
    * - Resync while words and reads are in flight
      - A word that completes before W is its chip's last word before the
        resync, and every word that completes at W or later is a first word.
@@ -412,7 +484,8 @@ Let E1 be the first rising edge of ``clk`` after ``rst_n`` rises. The core
 leaves reset after E2. The SRAMs sample the writes of the empty word to
 addresses 0 to 255 at edges E3 to E258. At E259 the receivers sample
 ``streamN_valid``, and the earliest beat that can be taken is sampled at
-E260, and only if valid was low at E259. Replies to the downlink are sent
+E260, and only if valid was low at E259. A run of beats under way at E259 is
+ignored and is not counted as an error. Replies to the downlink are sent
 during the SRAM clear. On the downlink side, let B1 be the
 first rising edge of ``bx_clk`` after ``rst_n`` rises; the earliest byte that
 is taken is sampled at B3.
@@ -428,7 +501,8 @@ Bunch reset (``bx_rst_n`` low):
 * a register write whose last byte was decoded before the clear completes;
   one that was not never starts, and gives no reply and no count. A write
   whose last byte was sampled 75 ns or more before ``bx_rst_n`` falls always
-  completes, and one sampled less than 25 ns before it never does;
+  completes, and one sampled less than 25 ns before it never does. The same
+  holds for a read packet and for a byte that cuts a packet;
 * configuration, counters and flags keep their values.
 
 Let B1 be the first rising edge of ``bx_clk`` after ``bx_rst_n`` rises. The

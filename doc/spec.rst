@@ -34,8 +34,8 @@ SRAM port and read registers      8      Two-word write buffer, port schedule, t
                                          64 read registers beside its pins
 Boundary finder                   7      Clusters across one chip boundary and the window
                                          search with the boundary's offset
-Duplicate filter                  1      Drops chip stubs that a finder replaces or that
-                                         touch a chip edge
+Duplicate filter                  1      Drops chip stubs that a chip saw cut at an edge,
+                                         keeps the nearer of a chip and a finder stub
 Group selector                    4      Best four of chips 2g and 2g+1 and finders 2g
                                          and 2g+1
 Final selector and frame output   1      Best four of sixteen, frame assembly, reply merge
@@ -91,6 +91,21 @@ the planned 31,000. The alignment unit is far above the plan's 300 cells,
 because placement against the leader takes 28 pairwise count comparisons
 and every chip forms its own nearest count. The receivers came out smaller
 than planned, so the block as a whole stays near its estimate.
+
+Release 1.7's RTL adds the edge rules of the duplicate filter, which finds
+the chip stubs seen cut and compares a chip's partner with a finder's, and
+the finders' wider ownership (interface specification, Boundary finders and
+Duplicate filter). Synthesis of the same flow on each RTL gives:
+
+=======================  ==============  ==============
+Part                     Release 1.6     Release 1.7
+=======================  ==============  ==============
+Stub pipeline            22,293 cells    24,337 cells
+Alignment                3,075           3,139
+Whole block              30,377 cells    32,505 cells
+Whole block area (um2)   1,223,352       1,241,846
+=======================  ==============  ==============
+
 
 Pipeline
 --------
@@ -162,9 +177,15 @@ incoming valid flag as the enable, and the read registers. Every register
 that loads on a condition sits behind a gate of its own that opens on that
 condition: the alignment unit's counts (two gates a chip), read position,
 read results and clear counter, each port's address and written count, and
-the configuration counters and reply register. The gates stay closed during
-reset. Every register behind a gate has a reset pin, which acts on its level
-with the clock stopped, so no reset path reaches a gate enable. (A simulator
+the configuration counters and reply register. Most registers behind a gate
+have a reset pin, which acts on its level with the clock stopped, and their
+gates stay closed during reset, so no reset path reaches those gate enables.
+The exceptions are the pin registers ``pin_low`` and ``pin_high``, each port's
+``buffer_data`` and the read registers ``read_word``, which have no reset pin,
+and the SRAM clear counter, whose gate opens on ``clear_write``, which the
+reset sets. The registers without a reset pin are each loaded again before
+they are used, and the clear counter is held in reset until the core leaves
+it. (A simulator
 sees a reset pin act only on its falling edge, so the testbench's power-up
 holds both reset ports high until the synchronizers have released and then
 lowers them.) Each receiver keeps a word's two halves in two pin registers
