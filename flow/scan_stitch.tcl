@@ -84,7 +84,7 @@ dict set chains $scan_bunch_chain [walk_order [dict get $domains $scan_bunch_clo
 
 # Chain ends
 # A chain must not end on the first stage of a synchronizer, whose output
-# may be metastable: such a flip-flop moves one place up.
+# may be metastable. The loop moves such a flip-flop to the head of its chain.
 dict for {chain flops} $chains {
     set end [expr {[llength $flops] - 1}]
     while {$end > 0 && [string match $scan_first_stage_pattern [[lindex $flops $end] getName]]} {
