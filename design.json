@@ -67,6 +67,7 @@
       "+test=tags",
       "+test=boundary",
       "+test=edge_stubs",
+      "+test=edge_random",
       "+test=packets",
       "+test=inflight",
       "+test=enable_read",

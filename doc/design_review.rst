@@ -438,14 +438,17 @@ of R3.
        the edge without crossing it is dropped, or a finder's farther match
        replaces the chip's nearer one.
      - high
-     - A finder owns every seed whose window reaches a correlation cluster
-       that a chip can see cut (centres 8 to 14). A chip stub is dropped
+     - A finder owns every seed whose window reaches the other chip or, with
+       a correlation run across the edge, the part of it that the seed's
+       chip sees (centres 8 to 14). A chip stub is dropped
        only when its seed continues on the other chip or its partner is its
        chip's part of a run across the edge. Where a finder stub and a chip
        stub describe one seed, the nearer partner stays. The cases that the
        edge strips cannot decide are named in the interface specification.
      - ``edge_stubs`` (the seven scenes of the finding, each against the
-       whole-module search), ``boundary``
+       whole-module search), ``edge_random`` (random scenes at the edges,
+       every difference from the whole-module search in a named case),
+       ``boundary``
    * - L2
      - ``read_depth`` 3, chips 1 to 3 three bunches ahead of chip 0, and a
        write of ``chip_enable`` 0x31 just after chip 0 rejoins at r. The

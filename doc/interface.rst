@@ -210,11 +210,15 @@ A seed cluster *across the edge* covers positions 5 and 6. Its centre is 10,
 cluster when
 
 * it lies across the edge, or
-* it lies on chip b (``l <= 5``) and ``h + offset + window >= 8``, or
-* it lies on chip b+1 (``f >= 6``) and ``h + offset - window <= 14``.
+* it lies on chip b (``l <= 5``) and ``h + offset + window >= 12``, or
+* it lies on chip b+1 (``f >= 6``) and ``h + offset - window <= 10``, or
+* a correlation run covers positions 5 and 6, and the seed lies on chip b
+  with ``h + offset + window >= 8`` or on chip b+1 with ``h + offset -
+  window <= 14``.
 
-So it owns every seed whose window reaches a correlation cluster that a chip
-can see cut at this edge, whose centre is 8 to 14. For each owned seed cluster
+So it owns every seed whose window reaches the other chip, and, where a
+correlation run crosses the edge, every seed whose window reaches the part of
+that run that its own chip sees (centres 8 to 14). For each owned seed cluster
 it looks for complete correlation clusters with ``|hc - h - offset| <=
 window``. The one with the smallest ``|hc - h - offset|`` wins, and of two
 equally near the lower ``hc``. The stub's bend is ``hc - h - offset``.
@@ -270,7 +274,7 @@ can differ from a search over the whole module:
   then wins. A seed without a free slot keeps its chip's stub, or has none
   when the chip's stub was seen cut.
 * A seed that its chip did not report, because the chip's word was full, gets
-  the finder's match.
+  the finder's match where the finder owns it, and no stub otherwise.
 * A run across the edge that is wider than three strips in total is no
   cluster, but each chip can see its part as one.
 

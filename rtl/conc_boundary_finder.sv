@@ -101,23 +101,33 @@ module conc_boundary_finder #(
     end
 
     // Ownership of clusters inside a chip
-    // A seed is owned when its window reaches the centre of any correlation
-    // cluster that the chip can see cut, from 8 (positions 3 to 5) on chip b and
-    // up to 14 (positions 6 to 8) on chip b+1.
+    // A seed is owned when its window reaches the other chip, whose nearest
+    // centre is 12 (10 from chip b+1), or, with a correlation run across the
+    // edge, the centre of the part of it that its own chip can see, from 8
+    // (positions 3 to 5) on chip b and up to 14 (positions 6 to 8) on chip b+1.
+    logic        corr_cross;
+    logic [20:2] reaches_other;
+    logic [20:2] reaches_part;
     logic [20:2] reaches_edge;
 
+    assign corr_cross = corr_view[5] & corr_view[6];
+
     always_comb begin
-        reaches_edge = '0;
+        reaches_other = '0;
+        reaches_part = '0;
         for (int h = 2; h <= 10; h++) begin
             for (int o = -8; o <= 7; o++) begin
-                reaches_edge[h] = reaches_edge[h] | (offset_is[o + 8] & covered(window_covers, 8 - h - o));
+                reaches_other[h] = reaches_other[h] | (offset_is[o + 8] & covered(window_covers, 12 - h - o));
+                reaches_part[h] = reaches_part[h] | (offset_is[o + 8] & covered(window_covers, 8 - h - o));
             end
         end
         for (int h = 12; h <= 20; h++) begin
             for (int o = -8; o <= 7; o++) begin
-                reaches_edge[h] = reaches_edge[h] | (offset_is[o + 8] & covered(window_covers, h + o - 14));
+                reaches_other[h] = reaches_other[h] | (offset_is[o + 8] & covered(window_covers, h + o - 10));
+                reaches_part[h] = reaches_part[h] | (offset_is[o + 8] & covered(window_covers, h + o - 14));
             end
         end
+        reaches_edge = reaches_other | (reaches_part & {19{corr_cross}});
     end
 
     // Seeds with a correlation centre in reach

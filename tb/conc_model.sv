@@ -141,8 +141,10 @@ package conc_model;
       h = seeds[i].first + seeds[i].last;
       crossing = seeds[i].first <= 5 && seeds[i].last >= 6;
       owned = crossing
-           || (seeds[i].last <= 5 && h + offset + window >= 8)
-           || (seeds[i].first >= 6 && h + offset - window <= 14);
+           || (seeds[i].last <= 5 && (h + offset + window >= 12
+                                      || (corr_view[5] && corr_view[6] && h + offset + window >= 8)))
+           || (seeds[i].first >= 6 && (h + offset - window <= 10
+                                       || (corr_view[5] && corr_view[6] && h + offset - window <= 14)));
       if (!owned)
         continue;
       best = -1;

@@ -1125,6 +1125,568 @@ module conc_tb;
     end
   endtask
 
+  // Random scenes at the chip edges against the whole-module search, with
+  // every offset 0. The scenes reach the scoreboard without a truth list, so
+  // it checks the frames against the model alone. A frame that differs from
+  // the module must fit one of the cases that the six edge strips cannot
+  // decide, or the test fails:
+  //   (i) a chip stub whose partner was cut, and within the window a cluster
+  //       that the finder cannot see whole
+  //   (ii) a chip stub whose partner was cut, and its seed not complete in the view
+  //   (iii) a window that reaches past the view
+  //   (iv) more matched owned seeds at one boundary than finder slots
+  //   (v) a chip that reports three other stubs
+  //   (vi) a seed or correlation run across the edge wider than three strips
+  localparam int EDGE_GROUPS = 10;
+  localparam int EDGE_GROUP_BUNCHES = 40;
+  localparam int EDGE_CASES = 6;
+  localparam int EDGE_PRINT_LIMIT = 12;
+
+  true_stub_t edge_truth [int][$];
+  int edge_window [int];
+  int edge_judged = 0;
+  int edge_matches = 0;
+  int edge_crowded = 0;
+  int edge_untied = 0;
+  int edge_outside = 0;
+  int edge_first_case [EDGE_CASES + 1];
+  int edge_any_case [EDGE_CASES + 1];
+  int edge_scenes_with [EDGE_CASES + 1];
+
+  // Up to four seed clusters within eight strips of chip edges, most of them
+  // at one boundary, each with a partner drawn around the window and some
+  // with a rival, or a packed view. All draws come before the layers are
+  // filled.
+  function automatic void edge_scene(int bunch, int window);
+    int seeds;
+    int focus;
+    int boundary;
+    int width;
+    int centre;
+    int partners;
+    int clusters;
+    int position;
+    bit apart;
+    int first [16];
+    int widths [16];
+    bit is_seed [16];
+    layer_t seed_layer;
+    layer_t corr_layer;
+    true_stub_t list [$];
+
+    seeds = traffic.pick(1, 4);
+    focus = traffic.pick(0, BOUNDARIES - 1);
+    clusters = 0;
+
+    // Packed view: three or four narrow seeds one or two strips apart across
+    // one edge, each with a nearby partner, to fill the finder's slots
+    if (traffic.pick(0, 99) < 25) begin
+      seeds = traffic.pick(3, 4);
+      position = STRIPS * (focus + 1) + traffic.pick(-7, -4);
+      for (int i = 0; i < seeds; i++) begin
+        width = traffic.pick(1, 2);
+        first[clusters] = position;
+        widths[clusters] = width;
+        is_seed[clusters] = 1;
+        centre = 2 * position + width - 1 + (traffic.pick(0, 99) < 60 ? 0 : traffic.pick(-window, window));
+        clusters++;
+        width = traffic.pick(1, 2);
+        first[clusters] = (centre - width + 1 + 1024) / 2 - 512;
+        widths[clusters] = width;
+        is_seed[clusters] = 0;
+        clusters++;
+        position += widths[clusters - 2] + traffic.pick(1, 2);
+      end
+      seeds = 0;
+    end
+
+    for (int i = 0; i < seeds; i++) begin
+      // Seeds mostly one strip or more apart, so that few merge
+      for (int attempt = 0; attempt < 4; attempt++) begin
+        boundary = traffic.pick(0, 99) < 75 ? focus : traffic.pick(0, BOUNDARIES - 1);
+        width = traffic.pick(0, 99) < 6 ? 4 : traffic.pick(1, 3);
+        first[clusters] = STRIPS * (boundary + 1) + (traffic.pick(0, 99) < 30 ? traffic.pick(-width, 0)
+                                                                              : traffic.pick(-7, 6));
+        apart = 1;
+        for (int j = 0; j < clusters; j++)
+          if (is_seed[j] && first[clusters] <= first[j] + widths[j] && first[j] <= first[clusters] + width)
+            apart = 0;
+        if (apart || traffic.pick(0, 99) < 10)
+          break;
+      end
+      widths[clusters] = width;
+      is_seed[clusters] = 1;
+      centre = 2 * first[clusters] + width - 1;
+      clusters++;
+
+      // Partner and rival
+      partners = traffic.pick(0, 99) < 35 ? 2 : 1;
+      for (int p = 0; p < partners; p++) begin
+        width = traffic.pick(0, 99) < 6 ? 4 : traffic.pick(1, 3);
+        first[clusters] = (centre + traffic.pick(-window - 2, window + 2) - width + 1 + 1024) / 2 - 512;
+        widths[clusters] = width;
+        is_seed[clusters] = 0;
+        clusters++;
+      end
+    end
+
+    // Stray correlation cluster
+    if (traffic.pick(0, 99) < 40) begin
+      width = traffic.pick(1, 4);
+      first[clusters] = STRIPS * traffic.pick(1, BOUNDARIES) + traffic.pick(-9, 8);
+      widths[clusters] = width;
+      is_seed[clusters] = 0;
+      clusters++;
+    end
+
+    seed_layer = '0;
+    corr_layer = '0;
+    for (int i = 0; i < clusters; i++)
+      if (is_seed[i])
+        add_cluster(seed_layer, first[i], widths[i]);
+      else
+        add_cluster(corr_layer, first[i], widths[i]);
+    traffic.directed_seed[bunch] = seed_layer;
+    traffic.directed_corr[bunch] = corr_layer;
+    module_stubs(seed_layer, corr_layer, window, 0, 0, list);
+    edge_truth[bunch] = list;
+    edge_window[bunch] = window;
+  endfunction
+
+  // Runs as chip:first-last, with both chips for a run across an edge
+  function automatic string edge_layer_text(layer_t layer);
+    cluster_t runs [$];
+    string text;
+    strip_runs(layer, 0, MODULE_STRIPS - 1, runs);
+    text = "";
+    foreach (runs[i]) begin
+      if (runs[i].first == runs[i].last)
+        text = {text, $sformatf(" %0d:%0d", runs[i].first / STRIPS, runs[i].first % STRIPS)};
+      else if (runs[i].first / STRIPS == runs[i].last / STRIPS)
+        text = {text, $sformatf(" %0d:%0d-%0d", runs[i].first / STRIPS, runs[i].first % STRIPS,
+                                runs[i].last % STRIPS)};
+      else
+        text = {text, $sformatf(" %0d:%0d-%0d:%0d", runs[i].first / STRIPS, runs[i].first % STRIPS,
+                                runs[i].last / STRIPS, runs[i].last % STRIPS)};
+    end
+    return text == "" ? " none" : text;
+  endfunction
+
+  function automatic string edge_stubs_text(true_stub_t list [$]);
+    string text;
+    text = "";
+    foreach (list[i])
+      text = {text, " ", stub_text(list[i].chip, list[i].address, list[i].bend)};
+    return text == "" ? " none" : text;
+  endfunction
+
+  // First positions of finder b's matched owned seed clusters, in output order
+  function automatic void finder_order(int view, int window, layer_t seed_layer, layer_t corr_layer,
+                                       ref int order [$]);
+    bit [11:0] seed_view;
+    bit [11:0] corr_view;
+    cluster_t seeds [$];
+    cluster_t corrs [$];
+    int h;
+    bit crossing;
+    bit owned;
+    bit matched;
+    order.delete();
+    for (int p = 0; p < 12; p++) begin
+      seed_view[p] = seed_layer[view + p];
+      corr_view[p] = corr_layer[view + p];
+    end
+    complete_clusters(seed_view, seeds);
+    complete_clusters(corr_view, corrs);
+    foreach (seeds[i]) begin
+      h = seeds[i].first + seeds[i].last;
+      crossing = seeds[i].first <= 5 && seeds[i].last >= 6;
+      owned = crossing
+           || (seeds[i].last <= 5 && (h + window >= 12 || (corr_view[5] && corr_view[6] && h + window >= 8)))
+           || (seeds[i].first >= 6 && (h - window <= 10 || (corr_view[5] && corr_view[6] && h - window <= 14)));
+      matched = 0;
+      foreach (corrs[j])
+        if (magnitude(corrs[j].first + corrs[j].last - h) <= window)
+          matched = 1;
+      if (!owned || !matched)
+        continue;
+      if (crossing)
+        order.push_front(seeds[i].first);
+      else
+        order.push_back(seeds[i].first);
+    end
+  endfunction
+
+  // Partner at a module half-strip that is a chip's own part of a
+  // correlation run across the edge; upper is set for the finder's upper chip
+  function automatic bit partner_cut(int boundary, bit upper, int partner, cluster_t corrs [$]);
+    int edge_strip;
+    int piece_first;
+    int piece_last;
+    edge_strip = STRIPS * (boundary + 1);
+    foreach (corrs[j])
+      if (corrs[j].first < edge_strip && corrs[j].last >= edge_strip) begin
+        piece_first = upper ? edge_strip : corrs[j].first;
+        piece_last = upper ? corrs[j].last : edge_strip - 1;
+        if (piece_last - piece_first < 3 && piece_first + piece_last == partner)
+          return 1;
+      end
+    return 0;
+  endfunction
+
+  // Cases at one boundary for a seed of at most three strips, bits 1 to 6;
+  // upper is set when the seed's chip is the finder's upper chip
+  function automatic bit [EDGE_CASES:0] boundary_cases(int boundary, bit upper, cluster_t seed, int centre,
+                                                       int window, layer_t seed_layer, layer_t corr_layer,
+                                                       cluster_t corrs [$], bit [63:0] word);
+    int edge_strip;
+    int view;
+    int h;
+    int hc;
+    int order [$];
+    bit complete;
+    bit crossing;
+    bit cut;
+    bit [EDGE_CASES:0] cases;
+
+    edge_strip = STRIPS * (boundary + 1);
+    view = edge_strip - 6;
+    h = centre - 2 * view;
+    complete = seed.first - view >= 1 && seed.last - view <= 10;
+    crossing = seed.first < edge_strip && seed.last >= edge_strip;
+    cases = '0;
+
+    // Chip stub paired with its own chip's part of a correlation run across the edge
+    cut = 0;
+    for (int s = 0; s < 3; s++)
+      if (!crossing && int'(word[12 * s +: 8]) == centre % (2 * STRIPS))
+        cut |= partner_cut(boundary, upper, centre + signed4(word[12 * s + 8 +: 4]), corrs);
+
+    // (i) a cluster that the finder cannot see whole lies within the window
+    if (cut && complete)
+      foreach (corrs[j]) begin
+        hc = corrs[j].first + corrs[j].last;
+        if (corrs[j].last - corrs[j].first < 3 && magnitude(hc - centre) <= window
+            && (corrs[j].first <= view || corrs[j].last >= view + 11))
+          cases[1] = 1;
+      end
+
+    // (ii) seed not complete in the view
+    if (cut && !complete)
+      cases[2] = 1;
+
+    // (iii) window past the view
+    if (complete && !crossing && ((seed.last - view <= 5 && h + window >= 20)
+                                  || (seed.first - view >= 6 && h - window <= 2)))
+      cases[3] = 1;
+
+    // (iv) no finder slot
+    finder_order(view, window, seed_layer, corr_layer, order);
+    foreach (order[n])
+      if (complete && order[n] == seed.first - view && n >= BOUNDARY_STUBS)
+        cases[4] = 1;
+
+    // (vi) correlation run across the edge wider than three strips, within reach
+    foreach (corrs[j])
+      if (corrs[j].first < edge_strip && corrs[j].last >= edge_strip && corrs[j].last - corrs[j].first >= 3
+          && 2 * corrs[j].first <= centre + window && 2 * corrs[j].last >= centre - window)
+        cases[6] = 1;
+    return cases;
+  endfunction
+
+  // Cases that may explain a difference at the seed centred on a module
+  // half-strip, bits 1 to 6, none when no case applies
+  function automatic bit [EDGE_CASES:0] edge_cases(int bunch, int centre);
+    layer_t seed_layer;
+    layer_t corr_layer;
+    cluster_t seeds [$];
+    cluster_t corrs [$];
+    cluster_t seed;
+    bit [511:0] words;
+    bit [63:0] word;
+    bit found;
+    bit reported;
+    int stubs;
+    int chip;
+    int window;
+    bit [EDGE_CASES:0] cases;
+
+    seed_layer = traffic.directed_seed[bunch];
+    corr_layer = traffic.directed_corr[bunch];
+    window = edge_window[bunch];
+    strip_runs(seed_layer, 0, MODULE_STRIPS - 1, seeds);
+    strip_runs(corr_layer, 0, MODULE_STRIPS - 1, corrs);
+    cases = '0;
+
+    found = 0;
+    foreach (seeds[i])
+      if (seeds[i].first + seeds[i].last == centre && seeds[i].last - seeds[i].first < 3) begin
+        seed = seeds[i];
+        found = 1;
+      end
+
+    // (vi) a chip's part of a seed run across an edge wider than three strips
+    if (!found) begin
+      foreach (seeds[i])
+        if (2 * seeds[i].first <= centre && centre <= 2 * seeds[i].last && seeds[i].last - seeds[i].first >= 3
+            && seeds[i].first / STRIPS != seeds[i].last / STRIPS)
+          cases[6] = 1;
+      return cases;
+    end
+
+    // (v) the seed's chip reports three other stubs
+    chip = centre / (2 * STRIPS);
+    words = traffic.bunch_words(bunch);
+    word = words[64 * chip +: 64];
+    stubs = 0;
+    reported = 0;
+    for (int s = 0; s < 3; s++) begin
+      stubs += word[12 * s +: 8] <= 8'd253;
+      reported |= int'(word[12 * s +: 8]) == centre % (2 * STRIPS);
+    end
+    if (stubs == 3 && !reported && seed.first / STRIPS == seed.last / STRIPS)
+      cases[5] = 1;
+
+    for (int b = chip - 1; b <= chip; b++)
+      if (b >= 0 && b < BOUNDARIES)
+        cases |= boundary_cases(b, b == chip - 1, seed, centre, window, seed_layer, corr_layer, corrs, word);
+    return cases;
+  endfunction
+
+  // Conditions of the named cases that a scene holds, whether or not its
+  // frame differs: bit 1 a chip stub with a cut partner, bit 2 the same with
+  // its seed not complete in the view, bit 4 a finder with more matched owned
+  // seeds than slots, bit 5 a chip with three stubs, bit 6 a run across an
+  // edge wider than three strips
+  function automatic bit [EDGE_CASES:0] edge_conditions(int bunch);
+    layer_t seed_layer;
+    layer_t corr_layer;
+    cluster_t seeds [$];
+    cluster_t corrs [$];
+    bit [511:0] words;
+    bit [63:0] word;
+    int order [$];
+    int centre;
+    int stubs;
+    int view;
+    bit [EDGE_CASES:0] conditions;
+
+    seed_layer = traffic.directed_seed[bunch];
+    corr_layer = traffic.directed_corr[bunch];
+    strip_runs(seed_layer, 0, MODULE_STRIPS - 1, seeds);
+    strip_runs(corr_layer, 0, MODULE_STRIPS - 1, corrs);
+    words = traffic.bunch_words(bunch);
+    conditions = '0;
+
+    for (int k = 0; k < CHIPS; k++) begin
+      word = words[64 * k +: 64];
+      stubs = 0;
+      for (int s = 0; s < 3; s++) begin
+        if (word[12 * s +: 8] > 8'd253)
+          continue;
+        stubs++;
+        centre = 2 * STRIPS * k + int'(word[12 * s +: 8]);
+        for (int b = k - 1; b <= k; b++) begin
+          if (b < 0 || b >= BOUNDARIES
+              || !partner_cut(b, b == k - 1, centre + signed4(word[12 * s + 8 +: 4]), corrs))
+            continue;
+          conditions[1] = 1;
+          view = STRIPS * (b + 1) - 6;
+          foreach (seeds[i])
+            if (seeds[i].first + seeds[i].last == centre && (seeds[i].first <= view || seeds[i].last >= view + 11))
+              conditions[2] = 1;
+        end
+      end
+      conditions[5] |= stubs == 3;
+    end
+
+    for (int b = 0; b < BOUNDARIES; b++) begin
+      finder_order(STRIPS * (b + 1) - 6, edge_window[bunch], seed_layer, corr_layer, order);
+      conditions[4] |= order.size() > BOUNDARY_STUBS;
+    end
+
+    foreach (seeds[i])
+      conditions[6] |= seeds[i].last - seeds[i].first >= 3 && seeds[i].first / STRIPS != seeds[i].last / STRIPS;
+    foreach (corrs[i])
+      conditions[6] |= corrs[i].last - corrs[i].first >= 3 && corrs[i].first / STRIPS != corrs[i].last / STRIPS;
+    return conditions;
+  endfunction
+
+  // One frame against the model and the module
+  function automatic void judge_edge_bunch(int bunch, bit [63:0] frame);
+    bit [511:0] flat;
+    bit [63:0] words [CHIPS];
+    bit used [CHIPS];
+    stub_config_t settings;
+    stub_t survivors [$];
+    bit [63:0] expected;
+    true_stub_t truth [$];
+    true_stub_t shown [$];
+    true_stub_t differing [$];
+    true_stub_t stub;
+    bit taken [$];
+    bit found;
+    bit outside;
+    bit [EDGE_CASES:0] cases;
+    bit [EDGE_CASES:0] stub_cases;
+    bit [EDGE_CASES:0] conditions;
+    string names;
+    string chip_stubs;
+
+    // Frame tied to its bunch through the model, mark included
+    flat = traffic.bunch_words(bunch);
+    for (int k = 0; k < CHIPS; k++) begin
+      words[k] = flat[64 * k +: 64];
+      used[k] = 1;
+    end
+    settings.window = edge_window[bunch];
+    settings.bend_threshold = int'(board.config_value[REG_BEND_THRESHOLD]);
+    for (int b = 0; b < BOUNDARIES; b++)
+      settings.offset[b] = 0;
+    settings.boundary_stubs = BOUNDARY_STUBS;
+    expected = stub_frame(words, used, 12'(bunch), settings, survivors);
+    if (frame !== expected) begin
+      edge_untied++;
+      board.fail($sformatf("edge_random: frame %016h for bunch %0d, where the model gives %016h", frame, bunch,
+                           expected));
+      return;
+    end
+    if (survivors.size() > FRAME_STUBS) begin
+      edge_crowded++;
+      return;
+    end
+    edge_judged++;
+    conditions = edge_conditions(bunch);
+    for (int c = 1; c <= EDGE_CASES; c++)
+      edge_scenes_with[c] += conditions[c];
+
+    // Stubs in one list and not in the other
+    truth = edge_truth[bunch];
+    for (int i = 0; i < frame[62:60]; i++) begin
+      stub.chip = int'(frame[15 * i + 12 +: 3]);
+      stub.address = int'(frame[15 * i + 4 +: 8]);
+      stub.bend = signed4(frame[15 * i +: 4]);
+      stub.finder_bend = stub.bend;
+      shown.push_back(stub);
+      taken.push_back(0);
+    end
+    foreach (truth[t]) begin
+      found = 0;
+      foreach (shown[i])
+        if (!found && !taken[i] && shown[i].chip == truth[t].chip && shown[i].address == truth[t].address
+            && shown[i].bend == truth[t].bend) begin
+          taken[i] = 1;
+          found = 1;
+        end
+      if (!found)
+        differing.push_back(truth[t]);
+    end
+    foreach (shown[i])
+      if (!taken[i])
+        differing.push_back(shown[i]);
+    if (differing.size() == 0) begin
+      edge_matches++;
+      return;
+    end
+
+    // Cases
+    cases = '0;
+    outside = 0;
+    foreach (differing[i]) begin
+      stub_cases = edge_cases(bunch, 2 * STRIPS * differing[i].chip + differing[i].address);
+      cases |= stub_cases;
+      outside |= stub_cases == 0;
+    end
+    if (outside)
+      edge_outside++;
+    else
+      for (int c = 1; c <= EDGE_CASES; c++)
+        if (cases[c]) begin
+          edge_first_case[c]++;
+          break;
+        end
+    for (int c = 1; c <= EDGE_CASES; c++)
+      edge_any_case[c] += cases[c];
+    if (!outside)
+      return;
+
+    names = "";
+    for (int c = 1; c <= EDGE_CASES; c++)
+      if (cases[c])
+        names = {names, $sformatf(" %0d", c)};
+    chip_stubs = "";
+    for (int k = 0; k < CHIPS; k++)
+      for (int s = 0; s < 3; s++)
+        if (words[k][12 * s +: 8] <= 8'd253)
+          chip_stubs = {chip_stubs, " ", stub_text(k, int'(words[k][12 * s +: 8]),
+                                                   signed4(words[k][12 * s + 8 +: 4]))};
+    board.fail($sformatf("edge_random: bunch %0d differs from the module outside the named cases", bunch));
+    if (edge_outside <= EDGE_PRINT_LIMIT) begin
+      $display("  window %0d, seed layer%s", edge_window[bunch], edge_layer_text(traffic.directed_seed[bunch]));
+      $display("  correlation layer%s", edge_layer_text(traffic.directed_corr[bunch]));
+      $display("  module%s", edge_stubs_text(truth));
+      $display("  frame%s", edge_stubs_text(shown));
+      $display("  chip stubs%s; cases of the other differing stubs:%s", chip_stubs == "" ? " none" : chip_stubs,
+               names == "" ? " none" : names);
+    end
+  endfunction
+
+  task automatic test_edge_random();
+    int window;
+    int base;
+    for (int k = 0; k < CHIPS; k++) begin
+      lag[k] = 0;
+      phase[k] = k % 3;
+    end
+    for (int c = 0; c <= EDGE_CASES; c++) begin
+      edge_first_case[c] = 0;
+      edge_any_case[c] = 0;
+      edge_scenes_with[c] = 0;
+    end
+
+    // Empty bunches take the reads that follow the reset
+    for (int b = 5001; b < 5040; b++)
+      traffic.empty_bunch[b] = 1;
+    traffic.start_chips(5001, lag, phase, 1);
+    run_slots(8);
+    stop_chips();
+
+    for (int group = 0; group < EDGE_GROUPS; group++) begin
+      window = traffic.pick(2, 7);
+      configure(REG_WINDOW, 8'(window));
+      traffic.chip_window = window;
+      base = traffic.next_bunch[0];
+      for (int i = 0; i < EDGE_GROUP_BUNCHES; i++)
+        edge_scene(base + i, window);
+
+      kept_stub_frames.delete();
+      keep_stub_frames = 1;
+      resume_chips();
+      run_slots(EDGE_GROUP_BUNCHES);
+      stop_chips();
+      keep_stub_frames = 0;
+      if (kept_stub_frames.size() != EDGE_GROUP_BUNCHES) begin
+        board.fail($sformatf("edge_random: %0d stub frames for the %0d bunches from %0d", kept_stub_frames.size(),
+                             EDGE_GROUP_BUNCHES, base));
+        continue;
+      end
+      foreach (kept_stub_frames[i])
+        judge_edge_bunch(base + i, kept_stub_frames[i]);
+    end
+
+    $display("BENCH NOTE edge_random: %0d bunches judged, %0d as on the module, %0d differ: (i) %0d, (ii) %0d, (iii) %0d, (iv) %0d, (v) %0d, (vi) %0d, outside the cases %0d",
+             edge_judged, edge_matches, edge_judged - edge_matches, edge_first_case[1], edge_first_case[2],
+             edge_first_case[3], edge_first_case[4], edge_first_case[5], edge_first_case[6], edge_outside);
+    $display("BENCH NOTE edge_random: differing bunches where each case applies: (i) %0d, (ii) %0d, (iii) %0d, (iv) %0d, (v) %0d, (vi) %0d; %0d bunches with over four survivors not judged, %0d frames unlike the model",
+             edge_any_case[1], edge_any_case[2], edge_any_case[3], edge_any_case[4], edge_any_case[5],
+             edge_any_case[6], edge_crowded, edge_untied);
+    $display("BENCH NOTE edge_random: judged scenes with a cut partner %0d, the same with its seed not complete in the view %0d, a finder with more matched seeds than slots %0d, a chip with three stubs %0d, a run across an edge wider than three strips %0d",
+             edge_scenes_with[1], edge_scenes_with[2], edge_scenes_with[4], edge_scenes_with[5],
+             edge_scenes_with[6]);
+    if (edge_judged < 200)
+      board.fail($sformatf("edge_random: only %0d bunches judged against the module", edge_judged));
+  endtask
+
   // Every register, refused writes, cut and malformed packets, replies among frames
   task automatic test_packets();
     traffic.tracks_high = 4;
@@ -1776,6 +2338,7 @@ module conc_tb;
       "tags":          test_tags();
       "boundary":      test_boundary();
       "edge_stubs":    test_edge_stubs();
+      "edge_random":   test_edge_random();
       "packets":       test_packets();
       "inflight":      test_inflight();
       "pulse_clear":   test_pulse_clear();
