@@ -21,7 +21,12 @@ module conc_boundary_finder #(
     output logic [BOUNDARY_STUBS-1:0]      stub_valid,
     output logic [BOUNDARY_STUBS-1:0]      stub_upper,
     output logic [BOUNDARY_STUBS-1:0][7:0] stub_address,
-    output logic [BOUNDARY_STUBS-1:0][3:0] stub_bend
+    output logic [BOUNDARY_STUBS-1:0][3:0] stub_bend,
+    output logic                           seed_across,
+    output logic                           lower_part,
+    output logic [1:0]                     lower_start,
+    output logic                           upper_part,
+    output logic [1:0]                     upper_end
 );
 
     // Stage clocks
@@ -168,6 +173,38 @@ module conc_boundary_finder #(
         side_next[12] = side_next[12] & ~seed_cross;
     end
 
+    // Runs across the edge
+    // The duplicate filter drops the chip stubs that these runs cut. A
+    // correlation run across the edge has on chip b the part from strip
+    // 124 + lower_start to 126 and on chip b+1 the part from strip 0 to
+    // upper_end, each a cluster to its chip only up to three strips wide.
+    logic       lower_part_next;
+    logic [1:0] lower_start_next;
+    logic       upper_part_next;
+    logic [1:0] upper_end_next;
+
+    always_comb begin
+        lower_part_next = corr_cross;
+        if (!corr_view[4]) begin
+            lower_start_next = 2'd2;
+        end else if (!corr_view[3]) begin
+            lower_start_next = 2'd1;
+        end else begin
+            lower_start_next = 2'd0;
+            lower_part_next = corr_cross & ~corr_view[2];
+        end
+
+        upper_part_next = corr_cross;
+        if (!corr_view[7]) begin
+            upper_end_next = 2'd0;
+        end else if (!corr_view[8]) begin
+            upper_end_next = 2'd1;
+        end else begin
+            upper_end_next = 2'd2;
+            upper_part_next = corr_cross & ~corr_view[9];
+        end
+    end
+
     // Offset shift of the correlation centres
     // Bit h + 5 of the shifted vector holds the correlation centre at h plus
     // the offset, so a seed at h finds its candidate at bend d in bit h + 5 + d.
@@ -188,6 +225,11 @@ module conc_boundary_finder #(
         edge_hit <= edge_next;
         side_hit <= side_next;
         corr_aligned <= aligned_next;
+        seed_across <= seed_cross;
+        lower_part <= lower_part_next;
+        lower_start <= lower_start_next;
+        upper_part <= upper_part_next;
+        upper_end <= upper_end_next;
     end
 
     // Bend to the nearest correlation centre

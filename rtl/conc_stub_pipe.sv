@@ -78,7 +78,11 @@ module conc_stub_pipe #(
 
     // Chip stubs and duplicate filter
     logic [7:0][35:0]               word_stubs;
-    logic [7:0][9:0]                edge_strips;
+    logic [6:0]                     seed_across;
+    logic [6:0]                     lower_part;
+    logic [6:0][1:0]                lower_start;
+    logic [6:0]                     upper_part;
+    logic [6:0][1:0]                upper_end;
     logic [7:0][2:0]                chip_stub_valid;
     logic [7:0][2:0]                chip_stub_class;
     logic [7:0][2:0][7:0]           chip_stub_address;
@@ -89,7 +93,6 @@ module conc_stub_pipe #(
 
     for (genvar k = 0; k < 8; k++) begin : g_word
         assign word_stubs[k] = read_words[k][35:0];
-        assign edge_strips[k] = {read_words[k][59:56], read_words[k][51:48], read_words[k][47], read_words[k][36]};
     end
 
     // Boundary finders
@@ -115,7 +118,12 @@ module conc_stub_pipe #(
             .stub_valid    (boundary_valid[b]),
             .stub_upper    (boundary_upper[b]),
             .stub_address  (boundary_address[b]),
-            .stub_bend     (boundary_bend[b])
+            .stub_bend     (boundary_bend[b]),
+            .seed_across   (seed_across[b]),
+            .lower_part    (lower_part[b]),
+            .lower_start   (lower_start[b]),
+            .upper_part    (upper_part[b]),
+            .upper_end     (upper_end[b])
         );
     end
 
@@ -128,7 +136,11 @@ module conc_stub_pipe #(
         .search_valid      (search_valid),
         .word_used         (word_used),
         .word_stubs        (word_stubs),
-        .edge_strips       (edge_strips),
+        .seed_across       (seed_across),
+        .lower_part        (lower_part),
+        .lower_start       (lower_start),
+        .upper_part        (upper_part),
+        .upper_end         (upper_end),
         .offsets           (offsets),
         .bend_threshold    (bend_threshold),
         .boundary_valid    (boundary_valid),
