@@ -65,13 +65,9 @@
       "+test=reset_bunch",
       "+test=lost",
       "+test=tags",
-      "+test=boundary",
-      "+test=edge_stubs",
-      "+test=edge_random",
+      "+test=boundary,edge_stubs,edge_random",
       "+test=packets",
-      "+test=inflight",
-      "+test=enable_read",
-      "+test=frame_numbers",
+      "+test=inflight,enable_read,frame_numbers",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3",

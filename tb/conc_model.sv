@@ -199,6 +199,7 @@ package conc_model;
     stub_t emitted [$];
     bit lower_cut [BOUNDARIES][3];
     bit upper_cut [BOUNDARIES][3];
+    bit finder_dropped [BOUNDARIES][4];
     stub_t stub;
     bit [63:0] frame;
     bit dropped;
@@ -208,6 +209,9 @@ package conc_model;
     int position;
 
     survivors.delete();
+    for (int b = 0; b < BOUNDARIES; b++)
+      for (int i = 0; i < 4; i++)
+        finder_dropped[b][i] = 0;
     for (int k = 0; k < CHIPS; k++)
       view[k] = used[k] ? words[k] : 64'd0;
     for (int b = 0; b < BOUNDARIES; b++) begin
@@ -236,7 +240,7 @@ package conc_model;
               if (!cut && (magnitude(bend) < magnitude(finder_stubs[b][i].bend)
                            || (magnitude(bend) == magnitude(finder_stubs[b][i].bend)
                                && bend <= finder_stubs[b][i].bend)))
-                finder_stubs[b][i].key = -1;
+                finder_dropped[b][i] = 1;
               else
                 dropped = 1;
             end
@@ -253,7 +257,7 @@ package conc_model;
     end
     for (int b = 0; b < BOUNDARIES; b++)
       for (int i = 0; i < finder_stubs[b].size(); i++)
-        if (finder_stubs[b][i].key >= 0)
+        if (!finder_dropped[b][i])
           survivors.push_back(finder_stubs[b][i]);
 
     // Total order: bend class, chip label, slot

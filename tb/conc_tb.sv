@@ -2297,40 +2297,47 @@ module conc_tb;
   // ------------------------------------------------------------------
   // Run
 
-  task automatic finish_run();
+  // Tests of one run
+  // A run can name several tests, separated by commas. Each starts from power
+  // up with its own traffic and scoreboard, as in a run of its own.
+  string part_name;
+  int earlier_failures = 0;
+
+  task automatic finish_part();
     stop_chips();
     wait_downlink();
     wait_cycles(40);
-    board.final_checks(test_name);
-    if (board.failures == 0) begin
+    board.final_checks(part_name);
+    earlier_failures += board.failures;
+  endtask
+
+  task automatic finish_run();
+    finish_part();
+    if (earlier_failures == 0) begin
       $display("BENCH PASS");
     end else begin
-      $display("BENCH FAIL: %0d failures", board.failures);
+      $display("BENCH FAIL: %0d failures", earlier_failures);
       $error("BENCH FAIL");
     end
     $finish;
   endtask
 
-  initial begin
-    wait_cycles(watchdog_cycles);
-    $display("BENCH FAIL: watchdog, test %s still running after %0d cycles", test_name, watchdog_cycles);
-    $error("BENCH FAIL");
-    $finish;
-  end
-
-  initial begin
+  task automatic start_part(string name);
     longint unsigned mixed;
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    void'($value$plusargs("period_ns=%f", period_ns));
+    part_name = name;
     mixed = 64'(seed) * 64'd1_000_003;
-    for (int i = 0; i < test_name.len(); i++)
-      mixed = mixed * 64'd31 + 64'(test_name[i]);
+    for (int i = 0; i < name.len(); i++)
+      mixed = mixed * 64'd31 + 64'(name[i]);
+    word_edge.delete();
+    frame_log.delete();
     traffic = new(mixed);
     power_up();
     board = new(traffic, BOUNDARY_STUBS, period_ns);
     power_on();
-    case (test_name)
+  endtask
+
+  task automatic run_part(string name);
+    case (name)
       "workload":      test_workload();
       "reset_core":    test_reset_core();
       "reset_bunch":   test_reset_bunch();
@@ -2346,8 +2353,35 @@ module conc_tb;
       "cut_restart":   test_cut_restart();
       "enable_read":   test_enable_read();
       "frame_numbers": test_frame_numbers();
-      default:         board.fail($sformatf("no test named %s", test_name));
+      default:         board.fail($sformatf("no test named %s", name));
     endcase
+  endtask
+
+  initial begin
+    wait_cycles(watchdog_cycles);
+    $display("BENCH FAIL: watchdog, test %s still running after %0d cycles", test_name, watchdog_cycles);
+    $error("BENCH FAIL");
+    $finish;
+  end
+
+  initial begin
+    string names [$];
+    int first;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    first = 0;
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name[i] == ",") begin
+        names.push_back(test_name.substr(first, i - 1));
+        first = i + 1;
+      end
+    foreach (names[n]) begin
+      if (n > 0)
+        finish_part();
+      start_part(names[n]);
+      run_part(names[n]);
+    end
     finish_run();
   end
 
