@@ -65,7 +65,7 @@
       "+test=reset_bunch",
       "+test=lost",
       "+test=tags",
-      "+test=boundary,edge_stubs,edge_random",
+      "+test=boundary,edge_stubs,edge_random,edge_offsets",
       "+test=packets",
       "+test=inflight,enable_read,frame_numbers",
       "+test=random +seed=1",

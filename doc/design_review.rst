@@ -448,7 +448,8 @@ of R3.
      - ``edge_stubs`` (the seven scenes of the finding, each against the
        whole-module search), ``edge_random`` (random scenes at the edges,
        every difference from the whole-module search in a named case),
-       ``boundary``
+       ``edge_offsets`` (cut chip stubs, full finder slots and ownership at
+       every boundary and offset), ``boundary``
    * - L2
      - ``read_depth`` 3, chips 1 to 3 three bunches ahead of chip 0, and a
        write of ``chip_enable`` 0x31 just after chip 0 rejoins at r. The
@@ -456,7 +457,8 @@ of R3.
        and chip 0's word of r is lost.
      - high
      - The leader register loads at W with the enables that hold after W.
-     - ``enable_read`` (24 write timings, 11 of them the failing case)
+     - ``enable_read`` (40 write timings, of which 11 to 15 place chip 0 again
+       at r just before the write at either clock period)
    * - L3
      - Eight chips with latencies 0 to 7 bunches and a resync. The read
        pointer jumps to the first word's count, no frame is sent for the

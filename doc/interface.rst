@@ -442,9 +442,11 @@ Where requests meet
      - Words that complete before W follow the old value, those that complete
        at W or later the new one. Reads whose address is sampled at W+3 or
        later use the new value. A word that completes before W of a chip that
-       the write disables has its tag checked (a mismatch counts) and is
-       written to its SRAM, but its chip does not stay placed, and when no
-       enabled chip is placed and not lost it can open the count.
+       the write disables is still taken: its tag is checked (a mismatch
+       counts) and it is written to its SRAM. The leader and the opening test
+       that place it already follow the new value, so it opens the count when
+       no chip that the new value enables is placed and not lost, and its
+       chip does not stay placed.
    * - Resync while words and reads are in flight
      - A word that completes before W is its chip's last word before the
        resync, and every word that completes at W or later is a first word.

@@ -116,9 +116,12 @@ package conc_check;
     bit [11:0] r = 12'd0;
     int read_log [$];
 
-    // Counts that an opening skipped, read as empty frames with every chip ready
+    // Counts that an opening skipped, read as empty frames with every chip ready,
+    // and those that a word whose opening the model cannot tell may have skipped
     bit gap_active = 0;
     bit [11:0] gap_end = 12'd0;
+    bit maybe_gap_active = 0;
+    bit [11:0] maybe_gap_end = 12'd0;
 
     bit [63:0] mem_word [CHIPS][256];
     bit mem_known [CHIPS][256];
@@ -266,24 +269,44 @@ package conc_check;
     // freedom could give another count or lost flag
     function void place_word(ref chip_state_t state [CHIPS], input int chip, input bit [3:0] tag,
                              input int t2, output bit [11:0] count, output bit tag_error,
-                             output bit doubtful, output bit opened);
+                             output bit doubtful, output bit opened, output bit maybe_opened);
       bit have_leader;
+      bit have_certain_leader;
       bit have_old_leader;
       bit [11:0] leader;
       bit [11:0] old_leader;
       bit [11:0] value;
       bit [11:0] early_pointer;
       bit [11:0] late_pointer;
+      bit [11:0] pointer;
       tag_error = 0;
       doubtful = 0;
       opened = 0;
+      maybe_opened = 0;
       have_leader = 0;
+      have_certain_leader = 0;
       have_old_leader = 0;
       leader = 0;
       old_leader = 0;
+      // A chip whose lost flag the model could not tell is lost for certain
+      // once its count lies more than one behind the read pointer, because
+      // every read of a count outside an opening's empty frames makes each
+      // enabled chip that is not lost ready for it or lost. Where such a chip
+      // was the only one in step, its next word opens the count. The pointer
+      // is the earliest that the placement can see.
+      pointer = pointer_at(t2 + 1);
+      for (int j = 0; j < CHIPS; j++)
+        if (r_valid && state[j].murky && state[j].placed && !state[j].lost
+            && !(gap_active && count_above(gap_end, pointer))
+            && count_above(pointer - 12'd1, state[j].placed_count))
+          state[j].lost = 1;
+
+      // The leader that places a word completed at t2 loads at t2 + 1 from the
+      // chip_enable value that holds after that edge.
       for (int j = 0; j < CHIPS; j++) begin
-        if (!enabled_at(j, t2) || !state[j].placed || state[j].lost)
+        if (!enabled_at(j, t2 + 1) || !state[j].placed || state[j].lost)
           continue;
+        have_certain_leader |= !state[j].murky;
         if (!have_leader || count_above(state[j].placed_count, leader)) begin
           leader = state[j].placed_count;
           have_leader = 1;
@@ -330,6 +353,11 @@ package conc_check;
           doubtful = 1;
         tag_error = 1;
       end
+      // Where every chip in step is one whose lost flag the model could not
+      // tell, the word may have opened the count as well, so the counts up to
+      // its own may be read as empty frames.
+      if (have_leader && !have_certain_leader)
+        maybe_opened = 1;
       state[chip].has_previous = state[chip].placed;
       state[chip].previous_count = state[chip].placed_count;
       state[chip].placed = 1;
@@ -342,6 +370,7 @@ package conc_check;
       bit tag_error;
       bit doubtful;
       bit opened;
+      bit maybe_opened;
       bit was_lost;
       int k;
       k = pending_words[index].chip;
@@ -352,7 +381,7 @@ package conc_check;
       end
       was_lost = chips[k].lost;
       place_word(chips, k, pending_words[index].word[63:60], pending_words[index].t2, count, tag_error, doubtful,
-                 opened);
+                 opened, maybe_opened);
       pending_words[index].count = count;
       pending_words[index].place_epoch = chips[k].place_epoch;
       pending_words[index].epoch = epoch;
@@ -363,6 +392,10 @@ package conc_check;
       if (opened) begin
         gap_end = count;
         gap_active = count != r;
+      end
+      if (maybe_opened && count_above(count, r) && (!maybe_gap_active || count_above(count, maybe_gap_end))) begin
+        maybe_gap_end = count;
+        maybe_gap_active = 1;
       end
       if (tag_error)
         count_event(COUNTER_ERROR + k, pending_words[index].t2, pending_words[index].t2 + 8, chips[k].murky ? 0 : 1, 1);
@@ -590,6 +623,7 @@ package conc_check;
       bit tag_error;
       bit doubtful;
       bit opened;
+      bit maybe_opened;
       bit in_gap;
       bit [7:0] enable_options [$];
       bit [7:0] depth_options [$];
@@ -636,7 +670,7 @@ package conc_check;
 
       // Words placed too recently to say whether the read saw them. An opening
       // among them makes every chip ready, because a read needs a placed chip.
-      in_gap = gap_active && count_above(gap_end, r);
+      in_gap = (gap_active && count_above(gap_end, r)) || (maybe_gap_active && count_above(maybe_gap_end, r));
       copy = chips;
       foreach (pending_words[i]) begin
         if (pending_words[i].t2 >= t_read)
@@ -656,9 +690,10 @@ package conc_check;
         entry.discarded = !enabled_at(entry.chip, pending_words[i].t2);
         entry.count = 0;
         if (!entry.discarded) begin
-          place_word(copy, entry.chip, entry.word[63:60], pending_words[i].t2, count, tag_error, doubtful, opened);
+          place_word(copy, entry.chip, entry.word[63:60], pending_words[i].t2, count, tag_error, doubtful, opened,
+                     maybe_opened);
           entry.count = count;
-          if (opened && count_above(count, r))
+          if ((opened || maybe_opened) && count_above(count, r))
             in_gap = 1;
         end
         entry.after = copy[entry.chip];
@@ -837,6 +872,8 @@ package conc_check;
       r = r + 12'd1;
       if (gap_active && r == gap_end)
         gap_active = 0;
+      if (maybe_gap_active && r == maybe_gap_end)
+        maybe_gap_active = 0;
     endfunction
 
     function void check_join(bit used [CHIPS], int chosen [CHIPS], outcome_t options [CHIPS][$]);
@@ -1257,6 +1294,7 @@ package conc_check;
       r_valid = 0;
       r = 0;
       gap_active = 0;
+      maybe_gap_active = 0;
       read_log.delete();
       for (int a = 0; a < 64; a++)
         config_value[a] = reset_value(a);

@@ -22,6 +22,18 @@ package conc_strips;
     bit tag_ok;
   } beat_t;
 
+  // Scene of the slot sweep, in view positions 0 to 11
+  typedef struct {
+    int across_first;
+    int run_first;
+    int run_last;
+    int lower_first;
+    int lower_width;
+    int lower_partner;
+    int upper_first;
+    int upper_width;
+  } slot_scene_t;
+
   function automatic void add_cluster(ref layer_t layer, input int first, input int width);
     for (int i = 0; i < width; i++)
       if (first + i >= 0 && first + i < MODULE_STRIPS)
@@ -751,6 +763,158 @@ package conc_strips;
             directed_corr[bunch + made] = seed_layer;
             made++;
           end
+      return made;
+    endfunction
+
+    // Correlation runs across the edge, in view positions: 4 to 6, 5 to 6 and 5 to 7
+    function int run_first(int run);
+      return run == 0 ? 4 : 5;
+    endfunction
+
+    function int run_last(int run);
+      return run == 2 ? 7 : 6;
+    endfunction
+
+    // Seeds beside a correlation run across every other boundary, whose only
+    // partner on their own chip is the run's part there. The chip's stub is
+    // seen cut and the finder's stub, paired with the whole run, replaces it.
+    // One seed of one or two strips for each side, run and centre that the
+    // window reaches both parts from.
+    function int cut_sweep(int bunch, int window, int offset);
+      layer_t seed_layer;
+      layer_t corr_layer;
+      int first_run [3];
+      int last_run [3];
+      int piece;
+      int width;
+      int first;
+      int view_start;
+      int made;
+      // Runs first, because a method called between the fills loses the layers in Verilator
+      for (int run = 0; run < 3; run++) begin
+        first_run[run] = run_first(run);
+        last_run[run] = run_last(run);
+      end
+      made = 0;
+      for (int upper = 0; upper < 2; upper++)
+        for (int run = 0; run < 3; run++) begin
+          piece = upper ? 6 + last_run[run] : first_run[run] + 5;
+          for (int h = upper ? 12 : 2; h <= (upper ? 20 : 10); h++) begin
+            if (magnitude(piece - h - offset) > window
+                || magnitude(first_run[run] + last_run[run] - h - offset) > window)
+              continue;
+            width = h % 2 + 1;
+            first = (h - width + 1) / 2;
+            for (int group = 0; group < 2; group++) begin
+              seed_layer = '0;
+              corr_layer = '0;
+              for (int boundary = group; boundary < BOUNDARIES; boundary += 2) begin
+                view_start = STRIPS * (boundary + 1) - 6;
+                add_cluster(seed_layer, view_start + first, width);
+                add_cluster(corr_layer, view_start + first_run[run], last_run[run] - first_run[run] + 1);
+              end
+              directed_bunch(bunch + made, seed_layer, corr_layer, window, offset, offset);
+              made++;
+            end
+          end
+        end
+      return made;
+    endfunction
+
+    // Both finder slots taken, beside a correlation run across the edge: a
+    // seed across the edge goes first, and a seed on the upper chip, whose
+    // chip stub is seen cut, second. A matched seed on the lower chip whose
+    // window stops short of the run's part (centre + offset + window below 8)
+    // is not owned and must not take a slot ahead of it. One scene for each
+    // centre of that seed, at one boundary a bunch, so that all three stubs
+    // reach the frame.
+    function int slot_sweep(int bunch, int window, int offset);
+      layer_t seed_layer;
+      layer_t corr_layer;
+      slot_scene_t scene;
+      slot_scene_t scenes [$];
+      bit [20:0] centre_done;
+      int lower;
+      int upper;
+      int across;
+      int whole;
+      int piece;
+      int view_start;
+      int made;
+
+      // Scenes
+      centre_done = '0;
+      for (int across_first = 4; across_first <= 5; across_first++)
+        for (int run = 0; run < 3; run++)
+          for (int lower_width = 1; lower_width <= 2; lower_width++)
+            for (int lower_first = 1; lower_first + lower_width + 1 <= across_first; lower_first++)
+              for (int partner = 1; partner + 2 <= run_first(run); partner++)
+                for (int upper_width = 1; upper_width <= 2; upper_width++)
+                  for (int upper_first = 8; upper_first + upper_width - 1 <= 10; upper_first++) begin
+                    lower = 2 * lower_first + lower_width - 1;
+                    upper = 2 * upper_first + upper_width - 1;
+                    across = across_first + 6;
+                    whole = run_first(run) + run_last(run);
+                    piece = 6 + run_last(run);
+                    if (centre_done[lower] || lower + offset + window >= 8
+                        || magnitude(2 * partner - lower - offset) > window)
+                      continue;
+                    if (magnitude(piece - upper - offset) > window || magnitude(whole - upper - offset) > window
+                        || magnitude(whole - upper - offset) >= magnitude(2 * partner - upper - offset))
+                      continue;
+                    if (magnitude(whole - across - offset) > window
+                        && magnitude(2 * partner - across - offset) > window)
+                      continue;
+                    centre_done[lower] = 1;
+                    scenes.push_back('{across_first, run_first(run), run_last(run), lower_first, lower_width,
+                                       partner, upper_first, upper_width});
+                  end
+
+      made = 0;
+      foreach (scenes[i])
+        for (int boundary = 0; boundary < BOUNDARIES; boundary++) begin
+          scene = scenes[i];
+          view_start = STRIPS * (boundary + 1) - 6;
+          seed_layer = '0;
+          corr_layer = '0;
+          add_cluster(seed_layer, view_start + scene.across_first, 7 - scene.across_first);
+          add_cluster(seed_layer, view_start + scene.lower_first, scene.lower_width);
+          add_cluster(seed_layer, view_start + scene.upper_first, scene.upper_width);
+          add_cluster(corr_layer, view_start + scene.run_first, scene.run_last - scene.run_first + 1);
+          add_cluster(corr_layer, view_start + scene.lower_partner, 1);
+          directed_bunch(bunch + made, seed_layer, corr_layer, window, offset, offset);
+          made++;
+        end
+      return made;
+    endfunction
+
+    // Seeds of one to three strips with a partner on the same strips, beside
+    // a correlation run on view positions 5 and 6 of every other boundary,
+    // with the finders' offset 0 and the chips' 1. Where the finder owns the
+    // seed its stub, of bend 0, replaces the chip's, of bend -1. With equal
+    // offsets the two stubs of such a seed are alike, since the chip then
+    // sees every partner in the window, so ownership would not show.
+    function int owner_sweep(int bunch, int window);
+      layer_t seed_layer;
+      layer_t corr_layer;
+      int view_start;
+      int made;
+      made = 0;
+      for (int width = 1; width <= 3; width++)
+        for (int first = 1; first + width - 1 <= 10; first++) begin
+          if (first + width - 1 > 3 && first < 8)
+            continue;
+          for (int group = 0; group < 2; group++) begin
+            seed_layer = '0;
+            for (int boundary = group; boundary < BOUNDARIES; boundary += 2)
+              add_cluster(seed_layer, STRIPS * (boundary + 1) - 6 + first, width);
+            corr_layer = seed_layer;
+            for (int boundary = group; boundary < BOUNDARIES; boundary += 2)
+              add_cluster(corr_layer, STRIPS * (boundary + 1) - 1, 2);
+            directed_bunch(bunch + made, seed_layer, corr_layer, window, 1, 0);
+            made++;
+          end
+        end
       return made;
     endfunction
 

@@ -1687,6 +1687,62 @@ module conc_tb;
       board.fail($sformatf("edge_random: only %0d bunches judged against the module", edge_judged));
   endtask
 
+  // Directed bunches from the next one on, each judged against the module
+  task automatic run_directed(string name, int made);
+    int judged;
+    judged = board.truth_frames;
+    resume_chips();
+    run_slots(made + 4);
+    stop_chips();
+    judged = board.truth_frames - judged;
+    if (judged != made)
+      board.fail($sformatf("%s: %0d of %0d directed bunches judged against the module", name, judged, made));
+  endtask
+
+  // Finders at every offset, with the chips at the same one and window 3:
+  // chip stubs seen cut that the finder's stub replaces, and full finder
+  // slots that a seed the finder does not own must leave alone. Then, with
+  // the chips' offset one above the finders' 0, which seeds a finder owns
+  // beside a correlation run across the edge, at windows 2 and 5.
+  task automatic test_edge_offsets();
+    int made;
+    int base;
+    for (int k = 0; k < CHIPS; k++) begin
+      lag[k] = 0;
+      phase[k] = k % 3;
+    end
+
+    // Cut chip stubs and full slots
+    traffic.send_write(REG_WINDOW, 8'd3);
+    traffic.chip_window = 3;
+    base = 5001;
+    for (int offset = -8; offset <= 7; offset++) begin
+      for (int b = 0; b < BOUNDARIES; b++)
+        traffic.send_write(REG_OFFSET + b, 8'(offset));
+      wait_downlink();
+      for (int k = 0; k < CHIPS; k++)
+        traffic.chip_offset[k] = offset;
+      made = traffic.cut_sweep(base, 3, offset);
+      made += traffic.slot_sweep(base + made, 3, offset);
+      if (offset == -8)
+        traffic.start_chips(base, lag, phase, 1);
+      run_directed($sformatf("edge_offsets, offset %0d", offset), made);
+      base = traffic.next_bunch[0];
+    end
+
+    // Ownership
+    for (int b = 0; b < BOUNDARIES; b++)
+      traffic.send_write(REG_OFFSET + b, 8'd0);
+    for (int k = 0; k < CHIPS; k++)
+      traffic.chip_offset[k] = 1;
+    for (int window = 2; window <= 5; window += 3) begin
+      configure(REG_WINDOW, 8'(window));
+      traffic.chip_window = window;
+      made = traffic.owner_sweep(traffic.next_bunch[0], window);
+      run_directed($sformatf("edge_offsets, ownership at window %0d", window), made);
+    end
+  endtask
+
   // Every register, refused writes, cut and malformed packets, replies among frames
   task automatic test_packets();
     traffic.tracks_high = 4;
@@ -2139,7 +2195,7 @@ module conc_tb;
         wait_cycles(60);
 
         // Trials
-        for (int trial = 0; trial < 24; trial++) begin
+        for (int trial = 0; trial < 40; trial++) begin
           for (int k = 0; k < CHIPS; k++)
             traffic.push_idle(k, 1);
           wait_cycles(20 + 7 * trial % 17);
@@ -2346,6 +2402,7 @@ module conc_tb;
       "boundary":      test_boundary();
       "edge_stubs":    test_edge_stubs();
       "edge_random":   test_edge_random();
+      "edge_offsets":  test_edge_offsets();
       "packets":       test_packets();
       "inflight":      test_inflight();
       "pulse_clear":   test_pulse_clear();
