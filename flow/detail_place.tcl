@@ -21,12 +21,12 @@ build_reset_trees $BUILD_DIR/reports/6_reset_trees.rpt
 cell_snapshot 6b_reset_trees
 
 # Slew, capacitance and fanout
-# The chains add a load to every Q, and scan_en needs a tree.
-# Sign-off takes the extracted capacitance 12% up at the slow corner, so the
-# repair keeps a margin under the library's limits.
-# The test controls are constants in both modes, and a constant net gets no
-# design-rule repair, so their case analysis is lifted for it: sign-off judges
-# the slew of the scan_en tree too (3.04 ns at the slow corner without this).
+# The chains add a load to every Q. Sign-off takes the extracted capacitance
+# 12% up at the slow corner, so the repair keeps a margin under the library's
+# limits. The test controls are constants in both modes, and a constant net
+# gets no design-rule repair, so their case analysis is lifted for it: sign-off
+# judges their slew too. The scan_en tree, built above, is held and left as
+# it stands.
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin $DESIGN_RULE_MARGIN -cap_margin $DESIGN_RULE_MARGIN

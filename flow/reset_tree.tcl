@@ -173,10 +173,53 @@ proc reset_add_buffer {name master_name x y loads} {
 }
 
 proc build_reset_tree {synchronizer tag report} {
-    global reset_block RESET_TREE_FANOUT RESET_TREE_LEAF_BUFFER RESET_TREE_BUFFER reset_dbu
+    global RESET_TREE_LEAF_BUFFER RESET_TREE_BUFFER
     set root [reset_root_net $synchronizer]
-    set feed $::reset_feed
     lassign [reset_loads $root] loads buffers
+    build_tree $root $loads $buffers $::reset_feed reset $tag $RESET_TREE_LEAF_BUFFER $RESET_TREE_BUFFER $report
+}
+
+# Loads of the scan enable behind buffers and inverter pairs, which repair
+# puts on such a net, and those cells. Every load must see scan_en itself.
+proc scan_enable_loads {root} {
+    set loads {}
+    set cells {}
+    set nets [list $root 0]
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets net inverted]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[reset_is_buffer $inst] || [regexp {^sg13g2_inv} $master]} {
+                lappend cells $inst
+                lappend nets [[$inst getFirstOutput] getNet] [expr {$inverted ^ [regexp {^sg13g2_inv} $master]}]
+            } elseif {$inverted} {
+                error "scan enable reaches [$inst getName] inverted"
+            } else {
+                lappend loads $iterm
+            }
+        }
+    }
+    return [list $loads $cells]
+}
+
+# The scan enable port drives every scan flip-flop's SCE and the clock gates'
+# test enables through a tree of the same kind. Built by design-rule repair
+# instead, one leaf joined four read registers at the west end of a channel
+# with loads 1,100 um east of them, and its 1,400 um wire reached 2.56 ns of
+# slew at sign-off.
+proc build_scan_enable_tree {port tag report} {
+    global SCAN_TREE_LEAF_BUFFER SCAN_TREE_BUFFER
+    set root [[[ord::get_db_block] findBTerm $port] getNet]
+    lassign [scan_enable_loads $root] loads cells
+    build_tree $root $loads $cells {} scan $tag $SCAN_TREE_LEAF_BUFFER $SCAN_TREE_BUFFER $report
+}
+
+proc build_tree {root loads buffers feed kind tag leaf_buffer buffer report} {
+    global reset_block RESET_TREE_FANOUT reset_dbu
     foreach iterm $loads {
         $iterm disconnect
     }
@@ -190,7 +233,7 @@ proc build_reset_tree {synchronizer tag report} {
     }
     set count [llength $loads]
     if {$count == 0} {
-        error "reset $tag has no loads"
+        error "$kind $tag has no loads"
     }
     set levels [expr {max(1, int(ceil(log($count) / log($RESET_TREE_FANOUT) - 1e-9)))}]
 
@@ -204,7 +247,7 @@ proc build_reset_tree {synchronizer tag report} {
         if {$level == $levels} {
             set clusters 1
         }
-        set master [expr {$level == 1 ? $RESET_TREE_LEAF_BUFFER : $RESET_TREE_BUFFER}]
+        set master [expr {$level == 1 ? $leaf_buffer : $buffer}]
         set next {}
         set index 0
         foreach cluster [reset_clusters $points $clusters] {
@@ -216,14 +259,14 @@ proc build_reset_tree {synchronizer tag report} {
             }
             set x [expr {round($sum_x / [llength $cluster])}]
             set y [expr {round($sum_y / [llength $cluster])}]
-            set inst [reset_add_buffer reset_${tag}_l${level}_$index $master $x $y [lmap point $cluster {lindex $point 2}]]
+            set inst [reset_add_buffer ${kind}_${tag}_l${level}_$index $master $x $y [lmap point $cluster {lindex $point 2}]]
             lappend tree $inst
             lappend next [list {*}[reset_pin_point [$inst findITerm A]] [$inst findITerm A]]
             incr index
             incr cells
         }
         set points $next
-        puts $report [format "reset %-6s level %d: %3d %s, at most %d loads each" $tag $level $index $master \
+        puts $report [format "%s %-6s level %d: %3d %s, at most %d loads each" $kind $tag $level $index $master \
             $RESET_TREE_FANOUT]
     }
     foreach point $points {
@@ -242,16 +285,17 @@ proc build_reset_tree {synchronizer tag report} {
     foreach object $feed {
         $object setDoNotTouch 1
     }
-    puts $report [format "reset %-6s root %s, %d loads, %d levels, %d buffers (%d placement buffers removed)" \
-        $tag [$root getName] $count $levels $cells $removed]
+    puts $report [format "%s %-6s root %s, %d loads, %d levels, %d buffers (%d placement buffers removed)" \
+        $kind $tag [$root getName] $count $levels $cells $removed]
 }
 
 proc build_reset_trees {report_file} {
-    global RESET_SYNCHRONIZERS
+    global RESET_SYNCHRONIZERS scan_enable_port
     set report [open $report_file w]
     foreach {synchronizer tag} $RESET_SYNCHRONIZERS {
         build_reset_tree $synchronizer $tag $report
     }
+    build_scan_enable_tree $scan_enable_port enable $report
     close $report
     puts [exec cat $report_file]
 }

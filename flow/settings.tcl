@@ -235,6 +235,10 @@ set RESET_TREE_FANOUT 8
 set RESET_TREE_LEAF_BUFFER sg13g2_buf_4
 set RESET_TREE_BUFFER sg13g2_buf_8
 set RESET_TREE_MACRO_HALO 5.0
+# The scan enable tree has the same form, with smaller leaves for its light
+# SCE loads.
+set SCAN_TREE_LEAF_BUFFER sg13g2_buf_2
+set SCAN_TREE_BUFFER sg13g2_buf_8
 
 # Clock tree
 # IHP's fanout limit of 8 holds on clock nets too, so a leaf cluster takes
