@@ -270,67 +270,67 @@ were optimistic by up to 0.15 ns at the slow corner's frame outputs
 Spare cells and metal-only fixes
 --------------------------------
 
-The base revision holds 70 groups of spare cells for logic fixes in the
+The base revision holds 73 groups of spare cells for logic fixes in the
 metal layers alone (specification, Spare cells), and the ECO revision the
-same groups unchanged. Release 1.6 centres each group's cells on its
-centre, so its groups stand at other places than release 1.4's. The
-150 MHz grade holds 71 groups of the same kinds (1,349 cells), placed by
-the same rule on its own placement; their places are in
-``build/conc_150/reports/6_spares.rpt`` of run ``signoff-150-1.6``, and
-``scripts/spare_table.py`` prints them as below. Count by cell in run
-``signoff-base-1.6``:
+same groups unchanged. Release 1.7's RTL was laid out afresh, so its groups
+stand at other places than release 1.6's. The 150 MHz grade holds 76
+groups of the same kinds (1,444 cells), placed by the same rule on its own
+placement; their places are in ``build/conc_150/reports/6_spares.rpt`` of
+run ``signoff-150-1.7``, and ``scripts/spare_table.py`` prints them as
+below. Count by cell in run ``signoff-base-1.7``:
 
 ======================  =========  =====
 Cell                    Per group  Block
 ======================  =========  =====
-``sg13g2_nand2_1``      2          140
-``sg13g2_nor2_1``       2          140
-``sg13g2_inv_2``        2          140
-``sg13g2_buf_2``        1          70
-``sg13g2_mux2_1``       1          70
-``sg13g2_a21oi_1``      1          70
-``sg13g2_o21ai_1``      1          70
-``sg13g2_a22oi_1``      1          70
-``sg13g2_sdfrbpq_1``    2          140
-``sg13g2_tiehi``        1          70
-``sg13g2_tielo``        5          350
-All                     19         1,330
+``sg13g2_nand2_1``      2          146
+``sg13g2_nor2_1``       2          146
+``sg13g2_inv_2``        2          146
+``sg13g2_buf_2``        1          73
+``sg13g2_mux2_1``       1          73
+``sg13g2_a21oi_1``      1          73
+``sg13g2_o21ai_1``      1          73
+``sg13g2_a22oi_1``      1          73
+``sg13g2_sdfrbpq_1``    2          146
+``sg13g2_tiehi``        1          73
+``sg13g2_tielo``        5          365
+All                     19         1,387
 ======================  =========  =====
 
 Every spare input is tied low by a tie cell of its group and every output is
 open. The spare flip-flops are off the clock tree and the scan chains. Their
 places (the centre that each group was placed at, before legalization) and
 the unit that each was placed for, from ``build/conc/reports/6_spares.rpt``
-of run ``signoff-base-1.6`` (the table is generated from it by
+of run ``signoff-base-1.7`` (the table is generated from it by
 ``scripts/spare_table.py``):
 
 ==========  ==========  ========  ========  ==========  ==========  ========  ========  ==========  ==========  ========  ========
 Group       Serves      x (um)    y (um)    Group       Serves      x (um)    y (um)    Group       Serves      x (um)    y (um)
 ==========  ==========  ========  ========  ==========  ==========  ========  ========  ==========  ==========  ========  ========
-spare_00    receivers   875.2     1344.1    spare_24    final       1429.3    1621.6    spare_48    reach       1287.2    963.7
-spare_01    receivers   918.4     183.4     spare_25    pipeline    1423.5    1110.7    spare_49    reach       816.1     311.4
-spare_02    receivers   874.1     666.5     spare_26    align       1110.2    923.3     spare_50    reach       1275.2    782.7
-spare_03    ports       731.5     948.4     spare_27    align       1427.0    853.5     spare_51    reach       635.5     829.2
-spare_04    ports       321.5     626.1     spare_28    decoder     1541.0    1108.2    spare_52    reach       1585.0    800.6
-spare_05    ports       422.3     1386.1    spare_29    control     1538.4    949.5     spare_53    reach       1472.3    1256.4
-spare_06    ports       1081.2    782.5     spare_30    mouth 0     834.6     499.0     spare_54    reach       280.4     847.3
-spare_07    finders     1009.6    1531.7    spare_31    mouth 1     834.6     842.9     spare_55    reach       375.3     1541.0
-spare_08    finders     1003.9    471.2     spare_32    mouth 2     834.6     1186.9    spare_56    reach       631.5     493.4
-spare_09    finders     1009.5    1016.4    spare_33    mouth 3     834.6     1530.9    spare_57    reach       928.3     1631.3
-spare_10    finders     1011.7    691.1     spare_34    reach       129.7     1173.4    spare_58    reach       996.5     297.4
-spare_11    finders     1009.5    1358.0    spare_35    reach       563.0     352.8     spare_59    reach       686.0     1195.7
-spare_12    finders     1010.3    1188.3    spare_36    reach       114.8     820.7     spare_60    reach       1007.0    83.4
-spare_13    finders     1009.8    840.4     spare_37    reach       1575.0    626.4     spare_61    reach       249.7     502.7
-spare_14    finders     1011.4    525.2     spare_38    reach       111.8     479.6     spare_62    reach       887.3     999.1
-spare_15    finders     1008.8    638.8     spare_39    reach       205.3     1529.0    spare_63    reach       698.0     1527.1
-spare_16    filter      893.1     1371.7    spare_40    reach       454.1     846.3     spare_64    reach       1148.5    475.3
-spare_17    filter      793.3     533.2     spare_41    reach       537.9     1178.0    spare_65    reach       1164.5    1216.1
-spare_18    groups      1113.8    1447.2    spare_42    reach       562.6     1535.4    spare_66    reach       1258.1    1514.9
-spare_19    groups      1115.8    625.2     spare_43    reach       1405.9    618.4     spare_67    reach       1623.1    1393.7
-spare_20    groups      1114.6    1101.5    spare_44    reach       1310.3    1403.6    spare_68    reach       1200.4    698.2
-spare_21    final       1565.9    1625.9    spare_45    reach       414.0     486.2     spare_69    reach       1304.3    1147.1
-spare_22    final       1434.6    1496.0    spare_46    reach       871.8     46.4
-spare_23    final       1558.1    1490.5    spare_47    reach       331.2     1190.0
+spare_00    receivers   875.0     1343.9    spare_25    pipeline    1356.7    1129.1    spare_50    reach       1570.3    1143.4
+spare_01    receivers   920.4     180.4     spare_26    align       1097.3    847.9     spare_51    reach       1231.8    935.7
+spare_02    receivers   876.0     667.7     spare_27    align       836.2     741.5     spare_52    reach       1154.7    1593.5
+spare_03    ports       716.4     858.2     spare_28    decoder     1539.4    985.7     spare_53    reach       378.9     1532.5
+spare_04    ports       438.6     1363.0    spare_29    control     1537.2    881.0     spare_54    reach       852.5     1013.6
+spare_05    ports       317.2     605.5     spare_30    mouth 0     834.6     499.0     spare_55    reach       926.2     1635.7
+spare_06    finders     1009.6    1531.6    spare_31    mouth 1     834.6     842.9     spare_56    reach       565.2     830.7
+spare_07    finders     1004.4    470.1     spare_32    mouth 2     834.6     1186.9    spare_57    reach       985.8     298.6
+spare_08    finders     1010.2    1015.6    spare_33    mouth 3     834.6     1530.9    spare_58    reach       678.8     506.5
+spare_09    finders     1010.0    1211.0    spare_34    reach       116.8     1173.6    spare_59    reach       323.3     473.4
+spare_10    finders     1010.1    666.0     spare_35    reach       216.7     1531.6    spare_60    reach       1620.7    1351.5
+spare_11    finders     1009.4    1358.2    spare_36    reach       114.8     832.4     spare_61    reach       1006.0    78.0
+spare_12    finders     1010.3    841.4     spare_37    reach       108.1     479.7     spare_62    reach       1413.5    894.6
+spare_13    finders     1013.3    521.8     spare_38    reach       1589.5    640.0     spare_63    reach       265.0     838.4
+spare_14    finders     1011.2    1159.2    spare_39    reach       1159.2    335.3     spare_64    reach       694.6     1194.5
+spare_15    filter      949.7     1400.3    spare_40    reach       1326.8    559.2     spare_65    reach       1621.0    792.1
+spare_16    filter      776.3     331.5     spare_41    reach       530.7     491.0     spare_66    reach       691.3     1515.2
+spare_17    filter      1267.8    779.4     spare_42    reach       405.7     851.9     spare_67    reach       899.5     388.6
+spare_18    groups      1114.6    1447.9    spare_43    reach       557.4     1181.9    spare_68    reach       1430.0    622.3
+spare_19    groups      1116.4    623.3     spare_44    reach       550.7     1530.9    spare_69    reach       1150.2    491.3
+spare_20    groups      1114.4    1102.8    spare_45    reach       1502.0    1296.9    spare_70    reach       932.0     933.0
+spare_21    final       1434.4    1618.2    spare_46    reach       1256.1    1269.6    spare_71    reach       96.1      1492.7
+spare_22    final       1557.3    1493.5    spare_47    reach       331.4     1191.7    spare_72    reach       228.7     534.9
+spare_23    final       1431.8    1494.3    spare_48    reach       871.2     44.2
+spare_24    final       1568.7    1627.4    spare_49    reach       547.4     318.7
 ==========  ==========  ========  ========  ==========  ==========  ========  ========  ==========  ==========  ========  ========
 
 The groups stand over the logic regions

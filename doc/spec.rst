@@ -100,10 +100,10 @@ Duplicate filter). Synthesis of the same flow on each RTL gives:
 =======================  ==============  ==============
 Part                     Release 1.6     Release 1.7
 =======================  ==============  ==============
-Stub pipeline            22,293 cells    24,337 cells
-Alignment                3,075           3,139
-Whole block              30,377 cells    32,505 cells
-Whole block area (um2)   1,223,352       1,241,846
+Stub pipeline            22,293 cells    24,621 cells
+Alignment                3,075           3,116
+Whole block              30,377 cells    32,755 cells
+Whole block area (um2)   1,223,352       1,246,085
 =======================  ==============  ==============
 
 

@@ -135,3 +135,12 @@ signoff-150-1.6,gates closed during reset (4865 flip-flops) at 6.6667 ns,sign-of
 release-base-1.6,gates closed during reset (4865 flip-flops),sign-off with the release bars on the recorded build,0.82,0.00,0.07,,0,,release_1_6.rst
 release-eco-1.6,gates closed during reset (4865 flip-flops),ECO sign-off with the release bars on the recorded build,0.82,0.00,0.07,,0,,release_1_6.rst
 release-150-1.6,gates closed during reset (4865 flip-flops) at 6.6667 ns,sign-off with the release bars on the recorded build,0.37,0.00,0.06,,0,,release_1_6.rst
+rtl-finder-cuts,release 1.7 RTL draft with the cut checks in the finders (35017 cells at synthesis),global route,,,,4184,,,release_1_7.rst
+rtl-filter-cuts,release 1.7 RTL draft with the cut checks in the filter,routed repair,0.72,0.00,0.07,2689,,,release_1_7.rst
+ownership,ownership by the other chip or a cut part,routed repair,0.52,0.00,0.08,5388,,,release_1_7.rst
+finder-flags,finders report the runs across their edge (05baaf4),routed repair,0.59,0.00,0.08,3216,,,release_1_7.rst
+filter-regions,filter registers in the group regions (not kept),routed repair,0.51,0.00,0.05,4742,,,release_1_7.rst
+scan-tree,scan enable tree by location (769e110),routed repair,0.73,0.00,0.07,2789,,,release_1_7.rst
+signoff-base-1.7,gates closed during reset (4897 flip-flops),sign-off (recorded at 769e110; cell area 694033),0.79,0.00,0.09,2789,0,694033,release_1_7.rst
+signoff-eco-1.7,gates closed during reset (4897 flip-flops),ECO sign-off (recorded at 769e110; cell area 694623),0.75,0.00,0.09,,0,694623,release_1_7.rst
+signoff-150-1.7,gates closed during reset (4897 flip-flops) at 6.6667 ns,sign-off (recorded at 769e110; cell area 702608),0.35,0.00,0.09,2394,0,702608,release_1_7.rst
