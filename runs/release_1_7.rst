@@ -24,12 +24,19 @@ Run                     Verdict line
 ``signoff-base-1.7``    SIGNOFF PASS conc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 ``signoff-eco-1.7``     SIGNOFF PASS conc_eco: 30 passed; not applicable: rebuilt, levels, faults, record
 ``signoff-150-1.7``     SIGNOFF PASS conc_150: 30 passed; not applicable: rebuilt, levels, faults, record
+``release-base-1.7``    SIGNOFF PASS conc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+``release-eco-1.7``     SIGNOFF PASS conc_eco: 31 passed; not applicable: rebuilt, levels, faults
+``release-150-1.7``     SIGNOFF PASS conc_150: 31 passed; not applicable: rebuilt, levels, faults
 ======================  =====================================================================
 
 Every own check of ``make signoff-base`` (both levels) and
 ``make signoff-eco`` passed on the same builds, and each check with a
-damaged input failed on it as it must. The release runs with
-``--release`` were not made for this release.
+damaged input failed on it as it must. The three release runs
+(``signoff run --release``, own output folders) ran side by side on the
+same builds afterwards. The power goals stay open in ``tb/pending`` with
+their 'tool:' reasons (Not checked, below), and each of the six runs notes
+that nothing fails under the power row, since sign-off's own pricing meets
+the goal.
 
 The RTL repairs
 ---------------
@@ -232,8 +239,8 @@ Not checked
 
 The power goals stay open in ``tb/pending`` for every level: the count from
 the access pattern gives 59.76 mW at 137.5 MHz (goal 52.9 mW) and 64.79 mW
-in the grade (goal 57.7 mW), where sign-off's pricing meets them. The
-release runs with ``--release`` were not made. The edge probe
+in the grade (goal 57.7 mW), where sign-off's pricing meets them. The edge
+probe
 ``edge_random`` draws offsets 0 only; ``edge_offsets`` covers the other
 offsets with directed scenes. Density and fill, the inside of the SRAMs and
 glitch power are not checked, as in earlier releases. No ECO script or

@@ -144,3 +144,6 @@ scan-tree,scan enable tree by location (769e110),routed repair,0.73,0.00,0.07,27
 signoff-base-1.7,gates closed during reset (4897 flip-flops),sign-off (recorded at 769e110; cell area 694033),0.79,0.00,0.09,2789,0,694033,release_1_7.rst
 signoff-eco-1.7,gates closed during reset (4897 flip-flops),ECO sign-off (recorded at 769e110; cell area 694623),0.75,0.00,0.09,,0,694623,release_1_7.rst
 signoff-150-1.7,gates closed during reset (4897 flip-flops) at 6.6667 ns,sign-off (recorded at 769e110; cell area 702608),0.35,0.00,0.09,2394,0,702608,release_1_7.rst
+release-base-1.7,gates closed during reset (4897 flip-flops),sign-off with the release bars on the recorded build,0.79,0.00,0.09,,0,,release_1_7.rst
+release-eco-1.7,gates closed during reset (4897 flip-flops),ECO sign-off with the release bars on the recorded build,0.75,0.00,0.09,,0,,release_1_7.rst
+release-150-1.7,gates closed during reset (4897 flip-flops) at 6.6667 ns,sign-off with the release bars on the recorded build,0.35,0.00,0.09,,0,,release_1_7.rst
