@@ -466,7 +466,8 @@ of R3.
        marked header puts every later frame up to 15 bunches early.
      - medium
      - Only reads move the read pointer. The counts up to an opening count
-       are read as empty frames, with every chip ready.
+       are read with every chip ready; a chip placed at such a count adds
+       the words that have reached its SRAM.
      - ``frame_numbers`` (four resyncs and four reopenings, frames numbered
        from each marked frame)
 

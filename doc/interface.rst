@@ -152,10 +152,11 @@ Before that first write it has none.
 A core reset clears the read pointer ``r``, and after that only reads move
 it, by one each. When a word opens the count (after a reset, a resync, or once
 every enabled chip was lost or disabled), its count lies up to 15 above
-``r``. The counts from ``r`` up to that *opening count* are then read as empty
-frames, one per phase-0 cycle, with every chip taken as ready, so that the
-frames stay consecutive in bunch count. Note that a resync therefore costs the
-words between the last read before it and the opening count.
+``r``. The counts from ``r`` up to that *opening count* are then read, one
+per phase-0 cycle, with every chip taken as ready, so that the frames stay
+consecutive in bunch count. The word rule below applies to them: a chip placed
+at such a count adds its words that have reached its SRAM, and the other words
+of those counts are lost.
 
 An enabled chip is *ready* for bunch ``r`` when ``r`` is below the latest
 opening count, when it is lost, or when it is placed and either its written
@@ -277,6 +278,11 @@ can differ from a search over the whole module:
   the finder's match where the finder owns it, and no stub otherwise.
 * A run across the edge that is wider than three strips in total is no
   cluster, but each chip can see its part as one.
+* A seed whose run touches position 0 or 11 is not owned, so where its
+  nearest partner lies on the other chip, its chip's stub with a farther
+  partner, or no stub, comes out. This needs ``h + offset + window >= 12``
+  for a seed at positions 0 to 2 and ``h + offset - window <= 10`` for one at
+  positions 9 to 11, so with offset 0 it never occurs.
 
 Selection and frame
 -------------------

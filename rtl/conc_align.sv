@@ -5,8 +5,8 @@
 // count nearest the leader with the same low four bits. A three-phase slot counter
 // gives phase 0 to the aligned read, which is decided in phase 1, sent to the SRAM
 // ports in phase 2 and handed on with the read data at edge 1. The read pointer
-// only ever advances by reads, so the counts that an opening skips are read as
-// empty frames and the frames stay consecutive. After a reset the ports first
+// only ever advances by reads, so the counts that an opening skips are read with
+// every chip ready and the frames stay consecutive. After a reset the ports first
 // write the empty word to every address, and no read is decided then.
 module conc_align (
     input  logic             clk,
@@ -262,7 +262,7 @@ module conc_align (
         end
     end
 
-    // Counts below an opening count are read as empty frames, with every chip ready.
+    // Counts below an opening count are read with every chip ready.
     assign in_gap = |gap_left;
     assign ready = ~chip_enable | lost | (placed & (written_reached | ~first_reached)) | {8{in_gap}};
     assign usable = chip_enable & placed & ~lost & first_reached & written_reached;

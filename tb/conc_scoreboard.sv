@@ -116,7 +116,7 @@ package conc_check;
     bit [11:0] r = 12'd0;
     int read_log [$];
 
-    // Counts that an opening skipped, read as empty frames with every chip ready,
+    // Counts that an opening skipped, read with every chip ready,
     // and those that a word whose opening the model cannot tell may have skipped
     bit gap_active = 0;
     bit [11:0] gap_end = 12'd0;
@@ -290,7 +290,7 @@ package conc_check;
       old_leader = 0;
       // A chip whose lost flag the model could not tell is lost for certain
       // once its count lies more than one behind the read pointer, because
-      // every read of a count outside an opening's empty frames makes each
+      // every read of a count that no opening skipped makes each
       // enabled chip that is not lost ready for it or lost. Where such a chip
       // was the only one in step, its next word opens the count. The pointer
       // is the earliest that the placement can see.
@@ -355,7 +355,7 @@ package conc_check;
       end
       // Where every chip in step is one whose lost flag the model could not
       // tell, the word may have opened the count as well, so the counts up to
-      // its own may be read as empty frames.
+      // its own may be read with every chip ready.
       if (have_leader && !have_certain_leader)
         maybe_opened = 1;
       state[chip].has_previous = state[chip].placed;

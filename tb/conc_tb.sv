@@ -1097,7 +1097,8 @@ module conc_tb;
                              REPEATS, name[s]));
 
       // Frames against the scene's stub. After the reset the counts below the
-      // first word's count are read first, as empty frames.
+      // first word's count are read first, and leading frames without a stub
+      // are skipped.
       while (kept_stub_frames.size() > REPEATS && kept_stub_frames[0][62:60] == 3'd0)
         void'(kept_stub_frames.pop_front());
       if (kept_stub_frames.size() != REPEATS) begin
