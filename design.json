@@ -71,7 +71,7 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3",
-      "+test=cut_restart"
+      "+test=cut_restart,enable_lost"
     ],
     "timescale": "1ns/1ps"
   },

@@ -18,7 +18,8 @@ timing, which release 1.5 answers. Rows K1 to K5 are the causes of release
 spare reach, which release 1.6 answers or lists. Rows L1 to L3 are faults of
 release 1.6's RTL against the requirements and the interface specification,
 which release 1.7 repairs with a new RTL freeze. L1 replaces the edge rule
-of R3.
+of R3. Row M1 is a fault of release 1.7's RTL against the interface
+specification, which release 1.8 repairs.
 
 .. list-table::
    :header-rows: 1
@@ -470,6 +471,19 @@ of R3.
        the words that have reached its SRAM.
      - ``frame_numbers`` (four resyncs and four reopenings, frames numbered
        from each marked frame)
+   * - M1
+     - ``read_depth`` 1, ``chip_enable`` 0xFB, chips 1 and 6 leading and
+       chips 0 and 5 two bunches behind, lost at every read and placed
+       again at r. A write of 0x35 at W, with chips 0 and 5 lost after W-1
+       and placed at W, chip 2 unplaced and chip 4 lost. The read sampled
+       at W+3 is forced by the leader formed before the write, and the
+       words of chips 0 and 5 of r are lost.
+     - high
+     - A read is forced only while the leader register holds a leader,
+       that is, while some chip enabled after the edge that loaded it was
+       placed and not lost before that edge.
+     - ``enable_lost`` (80 write timings, of which 6 to 11 had a leader of
+       r + 1 under the old value at W-1, at either clock period)
 
 ECO plan
 --------

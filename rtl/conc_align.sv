@@ -216,6 +216,9 @@ module conc_align (
     // winning a tie, so the maximum of eight counts is one comparator deep. The
     // leader register takes the enables that hold after the edge, so that a read
     // decided just after a chip_enable write ignores the chips that it disabled.
+    // It loads at every edge that leaves started high. Where started is low, no
+    // chip enabled after the edge was placed and not lost before it, and the
+    // register holds no leader.
     assign candidate = chip_enable & placed & ~lost;
     assign candidate_next = chip_enable_next & placed & ~lost;
 
@@ -242,8 +245,10 @@ module conc_align (
     end
 
     // Read decision
+    // There is a leader only while started is high (after a resync edge no chip
+    // is placed, so that no read is issued there either).
     assign lead = leader - read_pointer;
-    assign depth_reached = !lead[11] && (lead[10:0] >= {3'd0, read_depth});
+    assign depth_reached = started && !lead[11] && (lead[10:0] >= {3'd0, read_depth});
 
     always_comb begin
         for (int k = 0; k < 8; k++) begin

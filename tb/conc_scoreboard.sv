@@ -82,6 +82,7 @@ package conc_check;
       bit murky;
       bit [11:0] placed_count;
       bit [11:0] unplaced_count;
+      bit unplaced_passed;
       bit written_valid;
       bit [11:0] written_count;
       int placed_edge;
@@ -89,6 +90,7 @@ package conc_check;
       bit [11:0] previous_count;
       bit release_valid;
       bit [11:0] release_count;
+      int loss_read;
       int place_epoch;
     } chip_state_t;
 
@@ -255,6 +257,13 @@ package conc_check;
       return count;
     endfunction
 
+    // Once the read pointer has reached a chip's latest placement from the
+    // unplaced state, that placement counts as at or below it until the chip
+    // is placed from the unplaced state again.
+    function bit first_at_or_below(chip_state_t state, bit [11:0] pointer);
+      return state.unplaced_passed || count_at_least(pointer, state.unplaced_count);
+    endfunction
+
     // Read pointer as it stood at an earlier edge of this epoch
     function bit [11:0] pointer_at(int edge_index);
       int later;
@@ -327,6 +336,7 @@ package conc_check;
         opened = 1;
         count = first_count(r_valid ? r : 12'd0, tag);
         state[chip].unplaced_count = count;
+        state[chip].unplaced_passed = 0;
         state[chip].lost = 0;
         state[chip].place_epoch++;
         state[chip].written_valid = 0;
@@ -335,6 +345,7 @@ package conc_check;
         if (have_old_leader && nearest_count(old_leader, tag) != count)
           doubtful = 1;
         state[chip].unplaced_count = count;
+        state[chip].unplaced_passed = 0;
         state[chip].place_epoch++;
         state[chip].written_valid = 0;
         if (state[chip].lost) begin
@@ -406,7 +417,11 @@ package conc_check;
         chips[k].murky = 1;
         chips[k].release_valid = 0;
       end
-      if (chips[k].murky && !chips[k].release_valid && count_at_least(count, r)) begin
+      // A word placed at the edge of a read that makes its chip lost is placed
+      // before the loss, so only a word that completed after the latest read
+      // that may have made the chip lost can end the doubt.
+      if (chips[k].murky && !chips[k].release_valid && count_at_least(count, r)
+          && pending_words[index].t2 >= chips[k].loss_read) begin
         chips[k].release_valid = 1;
         chips[k].release_count = count;
       end
@@ -582,8 +597,8 @@ package conc_check;
               variant.lost = v == 1 ? !state.lost : state.lost;
               outcome.ready = in_gap || variant.lost
                            || (variant.placed && ((written_valid && count_at_least(written_count, r))
-                                                || count_above(variant.unplaced_count, r)));
-              outcome.used = variant.placed && !variant.lost && count_at_least(r, variant.unplaced_count)
+                                                || !first_at_or_below(variant, r)));
+              outcome.used = variant.placed && !variant.lost && first_at_or_below(variant, r)
                           && written_valid && count_at_least(written_count, r);
               outcome.unknown = outcome.used && !known;
               if (outcome.used && known && content[63:60] != r[11:8])
@@ -625,6 +640,7 @@ package conc_check;
       bit opened;
       bit maybe_opened;
       bit in_gap;
+      bit maybe_in_gap;
       bit [7:0] enable_options [$];
       bit [7:0] depth_options [$];
       bit [7:0] window_options [$];
@@ -670,7 +686,10 @@ package conc_check;
 
       // Words placed too recently to say whether the read saw them. An opening
       // among them makes every chip ready, because a read needs a placed chip.
-      in_gap = (gap_active && count_above(gap_end, r)) || (maybe_gap_active && count_above(maybe_gap_end, r));
+      // A count that an opening the model cannot tell may have skipped is read
+      // with every chip ready or by the usual rule.
+      in_gap = gap_active && count_above(gap_end, r);
+      maybe_in_gap = maybe_gap_active && count_above(maybe_gap_end, r);
       copy = chips;
       foreach (pending_words[i]) begin
         if (pending_words[i].t2 >= t_read)
@@ -693,8 +712,10 @@ package conc_check;
           place_word(copy, entry.chip, entry.word[63:60], pending_words[i].t2, count, tag_error, doubtful, opened,
                      maybe_opened);
           entry.count = count;
-          if ((opened || maybe_opened) && count_above(count, r))
+          if (opened && count_above(count, r))
             in_gap = 1;
+          if (maybe_opened && count_above(count, r))
+            maybe_in_gap = 1;
         end
         entry.after = copy[entry.chip];
         entry.place_epoch = copy[entry.chip].place_epoch;
@@ -713,8 +734,13 @@ package conc_check;
       end
 
       for (int k = 0; k < CHIPS; k++) begin
-        chip_outcomes(k, t_read, enable_options, band, in_gap, kept);
+        chip_outcomes(k, t_read, enable_options, band, in_gap || maybe_in_gap, kept);
         outcomes[k] = kept;
+        if (maybe_in_gap && !in_gap) begin
+          chip_outcomes(k, t_read, enable_options, band, 0, kept);
+          foreach (kept[i])
+            outcomes[k].push_back(kept[i]);
+        end
         ready_any[k] = 0;
         ready_all[k] = 1;
         for (int i = 0; i < outcomes[k].size(); i++) begin
@@ -851,16 +877,21 @@ package conc_check;
           if (!chips[k].lost)
             log_lost(t_read, k, 1, !certain);
           chips[k].lost = 1;
-          if (!certain && !chips[k].murky) begin
-            note($sformatf("chip %0d lost at count %0d with a word in flight", k, r));
+          if (!certain || chips[k].murky) begin
+            if (!chips[k].murky)
+              note($sformatf("chip %0d lost at count %0d with a word in flight", k, r));
             chips[k].murky = 1;
             chips[k].release_valid = 0;
+            chips[k].loss_read = t_read;
           end
-        end else if (!ready_all[k] && forced_possible && !chips[k].murky) begin
-          note($sformatf("chip %0d may or may not be lost at count %0d", k, r));
-          log_lost(t_read, k, 1, 1);
+        end else if (!ready_all[k] && forced_possible) begin
+          if (!chips[k].murky) begin
+            note($sformatf("chip %0d may or may not be lost at count %0d", k, r));
+            log_lost(t_read, k, 1, 1);
+          end
           chips[k].murky = 1;
           chips[k].release_valid = 0;
+          chips[k].loss_read = t_read;
         end
         if (enable_options[0][k] && (chips[k].lost || chips[k].murky))
           count_event(COUNTER_LATE + k, t_read - 1, t_read + 6, (chips[k].lost && !chips[k].murky) ? 1 : 0, 1);
@@ -870,6 +901,9 @@ package conc_check;
       if (read_log.size() > 64)
         void'(read_log.pop_front());
       r = r + 12'd1;
+      for (int k = 0; k < CHIPS; k++)
+        if (chips[k].placed && count_at_least(r, chips[k].unplaced_count))
+          chips[k].unplaced_passed = 1;
       if (gap_active && r == gap_end)
         gap_active = 0;
       if (maybe_gap_active && r == maybe_gap_end)
@@ -955,7 +989,7 @@ package conc_check;
           if (!enabled(k))
             continue;
           ready = (gap_active && count_above(gap_end, pointer)) || state[k].lost || (state[k].placed && ((state[k].written_valid && count_at_least(state[k].written_count, pointer))
-                                                        || count_above(state[k].unplaced_count, pointer)));
+                                                        || !first_at_or_below(state[k], pointer)));
           all_ready &= ready;
           if (state[k].placed && !state[k].lost && (!have_leader || count_above(state[k].placed_count, leader))) begin
             leader = state[k].placed_count;
@@ -966,7 +1000,7 @@ package conc_check;
           break;
         for (int k = 0; k < CHIPS; k++)
           if (enabled(k) && !(gap_active && count_above(gap_end, pointer)) && !(state[k].lost || (state[k].placed && ((state[k].written_valid && count_at_least(state[k].written_count, pointer))
-                                                                     || count_above(state[k].unplaced_count, pointer)))))
+                                                                     || !first_at_or_below(state[k], pointer)))))
             state[k].lost = 1;
         pointer = pointer + 12'd1;
         reads++;

@@ -2217,6 +2217,122 @@ module conc_tb;
     read_counters();
   endtask
 
+  // Read after a chip_enable write that leaves no chip of the new value in step
+  // Chips 1 and 6 lead, and chips 0 and 5 run two bunches behind them, two
+  // cycles earlier in the slot, at read_depth 1. Every read is forced by the
+  // leaders, finds chips 0 and 5 not ready and makes them lost, and their next
+  // word, placed at the read pointer, clears the flag again. Chips 2, 3, 4 and
+  // 7 are silent, and chips 3, 4 and 7 are lost. The write of 0x35 keeps chips
+  // 0, 4 and 5, enables chip 2 and disables the leaders. A trial is judged
+  // when chips 0 and 5 were lost for the read sampled at W, of bunch r - 1,
+  // and their words of r completed at W-2, so that they are placed at W. Every
+  // chip of the new value was then lost or unplaced after W-1, so the read
+  // decided at W+1 has no leader, and chip 2 is never ready: the read of r
+  // waits until chip 0 or 5 is placed at r + 1, and holds both chips' words.
+  // Each trial shifts the streams by one cycle against the downlink. In the
+  // trials where chip 1's word of r + 1 completed at W-4 or earlier, the
+  // leader under the old value was already r + 1 at W-1, so a read sampled at
+  // W+3 would have been forced by the chips that the write disabled.
+  int lost_trials = 0;
+  int lost_judged = 0;
+  int lost_stale = 0;
+  int lost_early = 0;
+  int lost_missing = 0;
+
+  task automatic judge_enable_lost(int write_edge, int near);
+    int prior_frame;
+    int next_frame;
+    int low_bits;
+    int bunch;
+    int lead_word;
+    int sample;
+    bit stale;
+    lost_trials++;
+    prior_frame = frame_at(write_edge + 8);
+    if (prior_frame < 0)
+      return;
+    low_bits = stub_bunch(frame_log[prior_frame].data, 1);
+    if (low_bits < 0 || stub_bunch(frame_log[prior_frame].data, 6) != low_bits)
+      return;
+    if (stub_bunch(frame_log[prior_frame].data, 0) >= 0 || stub_bunch(frame_log[prior_frame].data, 5) >= 0)
+      return;
+    bunch = nearest_bunch(low_bits, near) + 1;
+    if (edge_of_word(0, bunch) != write_edge - 2 || edge_of_word(5, bunch) != write_edge - 2)
+      return;
+    lost_judged++;
+    // The leader under the old value was r + 1 at W-1
+    stale = edge_of_word(1, bunch + 1) <= write_edge - 4;
+    lost_stale += stale;
+
+    next_frame = prior_frame + 1;
+    if (next_frame >= frame_log.size()) begin
+      board.fail($sformatf("enable_lost: no stub frame followed the write at edge %0d", write_edge));
+      return;
+    end
+    // The word of r + 1 that makes chip 0 or 5 lead is placed at C+2 and seen
+    // by a read decision two edges later, whose address is sampled two edges
+    // after that
+    sample = frame_log[next_frame].edge_index - 8;
+    lead_word = edge_of_word(0, bunch + 1);
+    if (edge_of_word(5, bunch + 1) < lead_word)
+      lead_word = edge_of_word(5, bunch + 1);
+    $display("BENCH NOTE enable_lost: write edge %0d, chips 0 and 5 placed again at bunch %0d at W, chip 1's word of %0d at W%0d, next read sampled at W+%0d",
+             write_edge, bunch, bunch + 1, edge_of_word(1, bunch + 1) - write_edge, sample - write_edge);
+    if (sample < lead_word + 6) begin
+      lost_early++;
+      board.fail($sformatf("enable_lost: the read after the write at edge %0d is sampled at W+%0d, before chips 0 and 5 lead (their first word of bunch %0d completed at W+%0d)",
+                           write_edge, sample - write_edge, bunch + 1, lead_word - write_edge));
+    end
+    if (stub_bunch(frame_log[next_frame].data, 0) != bunch % NUMBERED_RANGE ||
+        stub_bunch(frame_log[next_frame].data, 5) != bunch % NUMBERED_RANGE) begin
+      lost_missing++;
+      board.fail($sformatf("enable_lost: the frame after edge %0d lacks chip 0's or chip 5's stub of bunch %0d: %016h",
+                           frame_log[next_frame].edge_index, bunch, frame_log[next_frame].data));
+    end
+  endtask
+
+  task automatic test_enable_lost();
+    int write_edge;
+    int near;
+    for (int k = 0; k < CHIPS; k++) begin
+      lag[k] = k == 0 || k == 5 ? 2 : 0;
+      phase[k] = k == 0 || k == 5 ? 0 : 2;
+    end
+    for (int b = 9980; b < 14400; b++)
+      traffic.case_numbered_stub(b);
+    measure_crossing();
+    configure(REG_READ_DEPTH, 8'd1);
+    configure(REG_CHIP_ENABLE, 8'hFB);
+    traffic.start_chips(10001, lag, phase, 1);
+    for (int k = 0; k < CHIPS; k++)
+      traffic.running[k] = k == 0 || k == 1 || k == 5 || k == 6;
+    fork
+      run_bunches();
+      begin
+        wait_cycles(60);
+
+        // Trials
+        for (int trial = 0; trial < 80; trial++) begin
+          for (int k = 0; k < CHIPS; k++)
+            traffic.push_idle(k, 1);
+          wait_cycles(20 + 7 * trial % 17);
+          send_timed_write(REG_CHIP_ENABLE, 8'h35, write_edge);
+          near = traffic.next_bunch[1];
+          wait_cycles(60);
+          judge_enable_lost(write_edge, near);
+          send_timed_write(REG_CHIP_ENABLE, 8'hFB, write_edge);
+        end
+        bunches_done = 1;
+      end
+    join
+    $display("BENCH NOTE enable_lost: %0d trials, %0d judged, %0d of them with a kept leader ahead; the next read was early in %0d and lacked a word in %0d",
+             lost_trials, lost_judged, lost_stale, lost_early, lost_missing);
+    if (lost_stale < 3)
+      board.fail($sformatf("bench: chips 0 and 5 were placed again at W with a kept leader ahead in only %0d of %0d trials",
+                           lost_stale, lost_trials));
+    read_counters();
+  endtask
+
   // Frame numbers across resyncs and reopenings
   // A receiver numbers the stub frames from each marked frame, and every stub
   // must belong to the bunch that its frame's number gives. The count of a
@@ -2410,6 +2526,7 @@ module conc_tb;
       "random":        test_random();
       "cut_restart":   test_cut_restart();
       "enable_read":   test_enable_read();
+      "enable_lost":   test_enable_lost();
       "frame_numbers": test_frame_numbers();
       default:         board.fail($sformatf("no test named %s", name));
     endcase
