@@ -270,67 +270,67 @@ were optimistic by up to 0.15 ns at the slow corner's frame outputs
 Spare cells and metal-only fixes
 --------------------------------
 
-The base revision holds 73 groups of spare cells for logic fixes in the
+The base revision holds 74 groups of spare cells for logic fixes in the
 metal layers alone (specification, Spare cells), and the ECO revision the
-same groups unchanged. Release 1.7's RTL was laid out afresh, so its groups
-stand at other places than release 1.6's. The 150 MHz grade holds 76
-groups of the same kinds (1,444 cells), placed by the same rule on its own
+same groups unchanged. Release 1.8's RTL was laid out afresh, so its groups
+stand at other places than release 1.7's. The 150 MHz grade holds 72
+groups of the same kinds (1,368 cells), placed by the same rule on its own
 placement; their places are in ``build/conc_150/reports/6_spares.rpt`` of
-run ``signoff-150-1.7``, and ``scripts/spare_table.py`` prints them as
-below. Count by cell in run ``signoff-base-1.7``:
+run ``signoff-150-1.8``, and ``scripts/spare_table.py`` prints them as
+below. Count by cell in run ``signoff-base-1.8``:
 
 ======================  =========  =====
 Cell                    Per group  Block
 ======================  =========  =====
-``sg13g2_nand2_1``      2          146
-``sg13g2_nor2_1``       2          146
-``sg13g2_inv_2``        2          146
-``sg13g2_buf_2``        1          73
-``sg13g2_mux2_1``       1          73
-``sg13g2_a21oi_1``      1          73
-``sg13g2_o21ai_1``      1          73
-``sg13g2_a22oi_1``      1          73
-``sg13g2_sdfrbpq_1``    2          146
-``sg13g2_tiehi``        1          73
-``sg13g2_tielo``        5          365
-All                     19         1,387
+``sg13g2_nand2_1``      2          148
+``sg13g2_nor2_1``       2          148
+``sg13g2_inv_2``        2          148
+``sg13g2_buf_2``        1          74
+``sg13g2_mux2_1``       1          74
+``sg13g2_a21oi_1``      1          74
+``sg13g2_o21ai_1``      1          74
+``sg13g2_a22oi_1``      1          74
+``sg13g2_sdfrbpq_1``    2          148
+``sg13g2_tiehi``        1          74
+``sg13g2_tielo``        5          370
+All                     19         1,406
 ======================  =========  =====
 
 Every spare input is tied low by a tie cell of its group and every output is
 open. The spare flip-flops are off the clock tree and the scan chains. Their
 places (the centre that each group was placed at, before legalization) and
 the unit that each was placed for, from ``build/conc/reports/6_spares.rpt``
-of run ``signoff-base-1.7`` (the table is generated from it by
+of run ``signoff-base-1.8`` (the table is generated from it by
 ``scripts/spare_table.py``):
 
 ==========  ==========  ========  ========  ==========  ==========  ========  ========  ==========  ==========  ========  ========
 Group       Serves      x (um)    y (um)    Group       Serves      x (um)    y (um)    Group       Serves      x (um)    y (um)
 ==========  ==========  ========  ========  ==========  ==========  ========  ========  ==========  ==========  ========  ========
-spare_00    receivers   875.0     1343.9    spare_25    pipeline    1356.7    1129.1    spare_50    reach       1570.3    1143.4
-spare_01    receivers   920.4     180.4     spare_26    align       1097.3    847.9     spare_51    reach       1231.8    935.7
-spare_02    receivers   876.0     667.7     spare_27    align       836.2     741.5     spare_52    reach       1154.7    1593.5
-spare_03    ports       716.4     858.2     spare_28    decoder     1539.4    985.7     spare_53    reach       378.9     1532.5
-spare_04    ports       438.6     1363.0    spare_29    control     1537.2    881.0     spare_54    reach       852.5     1013.6
-spare_05    ports       317.2     605.5     spare_30    mouth 0     834.6     499.0     spare_55    reach       926.2     1635.7
-spare_06    finders     1009.6    1531.6    spare_31    mouth 1     834.6     842.9     spare_56    reach       565.2     830.7
-spare_07    finders     1004.4    470.1     spare_32    mouth 2     834.6     1186.9    spare_57    reach       985.8     298.6
-spare_08    finders     1010.2    1015.6    spare_33    mouth 3     834.6     1530.9    spare_58    reach       678.8     506.5
-spare_09    finders     1010.0    1211.0    spare_34    reach       116.8     1173.6    spare_59    reach       323.3     473.4
-spare_10    finders     1010.1    666.0     spare_35    reach       216.7     1531.6    spare_60    reach       1620.7    1351.5
-spare_11    finders     1009.4    1358.2    spare_36    reach       114.8     832.4     spare_61    reach       1006.0    78.0
-spare_12    finders     1010.3    841.4     spare_37    reach       108.1     479.7     spare_62    reach       1413.5    894.6
-spare_13    finders     1013.3    521.8     spare_38    reach       1589.5    640.0     spare_63    reach       265.0     838.4
-spare_14    finders     1011.2    1159.2    spare_39    reach       1159.2    335.3     spare_64    reach       694.6     1194.5
-spare_15    filter      949.7     1400.3    spare_40    reach       1326.8    559.2     spare_65    reach       1621.0    792.1
-spare_16    filter      776.3     331.5     spare_41    reach       530.7     491.0     spare_66    reach       691.3     1515.2
-spare_17    filter      1267.8    779.4     spare_42    reach       405.7     851.9     spare_67    reach       899.5     388.6
-spare_18    groups      1114.6    1447.9    spare_43    reach       557.4     1181.9    spare_68    reach       1430.0    622.3
-spare_19    groups      1116.4    623.3     spare_44    reach       550.7     1530.9    spare_69    reach       1150.2    491.3
-spare_20    groups      1114.4    1102.8    spare_45    reach       1502.0    1296.9    spare_70    reach       932.0     933.0
-spare_21    final       1434.4    1618.2    spare_46    reach       1256.1    1269.6    spare_71    reach       96.1      1492.7
-spare_22    final       1557.3    1493.5    spare_47    reach       331.4     1191.7    spare_72    reach       228.7     534.9
-spare_23    final       1431.8    1494.3    spare_48    reach       871.2     44.2
-spare_24    final       1568.7    1627.4    spare_49    reach       547.4     318.7
+spare_00    receivers   875.4     1344.3    spare_25    pipeline    1374.9    1115.0    spare_50    reach       1208.8    1596.1
+spare_01    receivers   917.4     181.0     spare_26    align       1108.2    967.9     spare_51    reach       620.3     510.9
+spare_02    receivers   875.3     666.2     spare_27    align       947.6     615.2     spare_52    reach       83.8      1498.8
+spare_03    ports       486.7     1338.2    spare_28    decoder     1542.9    1074.7    spare_53    reach       700.1     311.3
+spare_04    ports       262.6     640.0     spare_29    control     1545.5    922.9     spare_54    reach       1273.5    924.7
+spare_05    ports       693.1     722.9     spare_30    mouth 0     834.6     499.0     spare_55    reach       623.7     851.0
+spare_06    finders     1009.7    1531.5    spare_31    mouth 1     834.6     842.9     spare_56    reach       407.4     1528.3
+spare_07    finders     1009.8    497.5     spare_32    mouth 2     834.6     1186.9    spare_57    reach       286.7     843.9
+spare_08    finders     1011.3    988.0     spare_33    mouth 3     834.6     1530.9    spare_58    reach       1169.1    469.5
+spare_09    finders     1012.1    1212.2    spare_34    reach       115.6     1171.2    spare_59    reach       1616.9    801.9
+spare_10    finders     1011.1    668.8     spare_35    reach       241.4     1535.6    spare_60    reach       1620.5    1371.7
+spare_11    finders     1010.2    841.5     spare_36    reach       545.5     362.3     spare_61    reach       1021.4    281.6
+spare_12    finders     1010.4    1358.2    spare_37    reach       450.7     850.4     spare_62    reach       1360.7    1342.0
+spare_13    finders     1010.4    1040.3    spare_38    reach       103.9     481.3     spare_63    reach       241.2     1217.9
+spare_14    finders     1008.0    1160.1    spare_39    reach       121.5     834.4     spare_64    reach       852.1     1025.7
+spare_15    filter      973.0     1385.1    spare_40    reach       1568.2    660.8     spare_65    reach       919.2     1621.0
+spare_16    filter      905.3     342.4     spare_41    reach       1205.9    341.3     spare_66    reach       829.4     79.2
+spare_17    filter      1271.5    786.7     spare_42    reach       564.1     1536.2    spare_67    reach       697.8     1520.2
+spare_18    groups      1114.9    1447.3    spare_43    reach       1393.3    629.3     spare_68    reach       1147.3    804.2
+spare_19    groups      1116.0    623.1     spare_44    reach       384.8     1179.2    spare_69    reach       1228.5    1394.9
+spare_20    groups      1114.6    1102.9    spare_45    reach       376.5     487.3     spare_70    reach       827.8     259.0
+spare_21    final       1432.1    1623.4    spare_46    reach       1277.1    1245.5    spare_71    reach       1327.0    536.3
+spare_22    final       1554.8    1491.7    spare_47    reach       1527.4    1260.6    spare_72    reach       234.5     490.7
+spare_23    final       1431.4    1497.6    spare_48    reach       957.3     47.3      spare_73    reach       1598.4    1174.5
+spare_24    final       1570.3    1625.4    spare_49    reach       616.4     1185.1
 ==========  ==========  ========  ========  ==========  ==========  ========  ========  ==========  ==========  ========  ========
 
 The groups stand over the logic regions

@@ -95,16 +95,18 @@ than planned, so the block as a whole stays near its estimate.
 Release 1.7's RTL adds the edge rules of the duplicate filter, which finds
 the chip stubs seen cut and compares a chip's partner with a finder's, and
 the finders' wider ownership (interface specification, Boundary finders and
-Duplicate filter). Synthesis of the same flow on each RTL gives:
+Duplicate filter). Release 1.8's RTL gates the forced read with the flag
+that says the leader register holds a leader (interface specification, Bunch
+alignment). Synthesis of the same flow on each RTL gives:
 
-=======================  ==============  ==============
-Part                     Release 1.6     Release 1.7
-=======================  ==============  ==============
-Stub pipeline            22,293 cells    24,621 cells
-Alignment                3,075           3,116
-Whole block              30,377 cells    32,755 cells
-Whole block area (um2)   1,223,352       1,246,085
-=======================  ==============  ==============
+=======================  ==============  ==============  ==============
+Part                     Release 1.6     Release 1.7     Release 1.8
+=======================  ==============  ==============  ==============
+Stub pipeline            22,293 cells    24,621 cells    24,608 cells
+Alignment                3,075           3,116           3,128
+Whole block              30,377 cells    32,755 cells    32,761 cells
+Whole block area (um2)   1,223,352       1,246,085       1,246,106
+=======================  ==============  ==============  ==============
 
 
 Pipeline

@@ -147,3 +147,10 @@ signoff-150-1.7,gates closed during reset (4897 flip-flops) at 6.6667 ns,sign-of
 release-base-1.7,gates closed during reset (4897 flip-flops),sign-off with the release bars on the recorded build,0.79,0.00,0.09,,0,,release_1_7.rst
 release-eco-1.7,gates closed during reset (4897 flip-flops),ECO sign-off with the release bars on the recorded build,0.75,0.00,0.09,,0,,release_1_7.rst
 release-150-1.7,gates closed during reset (4897 flip-flops) at 6.6667 ns,sign-off with the release bars on the recorded build,0.35,0.00,0.09,,0,,release_1_7.rst
+rebuild-1.7,release 1.7 rebuilt at 96c0170 on a new machine (4897 flip-flops),routed repair,,,,2789,,,release_1_8.rst
+signoff-base-1.8,forced read needs a leader (4897 flip-flops),sign-off (recorded at 61d3287; cell area 693426),0.70,0.00,0.05,3357,0,693426,release_1_8.rst
+signoff-eco-1.8,forced read needs a leader (4897 flip-flops),ECO sign-off (recorded at 61d3287; cell area 694015),0.70,0.00,0.05,,0,694015,release_1_8.rst
+signoff-150-1.8,forced read needs a leader (4897 flip-flops) at 6.6667 ns,sign-off (recorded at 61d3287; cell area 709472),0.37,0.00,0.09,2920,0,709472,release_1_8.rst
+release-base-1.8,forced read needs a leader (4897 flip-flops),sign-off with the release bars on the recorded build,0.70,0.00,0.05,,0,,release_1_8.rst
+release-eco-1.8,forced read needs a leader (4897 flip-flops),ECO sign-off with the release bars on the recorded build,0.70,0.00,0.05,,0,,release_1_8.rst
+release-150-1.8,forced read needs a leader (4897 flip-flops) at 6.6667 ns,sign-off with the release bars on the recorded build,0.37,0.00,0.09,,0,,release_1_8.rst
